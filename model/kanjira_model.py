@@ -204,7 +204,7 @@ class Basis:
 
 def normalize_vector(w):
     top = max(abs(v) for v in w)
-    return [v << (17 - top.bit_length()) for v in w]
+    return [v << max(0, 17 - top.bit_length()) for v in w]
 
 
 def weight_vector(p, rounder):
