@@ -1,0 +1,113 @@
+==============================
+Kanjira-DOA design review
+==============================
+
+1 Review
+========
+
+The plan was reviewed before any design work by engineers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets, and reported only faults that they could show with a failing case.
+Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
+budgets. A second review, of the numerical definition and the reset rules, found S1 to S3. Every fix is
+in the specification, and the findings are listed below with the test or run that covers each.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+O1   serious   With exponents carried through the        Each basis step multiplies mantissas and  bench run test=signals
+               basis, a full-scale detection at d = 8    drops the exponents, which only scales    (full_scale, minimum)
+               reaches w = R p_1 near 2^110 in the       the basis columns. The solve uses the
+               first step, beyond a 6-bit exponent, and  mantissa columns, so Psi = S^-1 Psi0 S
+               one exponent for Psi flushes all but one  (specification, section 3.10).
+               entry.
+O2   serious   The next Gram-Schmidt dot product needs   Each lane has a magnitude detector and a  cycle schedule, bench
+               w as 18-bit words with one exponent.      shift-and-round stage driven by a         run test=workload
+               Rounding w at the spine one element a     broadcast shift. The exponent of w is     (detection_cycles)
+               cycle costs about 924 cycles and takes a  held over one step's updates with two
+               detection to about 28,370 cycles.         guard bits (w rounded to 15 bits).
+O3   minor     The covariance mapping took the wrong     Lane j holds beam row j of Y and forms    bench runs
+               dimension of Y and formed (Y Y)(i, s)     R(i, j) for i >= j as the rows stream     test=workload,
+               instead of R(i, j).                       past.                                     test=orders and
+                                                                                                   test=signals, Psi and
+                                                                                                   e_R bit for bit
+O4   minor     LANES of 7, 9, 10 or 11 does not divide   LANES is 6, 8 or 12, checked at           elaboration check in the
+               192, so the projection no longer scales   elaboration.                              core, cycle schedule at
+               as 196,608 / LANES.                                                                 6, 8 and 12 lanes
+O5   minor     The coarse beam, order, ID and peak stay  The sequencer latches them when the       bench run test=orders (a
+               with the bank, which is refilled before   projection starts, and the result output  different beam and order
+               the detection ends.                       keeps its own copy of the header.         in each detection)
+L1   serious   With ring_rst_n released and rst_n low,   Each reset is synchronized into the       bench runs
+               a ring write is held, the next is         other domain, the ring node refuses and   test=compute_reset and
+               dropped, and the first is written after   counts compute-domain accesses during     test=ring_reset
+               the compute reset ends. A compute reset   the compute reset, and either reset
+               inside the acknowledge window writes an   clears both halves of the handshake.
+               entry twice or not at all.
+L2   minor     A weight upload of 97 writes (about       CONTROL.HOLD stops the next detection     bench run test=weights
+               1,552 compute cycles) cannot finish       from starting, STATUS.IDLE shows that
+               between two detections, and an upload     the datapath has stopped, and weight
+               split across a detection mixes two        writes at other times are refused and
+               tables.                                   counted.
+L3   minor     At the endfire beam c = 96 column 8 of    For 48 <= c < 144 the sequencer           bench run test=orders
+               G1 is zero, so a full-scale single        exchanges G1 and G2, Psi carries          (beams 0, 95, 96, 97,
+               target gives a zero pivot, and targets    cot(mu/2), and header bit 34 says so.     191, 3 and 188)
+               nearby leave about 4 bits of A.
+L4   minor     A synchronous reset cannot reach          The clock-gate wrapper ORs its domain's   four-state simulation
+               registers behind a clock gate whose       reset into the enable.                    after reset, first
+               enable is low during reset, so the                                                  detection of every bench
+               weight table would keep its power-up                                                run
+               contents.
+L5   minor     Registering every input would register    Clocks and scan_en are not registered,    scan shift simulation
+               scan_en, which breaks the first shift     and scan_en drives a buffer tree.         through every chain
+               and the capture edge.
+B1   serious   With 25 um lane columns the spine gets    The south-band columns are sized from     floorplan check,
+               about 1,720 um2 for about 2,230 um2 of    the synthesized areas, about 17 um a      placement utilization by
+               logic, and the result output has no       lane, 65 um for the spine and 20 um for   region
+               room.                                     the result output at 8 lanes.
+B2   serious   The lane-count rule could pick 7, 9, 10   As O4.                                    as O4
+               or 11 lanes, each adding 559 to 819
+               projection cycles.
+B3   serious   Counted from the first beat, one          The bound is the steady-state interval    bench run test=workload
+               detection takes 768 + 27,600 + 23         between results under back-to-back input  (detection_cycles,
+               cycles, over 28,000, and the plan did     at d = 8. The first-beat latency is       detection_latency)
+               not say which figure is bounded.          reported separately.
+B4   serious   The solve was undercounted (about 775     The solve reads the basis from the lane   cycle schedule by phase
+               cycles with the basis read from its       files, and the matrix-vector products
+               macro), and keeping R in the lane files   read R from the covariance macro and
+               would add 4,608 flops, about 5,500        from the freed Y macro. No flops are
+               cells.                                    added.
+B5   minor     M7 is vertical, so the east-west clock    The trunk runs on M6, and the SRAM clock  clock tree report, sign-
+     (layer),  trunk cannot run on it. SRAM clock pins   pins are balanced sinks of the tree that  off timing over flops
+     serious   (about 25 fF each) joined after tree      count in the skew.                        and SRAM clock pins
+     (skew)    synthesis arrive 45 to 70 ps late.
+S1   serious   R had no exponent derived from the data.  The covariance exponent is derived from   bench run test=signals
+               A weak target (amplitude 50 on coarse     the peak Y mantissa, e_R = max(0, 2       (reflector)
+               beam 20) beside a strong reflector        bitlen(P_Y) - 12).
+               (20,000 on beam 100) sets e_Y from the
+               reflector, and its Y words are too small
+               for a fixed R scale to keep.
+S2   serious   Starting the basis from column 8 alone    A reorthogonalized vector that loses      bench run test=signals
+               loses a target uncoupled from beam c.     more than 8 bits of magnitude is          (restart)
+               Two targets on beams c and c + 3 whose    rejected, and the basis restarts from
+               cross products cancel over the 16         the next column in the order 8, 9, 7,
+               snapshots leave column 8 without the      10, ...
+               second target, and no later product
+               reaches it.
+S3   serious   A compute reset of two cycles is shorter  The internal compute reset is stretched   bench run
+               than the ring domain can sample, so a     until rst_n has been high for 24 clk      test=compute_reset
+               ring write in flight keeps its request    cycles, longer than the ring-side         (short reset during a
+               and is done again after the reset (a      synchronizer needs.                       HOLD write)
+               write that sets HOLD leaves HOLD set).
+===  ========  ========================================  ========================================  ========================
+
+
+2 Checked and held
+==================
+
+The first review also recomputed the following and found them sound. The accumulator headroom holds at
+every lane count (projection sums about 2^39.6, covariance sums about 2^37, against 2^47). The 17-bit Y
+word, the macro area of 9,538 um2 with the six snapshot macros in one row, the 12 um pin channels (about
+70% of their vertical tracks), the pins on each edge, the accumulator loop (about 660 ps at SS) and each
+coefficient stage hold. So do the macro ports in every phase, the result lengths, an IR drop of a few mV
+against 21 mV, and about 11,000 flops in 16 chains of about 700.

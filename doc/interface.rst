@@ -1,0 +1,361 @@
+==========================
+Kanjira-DOA interface
+==========================
+
+1 Design
+========
+
+Kanjira-DOA (module kanjira_doa, parameter LANES = 6, 8 or 12) takes detections on a 128-bit
+AXI4-Stream, returns one result packet for each detection on a 64-bit AXI4-Stream in the same order, and
+is configured over a daisy-chained register ring. The two streams are in the compute clock domain (clk)
+and the ring in the ring clock domain (ring_clk). Every functional input is registered at the edge that
+carries it, and every output leaves a register. The arithmetic of a result is defined in the
+specification, and the reference model gives the exact words of every result packet.
+
+2 Ports
+=======
+
+The ports are listed below in the order of the module header. The edge is the side of the block on which
+the pin is placed.
+
+===============  ===  =====  ========  =====  ==========================================================
+port             dir  width  clock     edge   function
+===============  ===  =====  ========  =====  ==========================================================
+clk              in   1                south  compute clock, 1.0 GHz, pin at the southwest corner
+rst_n            in   1      clk       south  compute reset, synchronous, active low
+s_axis_tvalid    in   1      clk       west   snapshot beat valid
+s_axis_tready    out  1      clk       west   snapshot beat accepted when high with tvalid
+s_axis_tdata     in   128    clk       west   four complex INT16 samples (section 3)
+s_axis_tlast     in   1      clk       west   last beat of a detection (beat 768)
+s_axis_tuser     in   28     clk       west   15:0 detection ID, 23:16 coarse beam, 27:24 model order
+m_axis_tvalid    out  1      clk       east   result beat valid
+m_axis_tready    in   1      clk       east   result beat accepted when high with tvalid
+m_axis_tdata     out  64     clk       east   header beat, then Psi (section 4)
+m_axis_tlast     out  1      clk       east   last beat of a result
+ring_clk         in   1                north  ring clock, 250 MHz, asynchronous to clk
+ring_rst_n       in   1      ring_clk  north  ring reset, synchronous, active low
+ring_in_data     in   8      ring_clk  north  ring bytes from the previous node
+ring_in_frame    in   1      ring_clk  north  high on the first byte of a packet
+ring_out_data    out  8      ring_clk  north  ring bytes to the next node
+ring_out_frame   out  1      ring_clk  north  high on the first byte of a packet
+scan_en          in   1                south  scan shift enable, test enable of every clock gate
+scan_in          in   17               south  chains 0 to 15 in clk, chain 16 in ring_clk
+scan_out         out  17               south  tied low in the RTL, driven once the chains are stitched
+===============  ===  =====  ========  =====  ==========================================================
+
+The clocks and scan_en are not registered. scan_en must be low in operation.
+
+3 Snapshot stream
+=================
+
+3.1 Beats
+---------
+
+A beat is transferred in a cycle in which s_axis_tvalid and s_axis_tready are both high. A detection is
+768 beats in snapshot-major order. Beat b (counted from 0) carries channels 4(b mod 48) to 4(b mod 48) +
+3 of snapshot b div 48, laid out as shown below. Each sample is a pair of INT16 values.
+
+=======  ===================================
+bits     content
+=======  ===================================
+15:0     I of channel 4(b mod 48)
+31:16    Q of channel 4(b mod 48)
+63:32    channel 4(b mod 48) + 1, {Q, I}
+95:64    channel 4(b mod 48) + 2, {Q, I}
+127:96   channel 4(b mod 48) + 3, {Q, I}
+=======  ===================================
+
+s_axis_tuser carries the detection ID (15:0), the coarse beam index c (23:16, 0 to 191) and the model
+order d (27:24, 1 to 8), and must be equal on every beat of a detection. s_axis_tlast is high on beat
+768 (b = 767) alone.
+
+3.2 Acceptance
+--------------
+
+Detections fill two banks in the order A, B, A, B. Within a packet s_axis_tready stays high. Before the
+first beat of a packet it is low while the bank next in order still holds a detection that the core has
+not released, so a detection that arrives while both banks are full waits and is never dropped.
+s_axis_tready is also low while the compute domain is in reset. The core releases a bank as soon as its
+projection has read it (at once for a failed packet), so the next detection can arrive while the current
+one is solved.
+
+3.3 Checks
+----------
+
+Every packet is checked. A packet whose tlast comes before beat 768 ends at that beat. A packet without
+tlast on beat 768 is accepted and discarded up to its tlast. Either is a framing error. A model order of
+0 or above 8 on the first beat, a coarse beam above 191 on the first beat, or a TUSER on a later beat
+that differs from the first beat's is a TUSER error. A packet with either error yields a result of one
+header beat (section 4) and is counted in register ERRORS. The snapshot input also records the largest
+magnitude of any I or Q value of the packet, from which the Y exponent is derived.
+
+4 Result stream
+===============
+
+4.1 Packets
+-----------
+
+Every detection yields one result packet, in the order of the detections. A good detection gives a
+header beat followed by ceil(d^2 / 3) beats of Psi in row-major order. A failed packet gives the header
+beat alone. m_axis_tlast is high on the last beat of each packet. The lengths are listed below.
+
+===============  ==  ==  ==  ==  ==  ==  ==  ==
+model order d    1   2   3   4   5   6   7   8
+beats            2   3   4   7   10  13  18  23
+===============  ==  ==  ==  ==  ==  ==  ==  ==
+
+The stream follows the AXI4-Stream rules. m_axis_tvalid, once high, stays high until the beat is
+accepted, and tdata and tlast are stable while it waits. tvalid never waits for tready.
+
+4.2 Header beat
+---------------
+
+The header fields are listed below. A failed packet has the ID, beam and order fields of its first beat
+as received, the flags, zero in bit 34 and in both exponent fields, and -13 in the Psi exponent field.
+
+=======  ==============  ==============================================================================
+bits     field           content
+=======  ==============  ==============================================================================
+15:0     ID              detection ID
+23:16    beam            coarse beam index c
+27:24    order           model order d
+33:28    Psi exponent    -13 in six-bit two's complement (0x33), so Psi = entry x 2^-13
+34       form            1 when 48 <= c < 144 (G1 and G2 exchanged, Psi carries cot(mu/2))
+35       framing         packet length or tlast position wrong
+36       tuser           order or beam out of range, or TUSER changed within the packet
+37       restart         a basis vector was rejected and the basis restarted from another column of R
+38       rank            fewer than d basis vectors, the missing ones zero
+39       singular        a zero pivot in the solve
+40       saturated       a rounding in the solve saturated
+46:41    Y exponent      e_Y, unsigned (0 to 24)
+52:47    R exponent      e_R, unsigned (0 to 22)
+63:53    zero
+=======  ==============  ==============================================================================
+
+For example, an all-zero detection with ID 1, coarse beam 20 and model order 8 gives the header
+0x0000_00E3_3814_0001 (restart, rank and singular set) and 22 beats of zero.
+
+4.3 Psi beats
+-------------
+
+Psi beat j (j = 1 to ceil(d^2 / 3)) carries entries 3(j - 1), 3(j - 1) + 1 and 3(j - 1) + 2, where entry
+e is Psi[e div d][e mod d]. The entries are 18-bit two's complement in bits 17:0, 35:18 and 53:36.
+Entries beyond d^2 and bits 63:54 are zero.
+
+5 Register ring
+===============
+
+5.1 Packets
+-----------
+
+The ring carries six-byte packets on ring_in_data, with ring_in_frame high on the first byte. Between
+packets frame is low and data is 0. The bytes are listed below.
+
+====  ====================================================================
+byte  content
+====  ====================================================================
+0     bit 7 response, bit 6 write, bits 5:0 hop count
+1     register address
+2     data 23:16
+3     data 15:8
+4     data 7:0
+5     status, 0 in a request
+====  ====================================================================
+
+5.2 Protocol
+------------
+
+A request (response bit 0) with a hop count other than zero is forwarded with the hop count less one. A
+request with hop count zero is consumed by this node, which then sends a response on ring_out. The
+response has byte 0 = {1, write, 000000}, the address echoed, a data field and a status from the list
+below. The data field is the read data of a read (0 when refused) and the write data of a write, also
+when the write is refused. A response that arrives from an earlier node is forwarded unchanged. Byte 5
+of a request is not checked.
+
+======  ==========================================================================
+status  meaning
+======  ==========================================================================
+0       done (a write to a read-only register is done and changes nothing)
+1       refused, the compute domain is in reset (compute-domain registers only)
+2       refused, a weight write while CONTROL.HOLD and STATUS.IDLE are not both set
+3       no such register, read data 0
+======  ==========================================================================
+
+The ring master keeps at most one request outstanding. The node is busy from the edge after the one that
+samples the last byte of a consumed request until the edge that drives the last byte of its response. A
+packet whose first byte is sampled while the node is busy is dropped whole, whatever its hop count or
+response bit, and is counted in REFUSED 23:16. A frame pulse inside a packet drops the partial packet
+and starts a new one. A request to this node that is cut short in this way is counted as dropped, and a
+packet that was being forwarded has already left ring_out in part and is not counted. Bytes outside a
+packet are ignored. A refused access changes no register except its counter.
+
+5.3 Timing
+----------
+
+The ring pins are sampled and driven at the rising edge of ring_clk. The delays below are counted from
+the edge n that samples a byte on ring_in to the edge that drives the resulting byte on ring_out.
+
+========================================================  ============================================
+event                                                     ring_out driven from edge
+========================================================  ============================================
+forwarded byte                                            n + 1 (two cycles from pin to pin)
+response byte 0 after the last byte of a request to a     n + 2
+ring-domain register or an unknown address, or to a
+compute-domain register while the compute domain is
+seen in reset
+response byte 0 after the last byte of a request to a     n + 6, or n + 7 when the acknowledge meets a
+compute-domain register                                   ring_clk edge in its synchronizer
+========================================================  ============================================
+
+The response bytes follow in consecutive cycles, and ring_out_frame is high with byte 0 alone. After an
+access to a ring-domain register the next packet can therefore start at edge n + 7.
+
+6 Register map
+==============
+
+Registers hold 24-bit data. The map is listed below. A ring-domain register answers in any state of the
+compute domain. A compute-domain register is reached through the handshake into the compute domain and
+is refused with status 1 while that domain is in reset.
+
+=============  ================  =======  ======  ================  =====================================
+address        name              domain   access  reset             content
+=============  ================  =======  ======  ================  =====================================
+0x00           ID                ring     RO      0x4B4400 + LANES  identification (0x4B4408)
+0x01           CONTROL           compute  RW      0x000000          bit 0 HOLD, no new detection starts
+                                                                    while set
+0x02           STATUS            compute  RO      0x000001          bit 0 IDLE, bit 1 HOLD, bit 2 bank A
+                                                                    full, bit 3 bank B full, bit 4
+                                                                    result pending
+0x03           DETECTIONS        compute  RO      0x000000          results sent, wraps at 2^24
+0x04           ERRORS            compute  RO      0x000000          11:0 framing errors, 23:12 TUSER
+                                                                    errors, each saturating
+0x05           COEF_LATENCY      compute  RO      0x000000          3:0 largest coefficient latency since
+                                                                    reset, 7:4 the last one
+0x06           DETECTION_CYCLES  compute  RO      0x000000          cycles from the start of the last
+                                                                    good detection to the hand-over of
+                                                                    its result to the output
+0x07           REFUSED           ring     RW      0x000000          7:0 refused in compute reset, 15:8
+                                                                    refused weight writes, 23:16 dropped
+                                                                    packets, each saturating, a write
+                                                                    clears all three
+0x08           SCRATCH           ring     RW      0x000000          free for ring tests
+0x80 to 0xE0   WEIGHT[k]         compute  RW      T[k]              k = address - 0x80, 18-bit, read
+                                                                    sign-extended to 24 bits
+=============  ================  =======  ======  ================  =====================================
+
+Any other address answers status 3 and reads 0. The register fields behave as follows.
+
+- CONTROL keeps bit 0 of a write, and its other bits read 0.
+- STATUS.IDLE is high while the core has no detection in progress. Bank A full and bank B full are set
+  at edge a + 3 when edge a transfers the packet's last beat, good or failed, and clear when the core
+  releases the bank. Result pending is high while a committed result is not yet fully transferred on
+  m_axis.
+- DETECTIONS counts every result packet, header-only ones included, one edge after the transfer of its
+  last beat.
+- ERRORS counts a packet at edge a + 3, in both fields when both checks fail.
+- REFUSED 7:0 counts status 1 responses and 15:8 status 2 responses. A write to REFUSED clears all three
+  counters whatever its data, and a count in the cycle of the clear is lost.
+- A weight write is done only while CONTROL.HOLD and STATUS.IDLE are both set in the cycle in which the
+  compute half performs it, and a detection uses the table as it is when the detection starts. A write
+  keeps bits 17:0 of the data.
+
+The weight reset values T[k] = round(65536 cos(2 pi k / 384)) are listed below, eight to a row, starting
+at the address given.
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+address  +0      +1      +2      +3      +4      +5      +6      +7
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+0x80     65536   65527   65501   65457   65396   65317   65220   65107
+0x88     64975   64827   64661   64477   64277   64059   63824   63572
+0x90     63303   63017   62714   62394   62058   61705   61336   60950
+0x98     60547   60129   59694   59244   58777   58295   57798   57284
+0xA0     56756   56212   55653   55080   54491   53888   53271   52639
+0xA8     51993   51333   50660   49973   49273   48559   47832   47093
+0xB0     46341   45577   44800   44011   43211   42399   41576   40741
+0xB8     39896   39040   38173   37297   36410   35513   34607   33692
+0xC0     32768   31835   30893   29944   28986   28020   27047   26067
+0xC8     25080   24086   23085   22078   21066   20048   19024   17995
+0xD0     16962   15924   14882   13835   12785   11732   10676   9616
+0xD8     8554    7490    6424    5356    4286    3216    2144    1072
+0xE0     0
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+7 Resets at the ports
+=====================
+
+Both resets are synchronous and active low, and each is sampled at the rising edge of its own clock. The
+behaviour at the ports is listed below, with edges counted in the reset's own clock.
+
+==========================================  ==============================================================
+event                                       behaviour at the ports
+==========================================  ==============================================================
+rst_n first sampled low at edge j           the compute domain is in reset from edge j + 1. s_axis_tready
+                                            and m_axis_tvalid are driven low at edge j + 1 and stay low
+                                            for the whole reset. A snapshot or result beat transferred at
+                                            edge j + 1 is lost with its packet.
+rst_n sampled high at edges k to k + 23     the compute domain leaves reset at edge k + 24, so a reset of
+                                            any length lasts at least 24 cycles. s_axis_tready can be
+                                            driven high at edge k + 24, and the first beat can be
+                                            transferred at edge k + 25. m_axis_tvalid stays low until the
+                                            first new result.
+ring_rst_n first sampled low at edge r      the ring domain is in reset from edge r + 1. ring_out_frame
+                                            and ring_out_data are driven low at edge r + 1 and stay low
+                                            for the whole reset. Input bytes are ignored.
+ring_rst_n first sampled high at edge k     the ring reset ends, and the byte sampled at edge k is the
+                                            first one taken, so a packet can start there.
+==========================================  ==============================================================
+
+The rest of a packet that a compute reset cuts short is taken as a new packet and ends as a framing
+error. The ring node sees the compute reset through a two-flop synchronizer. It answers status 1 to a
+compute-domain request whose last byte is sampled from the second ring_clk edge after the compute reset
+starts up to the first ring_clk edge after the reset ends, give or take one edge at the synchronizer.
+While the ring domain is in reset the compute domain runs on, both streams work, and HOLD and the weight
+table keep their values. The effect of each reset on the other domain is given in the specification,
+section 6.
+
+8 Concurrent requests
+=====================
+
+The cases in which two requests meet on one address or resource are listed below with their outcome.
+Where either request may come first and both outcomes are correct, the order is free.
+
+=============================================  ==============================================================
+case                                           outcome
+=============================================  ==============================================================
+weight write while a detection runs or         refused with status 2, counted in REFUSED 15:8, the table is
+HOLD is clear                                  unchanged
+weight write with HOLD and IDLE set            done, the next detection to start uses the new value
+write that sets HOLD in the cycle in which a   the detection runs to its end, STATUS.IDLE shows when it has
+detection starts                               finished, and the next one waits until HOLD is cleared
+ring read and write to one register            served one at a time in arrival order, and a request that
+                                               arrives while another is served is dropped
+ring read of a counter or of STATUS in the     the read returns the value before or after the change, the
+cycle in which it changes                      order is free
+write to REFUSED in the cycle in which a       the clear wins and the count is lost
+refusal or a drop is counted
+detection arriving while both banks are full   s_axis_tready stays low and the detection waits, it is not
+                                               dropped
+result backpressure while the next result      the core writes no entry until the last beat of the previous
+completes                                      result is in the output register, so no result is lost or
+                                               reordered, and the interval between results grows by the wait
+compute-domain access while the compute        refused with status 1, counted in REFUSED 7:0
+domain is in reset
+ring-domain access while the compute domain    served normally
+is in reset
+stream beat while the compute domain is in     not transferred, s_axis_tready and m_axis_tvalid are low
+reset
+ring packet while the ring domain is in reset  ignored, ring_out_frame and ring_out_data are low
+compute reset during a compute-domain access   status 1 if the ring node sees the reset before the
+                                               acknowledge, else status 0 with the response, the order is
+                                               free. The register holds its reset value after the reset in
+                                               both cases, so a HOLD write in flight never leaves HOLD set.
+ring reset during a compute-domain access      no response is sent. A write whose last byte was sampled at
+                                               edge n is not done if ring_rst_n is first sampled low at edge
+                                               n + 1 or earlier, and may or may not be done (order free) if
+                                               it is first sampled low later, so the master reads the
+                                               register back.
+ring access in the first cycle after a reset   served as in operation, with status 1 for a compute-domain
+                                               register until the ring node sees the compute reset end
+stream beat in the first cycle after the       transferred at edge k + 25 as beat 1 of a new packet
+compute reset
+=============================================  ==============================================================

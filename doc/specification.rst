@@ -1,0 +1,644 @@
+==========================
+Kanjira-DOA specification
+==========================
+
+1 Design
+========
+
+Kanjira-DOA estimates the directions of arrival of the targets in one radar detection by beamspace
+ESPRIT. It is the angle-of-arrival solver of the 4D imaging radar SoC and is hardened as one flat ASAP7
+block with a 1.0 GHz compute clock, a 250 MHz configuration ring clock and nine SRAM macros. The plan
+sizes it at about 50,000 placed standard cells, and section 9 gives the figures of its synthesis.
+
+For each flagged detection the detection stage sends 16 snapshots of 192 virtual channels on a 128-bit
+AXI4-Stream, together with the detection ID, the coarse beam index c and the model order d (1 to 8). The
+block projects the snapshots onto the 16 adjacent DFT beams c - 8 to c + 7, forms the real 16 x 16
+beamspace covariance, builds a d-dimensional signal subspace by Lanczos iteration with full
+reorthogonalization, and solves the real invariance equation for the d x d matrix Psi by normal
+equations. Psi leaves on a 64-bit AXI4-Stream to the DSP cluster, which extracts its eigenvalues and the
+angles.
+
+All phases share one row of LANES multiply-accumulate lanes (LANES = 8, and only 6, 8 or 12 are
+accepted, because only these divisors of 192 keep the projection at 196,608 / LANES cycles). Two
+snapshot banks let the next detection arrive while the current one is projected, and the result output
+holds one complete result while the lanes start the next detection. Under back-to-back input at d = 8
+and LANES = 8 the results leave at intervals of at most 28,000 cycles, about 35,700 detections per
+second. Configuration and status travel on a daisy-chained register ring in the ring clock domain. The
+ports, packets and registers are specified in the interface document.
+
+The arithmetic is defined bit for bit by the reference model (model/kanjira_model.py). Section 3 states
+it in words and formulas, and the RTL output must equal the model's for any input.
+
+2 Units
+=======
+
+Each unit is one module in a file of the same name under rtl/. SRAMs, clock gates and synchronizers are
+instantiated only through their wrappers (kdoa_sram_256x128, kdoa_sram_256x34, kdoa_sram_128x64,
+kdoa_clock_gate and kdoa_sync). The units are listed below.
+
+==================  ===================  ==============================================================
+unit                module               function
+==================  ===================  ==============================================================
+top                 kanjira_doa          ports and wiring, LANES check
+reset control       kdoa_reset_ctrl      reset registration, the 24-cycle stretch, cross-domain resets
+snapshot input      kdoa_snapshot_input  accepts beats into the free bank, checks framing and TUSER,
+                                         records the peak sample magnitude
+snapshot banks      kdoa_snapshot_banks  two banks of three 256 x 128 macros, ping-pong
+core                kdoa_core            lanes and spine, Y, R and basis macros
+main sequencer      kdoa_sequencer       projection and covariance, then hands the lanes to the phase
+                                         sequencers
+Lanczos sequencer   kdoa_seq_lanczos     basis with reorthogonalization and restarts
+solve sequencer     kdoa_seq_solve       invariance rows, normal equations, elimination, back
+                                         substitution, result entries
+lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accumulators, magnitude
+                                         detector, two-stage shift and round
+multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
+lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
+                                         slice of the basis
+shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
+weight table        kdoa_weight_table    97 x 18-bit registers, one read port for each lane
+reduction           kdoa_reduction       adder tree over the lanes' partial sums
+coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
+broadcast           kdoa_broadcast       register stages from the spine to all lanes
+reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
+result output       kdoa_result_output   one complete result, m_axis
+ring node           kdoa_ring_node       ring protocol, ring-domain registers, handshake ring half
+configuration       kdoa_config          compute-domain registers, handshake compute half
+==================  ===================  ==============================================================
+
+The weight table, reduction, coefficient former, broadcast, reciprocal unit and the three sequencers
+form the spine at the centre of the lane row. The lane pipeline latencies are collected in the package
+kdoa_core_pkg. Element k of a 16-element vector is held by lane k mod LANES.
+
+3 Number formats and rounding
+=============================
+
+3.1 Formats
+-----------
+
+All words are two's complement. The formats are listed below. Exponents that leave the block are in the
+result header, and the others live only inside the sequencer.
+
+==========================  ======  ==================================  ==========================
+quantity                    bits    scale                               exponent
+==========================  ======  ==================================  ==========================
+input sample I, Q           16      integer                             none
+weight table entry T[k]     18      16 fraction bits                    none
+product                     36      exact                               none
+accumulator                 48      exact, saturating                   none
+reduction sum               52      exact                               none
+beamspace snapshot Y        17      Re and Im, one 34-bit word          e_Y, header bits 46:41
+covariance R                18      symmetric, 136 distinct entries     e_R, header bits 52:47
+basis vector p_t            18      largest magnitude 2^16 to 2^17      dropped (section 3.10)
+weighted basis p~_t         18      p~_t 2^a_t near p_t / norm(p_t)^2   a_t, internal
+coefficient h, l            18      f fraction bits                     f, internal
+reciprocal q                18      1/m approximates q 2^(s-33)         s in 0 to 16, internal
+F1, F2                      18      (G p) / 2^17                        none
+normal matrix [A, B]        18      (F^T F) / 2^v                       v, internal
+Psi                         18      13 fraction bits                    -13, header bits 33:28
+==========================  ======  ==================================  ==========================
+
+3.2 Rounding
+------------
+
+All rounding points use one operator. For an integer x, a shift k and a width b,
+
+::
+
+    W_b(x, k) = sat_b( rne(x / 2^k) )     for k > 0
+    W_b(x, k) = sat_b( x * 2^-k )          for k <= 0
+
+where rne rounds to nearest with ties to even and sat_b clamps to [-2^(b-1), 2^(b-1) - 1]. W without a
+subscript is W_18. bitlen(x) is the number of bits of ``|x|`` (bitlen(0) = 0). Sums and products before
+a rounding point are exact, because no accumulator or reduction sum reaches 2^47 for any input. The
+results therefore do not depend on LANES.
+
+3.3 Weights and phases
+----------------------
+
+The weight table holds T[k] = round(65536 cos(2 pi k / 384)) for k = 0 to 96 after reset (the values are
+listed with the register map in the interface document). A phase phi is taken modulo 384, and the pair
+(C, S), which stands for 65536 (cos, sin) of 2 pi phi / 384, is read from the quarter wave as follows.
+
+=================  ===============  ===============
+phi mod 384        C                S
+=================  ===============  ===============
+0 to 96            T[phi]           T[96 - phi]
+97 to 192          -T[192 - phi]    T[phi - 96]
+193 to 288         -T[phi - 192]    -T[288 - phi]
+289 to 383         T[384 - phi]     -T[phi - 288]
+=================  ===============  ===============
+
+Beam indices are the integers m = c - 8 + i for i = 0 to 15 and are not wrapped at 0 or 191. Only the
+phase is reduced modulo 384, so a beam m below 0 or above 191 has the weights of beam m + 192 or m - 192
+negated.
+
+3.4 Projection and e_Y
+----------------------
+
+The snapshot input records the peak magnitude P, the largest ``max(|I|, |Q|)`` over the 3,072 samples of
+the packet (0 to 32,768). The Y exponent is fixed before the first Y word is rounded.
+
+::
+
+    e_Y = bitlen(272 P)
+    phi(m, n) = m (2n - 191) mod 384,  (C, S) = table pair of phi
+    Yr[i][s] = W_17( sum over n of ( I[s][n] C + Q[s][n] S ), e_Y )
+    Yi[i][s] = W_17( sum over n of ( Q[s][n] C - I[s][n] S ), e_Y )
+
+for beam i = 0 to 15 (m = c - 8 + i), snapshot s = 0 to 15 and channel n = 0 to 191. This is the product
+of the sample with the phase-centred weight exp(-j pi m (2n - 191) / 192), which makes the beamspace
+manifold real. The factor 272 is 192 sqrt(2) rounded up, the projection's gain bound, so with the
+nominal table ``|Y|`` stays below 2^16 and the Y words do not saturate. In input units
+``Y = (Yr + j Yi) 2^(e_Y - 16)``.
+
+3.5 Covariance and e_R
+----------------------
+
+The R exponent is derived from the peak Y mantissa P_Y, the largest ``|Yr|`` or ``|Yi|`` of the
+detection.
+
+::
+
+    e_R = max(0, 2 bitlen(P_Y) - 12)
+    R[i][j] = R[j][i] = W( sum over s of ( Yr[i][s] Yr[j][s] + Yi[i][s] Yi[j][s] ), e_R )
+
+for i >= j. A sum of 32 products is at most 32 P_Y^2, below 2^(2 bitlen(P_Y) + 5), and R does not
+saturate. R represents Re(Y Y^H) = R 2^(e_R + 2 e_Y - 32) in input units, summed over the 16 snapshots.
+
+3.6 Coefficient former
+----------------------
+
+The spine turns an exact sum g with a binary scale e (the value g 2^e) into an 18-bit coefficient with f
+fraction bits, where f is held within [f_min, f_max].
+
+::
+
+    former(g, e, f_min, f_max):
+        g = 0:   h = 0, f = f_max
+        else:    f = min(f_max, max(f_min, 17 - bitlen(g) - e))
+                 h = W(g, -(e + f))
+
+h 2^-f then approximates g 2^e. The basis uses f_min = 15 and f_max = 29, and the elimination of the
+solve uses f_min = 0 and f_max = 29. The back substitution calls it with e = -13 and f_min = f_max = 13,
+which returns its 18-bit input unchanged with f = 13.
+
+3.7 Reciprocal unit
+-------------------
+
+The reciprocal unit takes an 18-bit mantissa m and returns (q, s) with 1/m close to q 2^(s - 33).
+
+::
+
+    m = 0:   q = 0, s = 0
+    else:    M = min(|m|, 2^17 - 1)
+             s = 17 - bitlen(M)                      (0 to 16)
+             N = M 2^s                                (2^16 to 2^17 - 1)
+             q = sign(m) min( rne(2^33 / N), 2^17 - 1 )
+
+Note that m = -2^17 is taken as -(2^17 - 1), and N = 2^16 gives the clamped q = 2^17 - 1.
+
+3.8 Lanczos basis with full reorthogonalization
+-----------------------------------------------
+
+The basis holds d vectors p_0 to p_(d-1) of 16 elements. Its starting vectors come from the columns of R
+in the fixed order 8, 9, 7, 10, 6, 11, 5, 12, 4, 13, 3, 14, 2, 15, 1, 0, taken by one pointer that
+advances over the whole detection and uses no column twice. Step t forms a source vector v, where v is
+the next column (t = 0) or the exact product v_k = sum over j of R[k][j] p_(t-1)[j] (t >= 1). The source
+is reorthogonalized by modified Gram-Schmidt against all vectors accepted so far, in the order of
+acceptance.
+
+::
+
+    L   = bitlen(max |v_k|),  sigma = max(0, L - 15)
+    w_k = W(v_k, sigma),       b0 = L - sigma
+    for each accepted vector i:
+        g      = sum over k of p~_i[k] w_k
+        (h, f) = former(g, a_i, 15, 29)
+        w_k    = W(w_k 2^f - h p_i[k], f)
+    accepted if max |w_k| > 0 and bitlen(max |w_k|) >= b0 - 8
+
+The loss threshold of 8 bits is the restart rule. A rejected w sets the restart flag, the next column in
+the order becomes the source, and the reorthogonalization is repeated against the same accepted vectors.
+If the order is exhausted first, the basis ends with fewer than d vectors, the rank flag is set and the
+missing vectors are zero. Step t + 1 always multiplies R by the vector accepted at step t, whether it
+came from a product or from a column.
+
+An accepted w is normalized by a left shift (none when its largest magnitude is already 2^17), and each
+vector except the last gets its weighted copy with the reciprocal unit.
+
+::
+
+    p_t[k]  = w_k 2^max(0, 17 - bitlen(max |w_k|))
+    N_t     = sum over k of p_t[k]^2,   nu = max(0, bitlen(N_t) - 17)
+    (q, s)  = reciprocal( W(N_t, nu) )
+    p~_t[k] = W(p_t[k] q, 17),           a_t = s - 16 - nu
+
+so that ``p~_t 2^a_t`` approximates ``p_t / |p_t|^2`` and ``g 2^a_i`` is the Gram-Schmidt coefficient
+``(p_i . w) / |p_i|^2``. The coefficient lies within +-2, because ``|w|`` is at most 4 times 2^15 and
+``|p_i|`` is at least 2^16. Step t makes t dot products, and each restart repeats them.
+
+3.9 Solve
+---------
+
+The invariance rows come from the same table. For r = 0 to 14 and m = c - 8 + r, G1 has the entries C(m)
+and C(m + 1) in columns r and r + 1 of row r, and G2 has S(m) and S(m + 1), where (C(m), S(m)) is the
+table pair of phase m, which stands for 65536 (cos, sin) of m pi / 192. For 48 <= c < 144 the two are
+exchanged (form flag X = 1). With the basis mantissas as columns,
+
+::
+
+    F1[r][i] = W( G1[r][r] p_i[r] + G1[r][r+1] p_i[r+1], 17 )        F2 likewise with G2
+    D        = max over i of ( sum_r F1[r][i]^2, sum_r F2[r][i]^2 )
+    v        = max(0, bitlen(D) - 17)
+    M[i][j]     = W( sum_r F1[r][i] F1[r][j], v )        A, j = 0 to d-1
+    M[i][d + j] = W( sum_r F1[r][i] F2[r][j], v )        B, j = 0 to d-1
+
+The augmented matrix ``[A | B]`` is reduced without pivoting, and Psi follows by back substitution.
+
+::
+
+    for k = 0 to d-1:
+        (q_k, s_k) = reciprocal(M[k][k])          q_k = 0 sets the singular flag
+        for i = k+1 to d-1:
+            (l, f) = former(M[i][k] q_k, s_k - 33, 0, 29)
+            M[i][j] = W(M[i][j] 2^f - l M[k][j], f)            j = k+1 to 2d-1
+    for k = d-1 down to 0:
+        b[x] = M[k][d + x]                                     x = 0 to d-1
+        b[x] = W(b[x] 2^13 - M[k][j] Psi[j][x], 13)            j = k+1 to d-1, in order
+        Psi[k][x] = W(b[x] q_k, 20 - s_k)
+
+A zero pivot leaves the rows below it unchanged and its own row of Psi zero. The saturated flag is set
+when any rounding of the solve saturates (F1, F2, M, l, the updates and Psi). Roundings of the
+projection, covariance and basis are not reported.
+
+3.10 Form of Psi and the scaling S
+----------------------------------
+
+Psi 2^-13 is the least-squares solution of G1 P Psi = G2 P (of G2 P Psi = G1 P when X = 1), where P =
+[p_0 ... p_(d-1)] holds the basis mantissas. A target whose phase advances by mu radians per channel
+gives an eigenvalue near tan(mu / 2), or cot(mu / 2) when X = 1. The exchange keeps the entries bounded
+near the endfire beam c = 96, where column 8 of G1 is zero.
+
+Because each basis step drops the exponents of R and of the previous vector, the columns of P carry
+arbitrary scales. Let P = Q S with Q orthonormal and S upper triangular (the QR factorization of P).
+Then Psi = S^-1 Psi0 S, where Psi0 is the solution for the orthonormal basis Q, and Psi has the same
+eigenvalues as Psi0. Because the basis is fully reorthogonalized, S is diagonal up to rounding,
+``S = diag(|p_0|, ..., |p_(d-1)|)``, so ``Psi[i][j] = Psi0[i][j] |p_j| / |p_i|``. Eigenvectors of Psi
+are those of Psi0 scaled by S^-1. The exponents e_Y and e_R in the header describe the signal level and
+do not enter Psi.
+
+3.11 Result flags
+-----------------
+
+The header carries six flags, listed below with the condition that sets each.
+
+=========  ====  ========================================================================
+flag       bit   set when
+=========  ====  ========================================================================
+framing    35    the packet length was not 768 beats, or tlast was not on beat 768 alone
+tuser      36    order outside 1 to 8, beam above 191, or TUSER not equal on all beats
+restart    37    at least one w was rejected by the restart rule
+rank       38    the column order ran out with fewer than d basis vectors
+singular   39    a pivot M[k][k] of the elimination was zero
+saturated  40    a rounding of the solve saturated
+=========  ====  ========================================================================
+
+A packet with framing or tuser set yields the header alone, as described in section 5. An all-zero
+detection sets restart, rank and singular (header flags 0x1C) and gives Psi = 0.
+
+4 Phases and cycle schedule
+===========================
+
+The phases of one detection run in order on the shared lanes, and the result drains from the output
+while the next detection runs. The figures below are the output of the cycle schedule
+(``python3 model/kanjira_schedule.py``) at LANES = 8 and d = 8 without restarts, beside the plan's
+budget for each phase.
+
+=============  ==============================================================  ==============  ========
+phase          work                                                            budget          schedule
+=============  ==============================================================  ==============  ========
+projection     16 x 16 x 192 complex products, lane l takes channels           24,576 + fill   24,576
+               n = l mod LANES, partial sums meet in the reduction
+covariance     136 entries of 32 real products, lane j holds beam row j,        784 + 72        789
+               R written into both macros as it is formed
+Lanczos        column 8, then d - 1 steps of R p and reorthogonalization       1,250           1,524
+solve          F1, F2, A and B, elimination and back substitution              650             702
+rest           all phases but the projection                                   3,424           3,015
+detection      steady-state interval between results                           28,000          27,591
+=============  ==============================================================  ==============  ========
+
+The requirement bounds the steady-state interval between results under back-to-back input at d = 8,
+which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it at all three lane counts,
+with 409 cycles to spare at LANES = 8, 521 at 12 and 20 at 6. The latency from a detection's first input
+beat to its last result beat adds the 768 input beats, because the projection waits for the bank's peak
+magnitude, and is reported separately.
+
+The testbench's workload run (test=workload) measured the figures below, at 6 and 12 lanes with the
+parameter's default changed in a copy of the top. The measured interval is 31 to 37 cycles longer than
+the schedule's count, and at LANES = 6 it is 17 cycles over the bound, so that run fails before it reads
+the coefficient latency.
+
+=====  ================  ======  ==================  ===================
+LANES  interval, cycles  bound   first beat to last  coefficient latency
+=====  ================  ======  ==================  ===================
+6      36,209            36,192  37,004              not read
+8      27,626            28,000  28,421              5
+12     19,318            19,808  20,113              5
+=====  ================  ======  ==================  ===================
+
+A restart repeats one reorthogonalization from a new column, which costs 28 + 14 t cycles at LANES = 8
+with t vectors accepted. A detection can restart at most 15 times. The worst case, all 15 restarts at
+the last step of d = 8 followed by zero vectors for the rest of the basis, adds 2,098 cycles at
+LANES = 8. The bound therefore holds at LANES = 8 and d = 8 for up to three restarts at the last step,
+and more restarts lengthen that detection's interval. Restarts come from inputs with fewer than d
+independent targets or with a target that is not coupled to beam c, and the header reports them.
+
+The coefficient latency is the number of cycles from the cycle in which the lanes make the last
+accumulate of a reorthogonalization dot product to the cycle in which its rounded coefficient h is in
+the multiplier input register of all lanes. It must not exceed 5, and the stages are given below. The
+sequencer measures it for every coefficient h and records the largest and the last value (register
+COEF_LATENCY). The row multipliers and back-substitution coefficients of the solve reach the lanes on
+the data bus and are not counted.
+
+=====  ==============================================================
+cycle  stage
+=====  ==============================================================
+1      lane partial sums travel to the spine, first tree level
+2      remaining tree levels, 52-bit sum register
+3      leading-zero count and normalizing shift
+4      round to nearest even, coefficient register at the spine
+5      broadcast to the multiplier input register of all lanes
+=====  ==============================================================
+
+5 Error behaviour
+=================
+
+The snapshot input checks the framing and TUSER of each packet by the rules of the interface document,
+section 3.3. A packet with tlast before beat 768 ends there, and one without tlast on beat 768 is
+accepted and discarded up to its tlast. A failed packet still occupies its bank, which the core releases
+as soon as it takes the packet. Its result is the header beat alone, with the flags and the TUSER fields
+of the packet's first beat (interface document, section 4.2). ERRORS counts framing and TUSER errors
+separately.
+
+Numerical conditions do not stop a detection. A rejected basis vector restarts from the next column, a
+basis short of d vectors is padded with zero vectors, and a zero pivot gives a zero row of Psi. Each is
+reported by its flag (section 3.11), and the result always has its full length.
+
+A weight write while the datapath is not held idle is refused and counted. Section 6 gives the effect of
+each reset.
+
+6 Resets
+========
+
+The compute domain has the synchronous reset rst_n and the ring domain ring_rst_n, both active low and
+registered at the edge of their own clock. The internal compute reset stays asserted until rst_n has
+been high for 24 consecutive clk cycles, and the stream ports follow it in the same cycle. The stretch
+makes even a one-cycle compute reset last at least 24 ns, longer than the ring domain's two-flop
+synchronizer needs to see it, and a ring access in flight is therefore not replayed after a short reset.
+Each domain's reset is synchronized into the other domain by kdoa_sync.
+
+A ring access to a compute-domain register crosses by a four-phase handshake. The ring node holds the
+address, data and write bundle and lowers request_n, the compute half captures the bundle, performs the
+access, registers the response and lowers acknowledge_n, and both lines return high before the next
+access. Either reset clears both halves. Each synchronizer resets to 0, which reads as the other line
+still low, so after a reset each half waits until it has seen the other idle, and a request raised
+before a reset is not served after it. The ring node ends an access with status 1 as soon as it sees the
+compute reset, also when the acknowledge arrives in the same cycle, because the reset undoes the access.
+An access acknowledged before the ring node sees the reset is answered normally, and its response
+registers are not reset for that reason. A write is performed only while the compute half does not see
+the ring reset. The effect of each reset alone is listed below.
+
+==========================  ====================================  ====================================
+port or unit                compute reset alone                   ring reset alone
+==========================  ====================================  ====================================
+s_axis_tready               low                                   unaffected
+snapshot input and banks    partial packet dropped, both banks    unaffected
+                            empty
+m_axis_tvalid               low, a result in the output is        unaffected
+                            discarded and its packet cut short
+core                        detection abandoned, all registers    unaffected
+                            at reset values
+compute registers           CONTROL, counters and weight table    unaffected, HOLD and the table keep
+                            at reset values                       their values
+ring_out_frame,             forwarding and responses continue     low
+ring_out_data
+ring input                  ring-domain registers served,         ignored
+                            compute accesses answered status 1
+ring registers              unaffected                            REFUSED and SCRATCH at reset values
+compute access in flight    status 1, or status 0 if it was       no response, the write done or not
+                            acknowledged first, the register at   done
+                            its reset value in both cases
+==========================  ====================================  ====================================
+
+After the compute reset ends, the first accepted beat is beat 1 of a new detection, and a ring access to
+a compute register is served normally once the ring node has seen the reset end, 2 to 3 ring_clk cycles
+later. After the ring reset ends, the first frame pulse starts a new packet. The exact cycles at the
+ports are given in the interface document.
+
+7 Clocks and modes
+==================
+
+The compute clock clk runs at 1.0 GHz and the ring clock ring_clk at 250 MHz. They are asynchronous.
+Only configuration reads and writes and the two resets cross between them, through the handshake and
+synchronizers of section 6. Every path between the two clocks is bounded to 1 ns without clock latency,
+one compute period, so the held bundle and the response settle long before their request or acknowledge
+leaves its synchronizer, and hold is not checked on these asynchronous paths. The sign-off modes are
+listed below.
+
+=====  =======  ==========  ===============  ========================================
+mode   scan_en  clk period  ring_clk period  use
+=====  =======  ==========  ===============  ========================================
+func   0        1.0 ns      4.0 ns           operation
+shift  1        10 ns       10 ns            scan shift at 100 MHz, resets held inactive
+=====  =======  ==========  ===============  ========================================
+
+Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, with 30 ps setup
+and 8 ps hold uncertainty. The clock enters at the southwest corner with at most 350 ps insertion delay
+and 80 ps skew, the SRAM clock pins included. The port budgets are 400 ps on the s_axis ports, 500 ps on
+the m_axis ports and 1.6 ns on the ring ports, each way. Each accumulator loop completes its add and
+saturation in one cycle, with no multicycle path.
+
+8 Memories
+==========
+
+The nine macros are listed below. Each is single-ported through its wrapper and returns read data in the
+cycle after the address.
+
+==================  =================  ==========  ================================  ===============
+role                macro              words       content                           read by
+==================  =================  ==========  ================================  ===============
+snapshot bank A, B  fakeram_256x128,   256 x 128   one detection of 768 beats        projection
+                    three each
+beamspace Y         fakeram7_256x34    256 x 34    16 beams x 16 snapshots,          covariance
+                                                   {17-bit Yi, 17-bit Yr}
+covariance R        fakeram7_256x34    256 x 34    R, 18 bits a word                 basis products
+Lanczos basis       fakeram7_128x64    128 x 64    8 vectors x 16 elements, 18 bits  kept as a record
+==================  =================  ==========  ================================  ===============
+
+The covariance writes each entry of R into the R macro and, transposed, into words of the Y macro that
+it has already read, so the matrix-vector products read two entries of R a cycle and no copy phase is
+needed. The lane files hold the basis as well, because the reorthogonalization needs LANES elements a
+cycle, and the basis macro keeps a record of it at word 16 t + k. Beat b of a snapshot bank is held in
+macro b div 256 of the bank at word b mod 256. The banks are taken in the order A, B, A, B, and the core
+releases a bank as soon as its projection has read it. The SRAM Liberty views are typical only, and
+timing figures on SRAM paths are estimates.
+
+9 Floorplan
+===========
+
+The core area is derived from the synthesized standard-cell area A_cells and the 9,538 um2 of macros at
+a starting utilization of 53%, with a width 1.5 times the height. The height is rounded to the 0.27 um
+cell rows and the width to the 0.054 um sites, and the die adds a margin of 2.16 um on each side.
+flow/floorplan.py derives the outline and places the macros and pins from it.
+
+::
+
+    A_core = (A_cells + 9,538 um2) / 0.53
+    H      = sqrt(A_core / 1.5),   W = 1.5 H
+
+The outlines for the plan's estimate and for the synthesis of the complete RTL (``make synth``, 92,258
+standard cells and the nine macros) are listed below.
+
+====================  ==========  ===============  ==========  ==========
+case                  A_cells     core W x H       north band  south band
+====================  ==========  ===============  ==========  ==========
+plan estimate         8,500 um2   226.0 x 150.7    178.0 um    62.6 um
+synthesis             12,975 um2  252.3 x 168.2    178.0 um    79.9 um
+====================  ==========  ===============  ==========  ==========
+
+All macros have their pins on the west edge on M4, which only a horizontal wire can reach. Every macro
+therefore stands upright (R0, or MY to face east). The six snapshot macros are 16.7 x 84 um, and two of
+them stacked (168 um) would exceed H, so they stand in one row along the north edge. From west to east
+the row holds A0, A1, A2, the centre column, B0, B1 and B2. A1 and A2, and B0 and B1, face each other
+across pin channels of 12 um, A0 faces west and B2 east, and the backs of the others are 4 um apart. In
+the centre column Y and R face each other across a third 12 um channel that leads down to the spine, and
+the basis macro stands over Y facing the same channel. The row is 6 x 16.7 + 3 x 12 + 4 x 4 + 16.7 +
+8.9 = 178 um wide and is centred. Each macro has a halo of 6.48 um in x and 2.16 um in y and stands on a
+2.16 um grid in y, so its pins lie on M4 tracks and its halo ends on a row edge.
+
+The south band below the macros holds the datapath in the order of the data flow from west to east:
+LANES / 2 lanes, the spine, the other LANES / 2 lanes, and the result output at the east end next to the
+result pins. A channel of 4 um along the south edge is kept for the clock trunk and a strip of 6 um
+under the macros for hold buffers. When lane fences are made, each lane and the spine get a column as
+wide as the unit's synthesized area divided by the fence height and by a common density of 0.60 to 0.80,
+with 3 um between columns. In the synthesis a lane is 904 um2 and the spine 4,382 um2, of which the
+weight table with its LANES read ports is the largest part. They would fill 0.81 of their fences, so no
+fences are made, and the placement is guided by the macros and pins alone. The snapshot input is then
+drawn to the west pins and the ring node to the north-east, below the ring pins.
+
+The pins are listed below by edge.
+
+=====  =====  ==============================================================
+edge   layer  pins
+=====  =====  ==============================================================
+west   M4     s_axis ports, along the north band
+east   M4     m_axis ports, along the south band
+north  M5     ring ports, east of the snapshot macros
+south  M5     clk, rst_n and scan_en at the southwest corner, each scan_in
+              and scan_out pair above its chain's strip
+=====  =====  ==============================================================
+
+10 Power grid and IR drop
+=========================
+
+The grid is listed below. The block's supply pins are its M9 straps, and signals stay on M1 to M7.
+
+=========  ========  ========  ==========  =============================================
+layer      width um  pitch um  direction   use
+=========  ========  ========  ==========  =============================================
+M1, M2     0.018     0.54      horizontal  cell rails
+M5         0.12      5.4       vertical    straps, joined to the SRAMs' M4 supply pins
+M6         0.288     5.4       horizontal  straps
+M7         0.544     21.6      vertical    straps joining M6 to M8
+M8         1.6       21.6      horizontal  straps
+M9         1.6       21.6      vertical    straps and supply pins
+=========  ========  ========  ==========  =============================================
+
+The static IR drop must stay within 3% of the supply on each rail at the workload's power, which is
+21 mV on VDD and 21 mV on VSS at 0.7 V. The macros draw 1.2 mW for each snapshot macro and 0.8 mW for
+each other macro, 9.6 mW together, and the standard cells draw the power of the workload run. Because
+the block is one flat level, the whole 3% belongs to it and is not shared with a parent level. The
+lateral paths are short, because no cell is more than 10.8 um from an M9 strap or 2.7 um from an M5
+strap, and most of the drop is expected in the via stacks. The sign-off IR check measures the drop on
+the routed database, and its figure is recorded with the run.
+
+11 Design for test
+==================
+
+All flops are on scan chains. The 17 chains stay within one clock domain each and need no lockup latch.
+Chains 0 to 15 share the flops of the clk domain, about 1,050 each at the 17,073 registers of the
+synthesis, and chain 16 holds the flops of the ring_clk domain. Plain flops are swapped for the scan
+flops of the same drive and Vt after the floorplan, and the chains are stitched by location after the
+first global placement, each clk chain in one sixteenth of the core width. No chain ends on the first
+stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,
+and scan_in and scan_out are listed as inserted.
+
+The lane files, the weight table and the result buffer load rarely and sit behind clock gates, the
+library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate. The gate's test enable is scan_en, which lets
+gated registers shift, and its enable is ORed with the domain's reset, which lets a synchronous reset
+reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
+at 100 MHz and both resets are held inactive.
+
+12 Derivations
+==============
+
+12.1 FO4 delay
+--------------
+
+The FO4 delay is the delay of INVx1_ASAP7_75t_L driving four copies of itself in the slow LVT Liberty
+(SS, 0.63 V, 100 C). The load is four times the 0.599 fF of pin A, 2.40 fF. The input transition of each
+edge is the output transition of the opposite edge of an identical stage, found by iteration to a fixed
+point. The delay and transition tables are interpolated bilinearly in input transition and load, as the
+timer does, and the FO4 is the mean of the rise and fall delays. The figures below come from
+scripts/fo4.py.
+
+====================  ========
+quantity              value
+====================  ========
+rise transition       34.7 ps
+fall transition       27.8 ps
+rise delay            23.4 ps
+fall delay            21.1 ps
+FO4                   22.3 ps
+1.0 ns clock          44.9 FO4
+====================  ========
+
+Following "Architecture Evaluator's Work Bench and its Application to Microprocessor Floating Point
+Units" (Fu, Quach and Flynn), section 2.2, delays are normalized to FO4, which makes them comparable
+across technologies. The accumulator loop, estimated at about 660 ps in the design review, is about
+30 FO4 of the 44.9 FO4 cycle.
+
+12.2 Repeated wires
+-------------------
+
+"The Future of Wires" (Ho, Mai and Horowitz), section III, treats the delay of a repeated wire as linear
+in its length, at a delay per unit length proportional to the geometric mean of the wire's RC product
+and the FO1 gate delay. The first-order repeater model that the section builds on gives 2.13 sqrt(r c
+FO1) per unit length, with FO1 = FO4 / 3, for segments long enough that their distributed delay 0.4 r c
+l^2 equals a repeater stage, taken here as one FO1. With the per-layer resistance and capacitance of the
+ASAP7 platform, which the flow also uses to estimate parasitics, this gives the figures below
+(scripts/fo4.py).
+
+=====  ==========  =========  =====  ==========
+layer  r (ohm/um)  c (fF/um)  ps/um  segment um
+=====  ==========  =========  =====  ==========
+M4     20.3        0.189      0.360  69
+M5     19.3        0.172      0.334  75
+M6     11.9        0.176      0.265  94
+M7     12.5        0.147      0.249  100
+=====  ==========  =========  =====  ==========
+
+The plan puts the farthest lane about 100 um from the spine, so the coefficient broadcast spans about
+one segment and takes 27 ps (1.2 FO4) on M6 or 36 ps on M4, well inside its cycle (stage 5 of section
+4). At the synthesized outline of section 9 the outermost lane would reach about 115 um from the centre,
+41 ps on M4. The plan puts the farthest clock sink about 350 um from the clock pin, and a trunk on M6 of
+that length takes about 93 ps (4.2 FO4), which leaves about 257 ps of the 350 ps insertion budget for
+the tree below the trunk tap. At the synthesized outline the farthest sink, in the north-east corner, is
+W + H = 420 um away, 111 ps on M6, which leaves 239 ps.
+
+12.3 Flat timing
+----------------
+
+The block is hardened as one flat level, so flat timing across a hierarchy does not apply. Its timing is
+signed off on the one routed database with extracted parasitics.
