@@ -235,10 +235,14 @@ address        name              domain   access  reset             content
                                                                     good detection to the hand-over of
                                                                     its result to the output
 0x07           REFUSED           ring     RW      0x000000          7:0 refused in compute reset, 15:8
-                                                                    refused weight writes, 23:16 dropped
+                                                                    refused while busy, 23:16 dropped
                                                                     packets, each saturating, a write
                                                                     clears all three
 0x08           SCRATCH           ring     RW      0x000000          free for ring tests
+0x09           BASIS_INDEX       compute  RW      0x000000          6:0 word of the basis record that
+                                                                    the next BASIS_DATA read returns
+0x0A           BASIS_DATA        compute  RO      none              the basis record word BASIS_INDEX,
+                                                                    sign-extended from 18 bits
 0x80 to 0xE0   WEIGHT[k]         compute  RW      T[k]              k = address - 0x80, 18-bit, read
                                                                     sign-extended to 24 bits
 =============  ================  =======  ======  ================  =====================================
@@ -258,6 +262,14 @@ Any other address answers status 3 and reads 0. The register fields behave as fo
 - A weight write is done only while CONTROL.HOLD and STATUS.IDLE are both set in the cycle in which the
   compute half performs it, and a detection uses the table as it is when the detection starts. A write
   keeps bits 17:0 of the data.
+- The basis macro keeps the record of the last basis: word 16 t + k holds element k of basis vector t
+  (t = 0 to d - 1) of the last detection that reached the Lanczos phase, as an 18-bit two's complement
+  value. Words of vectors t >= d keep older contents and are undefined after power-up. A BASIS_DATA read
+  is answered only while STATUS.IDLE is set, with the word at BASIS_INDEX, and then increments
+  BASIS_INDEX (modulo 128), so that consecutive reads stream the record. While the core is busy the read
+  is refused with status 2, returns 0 and leaves BASIS_INDEX unchanged. A write to BASIS_DATA is
+  ignored, and answers status 0 while idle and status 2 while busy. BASIS_INDEX keeps bits 6:0 of a write. To read a consistent record, set CONTROL.HOLD and wait
+  for STATUS.IDLE.
 
 The weight reset values T[k] = round(65536 cos(2 pi k / 384)) are listed below, eight to a row, starting
 at the address given.
