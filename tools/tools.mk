@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# tools.mk : command lines of the team's EDA tools
+# ----------------------------------------------------------------------------
+# Included by the Makefile, which names none of these tools itself.
+
+THREADS            ?= 4
+
+# ============================================================================
+# Lint
+# ============================================================================
+# $(1): top, $(2): RTL files, $(3): trusted models of cells and macros
+LINT_RTL            = gatesyn lint --top $(1) --rules chip --portable --no-latches --no-async \
+                      --rising-only --no-three-state --empty-blackboxes $(addprefix --ours ,$(3)) $(2)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# $(1): output folder, $(2): SDC, $(3): RTL files
+SYNTHESIZE          = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) \
+                      > $(1)/synth.log 2>&1
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# $(1): top, $(2): file list, $(3): seed, $(4): plusargs
+SIMULATE            = poppy sim -f $(2) --top $(1) --seed $(3) --threads $(THREADS) $(4)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+# The flow runs every OpenROAD step in the layout tool.
+LAYOUT_EXE          = /usr/local/bin/laypnr
+FLOW_TOOL_VARS      = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+# $(1): Tcl script, run as OpenROAD runs it
+LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# $(1): layout netlist, $(2): synthesis stages, $(3): RTL files
+EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(BUILD)/equiv $(3)
