@@ -1,0 +1,246 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, layout, views and sign-off of kanjira_doa
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+TOP          = kanjira_doa
+SDC          = constraints/$(TOP).sdc
+SIGNOFF_CFG  = signoff/$(TOP).toml
+RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+BUILD        = build
+SYNTH_DIR    = $(BUILD)/synth
+FLOW_DIR     = $(BUILD)/flow
+RESULTS      = $(FLOW_DIR)/results/asap7/$(TOP)/base
+VIEWS_DIR    = $(BUILD)/views
+CI_DIR       = $(BUILD)/ci
+
+# ============================================================================
+# Layout flow
+# ============================================================================
+# The platform overwrites DONT_USE_CELLS in its own file, so the list goes on
+# the command line. DFFHQx4 has no scan twin and the ICGs come from the RTL.
+DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_ASAP7_75t_R
+
+# The flow would synthesize again on every call: its netlist and constraints
+# are taken as up to date, and a new netlist clears the stages behind it.
+FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+               -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all rtl-lint bench synth floorplan place cts route final gds views signoff ci clean
+.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
+all: gds
+
+# ============================================================================
+# RTL
+# ============================================================================
+# The clock-gate cell is declared by its ports alone, since the kit's model
+# holds a latch primitive that the RTL rules refuse.
+$(BUILD)/lint/cells.sv:
+	mkdir -p $(dir $@)
+	printf 'module ICGx1_ASAP7_75t_R (input logic ENA, input logic SE, input logic CLK, output logic GCLK);\nendmodule\n' > $@
+
+rtl-lint: $(BUILD)/lint/cells.sv
+	@unlisted="$(filter-out $(RTL),$(wildcard rtl/*.sv))"; \
+	  test -z "$$unlisted" || { echo "design.json does not list $$unlisted"; exit 1; }
+	$(call LINT_RTL,$(TOP),$(RTL),$(BUILD)/lint/cells.sv $(wildcard tb/models/*.sv))
+	verilator --lint-only --top-module $(TOP) $(RTL) tb/models/*.sv $(BUILD)/lint/cells.sv
+
+# Each run of the bench, as design.json lists them, with the clock period last.
+$(BUILD)/bench/files.f: design.json
+	mkdir -p $(dir $@)
+	printf '%s\n' $(RTL) tb/models/*.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(BENCH_FILES) > $@
+
+bench: $(BUILD)/bench/files.f
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	  { failed=0; while read -r plusargs; do \
+	      echo "== $$plusargs"; \
+	      $(call SIMULATE,$(BENCH_TOP),$<,1,$$plusargs +period_ns=1) > $(BUILD)/bench/run.log 2>&1; \
+	      tail -n 3 $(BUILD)/bench/run.log; \
+	      tail -n 1 $(BUILD)/bench/run.log | grep -q '^BENCH PASS' || failed=1; \
+	    done; exit $$failed; }
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: design.json $(RTL) $(SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTHESIZE,$(SYNTH_DIR),$(SDC),$(RTL))
+	python3 scripts/cell_mix.py $@ --depth 2 $(CELL_LEFS) --area $(SYNTH_DIR)/cell_area.txt --max-slvt 32 \
+	  | tee $(SYNTH_DIR)/cell_mix.txt
+
+# ============================================================================
+# Floorplan to final layout
+# ============================================================================
+$(FLOW_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
+	mkdir -p $(FLOW_DIR)
+	python3 flow/floorplan.py --area $(SYNTH_DIR)/cell_area.txt --out $(FLOW_DIR)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(SDC)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[1-6]_*
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $< $@
+
+floorplan: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/floorplan.mk
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+final: route
+	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
+
+gds: final
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Each corner's Liberty is written in a session of its own, with no driving
+# cell on the ports, so that the integrator's timing counts its own drivers.
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	VIEW_CORNER=abstract VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC) \
+	  $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/abstract.log 2>&1
+	python3 scripts/port_order.py rtl/$(TOP).sv $(VIEWS_DIR)/$(TOP)_written.v $(VIEWS_DIR)/$(TOP).v
+	rm $(VIEWS_DIR)/$(TOP)_written.v
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC) \
+	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The sign-off command, then the project's own checks of the targets that it
+# does not judge; both run, and either one failing fails the target.
+signoff: views
+	@failed=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	exit $$failed
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Bench and mutants, then the layout through placement and the checks on it.
+# Each step runs even when an earlier one failed, and the tally comes last.
+CI_STEPS     = ci-bench ci-place ci-equiv ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.bench --only lock,design,bench,mutants
+
+ci-place: place
+	mkdir -p $(CI_DIR)
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_DEF=$(CI_DIR)/placed.def CHECK_NETLIST=$(CI_DIR)/placed.v \
+	  KDOA_SDC=$(SDC) $(call LAYOUT_SCRIPT,flow/check_placed.tcl) > $(CI_DIR)/check_placed.log 2>&1 || \
+	  { grep '^FAIL' $(CI_DIR)/check_placed.log; exit 1; }
+	tail -n 1 $(CI_DIR)/check_placed.log
+
+ci-equiv:
+	$(call EQUIVALENCE,$(CI_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RTL))
+
+ci-early:
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.early --early $(CI_DIR)/placed.def
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Targets of the specification that the sign-off command does not judge. Each
+# check reads the final layout, prints its table and a verdict line, and fails
+# on a miss. checks-test shows each of them failing on a bad input.
+CHECKS_DIR    = $(BUILD)/checks
+FINAL_ODB     = $(RESULTS)/6_final.odb
+FINAL_SPEF    = $(RESULTS)/6_final.spef
+FINAL_DEF     = $(RESULTS)/6_final.def
+FINAL_NETLIST = $(RESULTS)/6_final.v
+XCHECK_PATCH  =
+CHECK_LAYOUT  = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) KDOA_SDC=$(SDC)
+CHECKS        = lane-report clock-report vt-mix scan-shift xcheck
+
+.PHONY: checks checks-test $(CHECKS)
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lane-report:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_LAYOUT) CHECK_REPORT=$(CHECKS_DIR)/lane_report.txt \
+	  $(call LAYOUT_SCRIPT,scripts/lane_report.tcl) > $(CHECKS_DIR)/lane_report.log 2>&1; \
+	  status=$$?; sed -n '/^lane /,$$p' $(CHECKS_DIR)/lane_report.log; \
+	  grep -q '^lane_report: PASS' $(CHECKS_DIR)/lane_report.log && test $$status -eq 0
+
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_LAYOUT) CHECK_REPORT=$(CHECKS_DIR)/clock_report.txt \
+	  $(call LAYOUT_SCRIPT,scripts/clock_report.tcl) > $(CHECKS_DIR)/clock_report.log 2>&1; \
+	  status=$$?; sed -n '/^corner /,$$p' $(CHECKS_DIR)/clock_report.log; \
+	  grep -q '^clock_report: PASS' $(CHECKS_DIR)/clock_report.log && test $$status -eq 0
+
+vt-mix:
+	python3 scripts/vt_mix.py $(FINAL_DEF)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan \
+	  --simulate '$(call SIMULATE,scan_shift_tb,{files},1,)'
+
+xcheck:
+	python3 scripts/xcheck.py --out $(CHECKS_DIR)/xcheck $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH)) \
+	  --simulate '$(call SIMULATE,xcheck_tb,{files},1,)'
+
+# Bad inputs: a loop with a register inside it and setup 400 ps tighter, one
+# flop clocked through eight extra buffers, a DEF over the SLVT share, a
+# netlist with a broken chain, a mixed chain and a loose flop, and RTL with a
+# register that lost its reset.
+checks-test:
+	mkdir -p $(CHECKS_DIR)/test
+	CHECK_ODB=$(FINAL_ODB) CHECK_BROKEN_ODB=$(CHECKS_DIR)/test/loop_broken.odb \
+	  $(call LAYOUT_SCRIPT,tests/cases/lane_break_loop.tcl) > $(CHECKS_DIR)/test/loop_broken.log 2>&1
+	CHECK_ODB=$(FINAL_ODB) CHECK_LATE_ODB=$(CHECKS_DIR)/test/clock_late.odb \
+	  $(call LAYOUT_SCRIPT,tests/cases/clock_late_sink.tcl) > $(CHECKS_DIR)/test/clock_late.log 2>&1
+	! $(MAKE) --no-print-directory lane-report CHECKS_DIR=$(CHECKS_DIR)/test \
+	  FINAL_ODB=$(CHECKS_DIR)/test/loop_broken.odb SDC=tests/cases/lane_tight.sdc
+	! $(MAKE) --no-print-directory clock-report CHECKS_DIR=$(CHECKS_DIR)/test \
+	  FINAL_ODB=$(CHECKS_DIR)/test/clock_late.odb
+	! $(MAKE) --no-print-directory vt-mix FINAL_DEF=tests/cases/vt_mix_bad.def
+	! $(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(CHECKS_DIR)/test FINAL_NETLIST=tests/cases/scan_bad.v
+	! $(MAKE) --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/test XCHECK_PATCH=tests/cases/xcheck_no_reset.patch
+	@echo "checks-test: every check failed on its bad input"

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# scan_swap.tcl : replace plain flops with scan flops
+# ----------------------------------------------------------------------------
+# The platform has no scan replacement that works on ASAP7, so each DFFHQNxN
+# is rebuilt as the SDFHxN of the same drive and Vt, under the same name. The
+# scan inputs stay open until the chains are stitched after global placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+set other_sequential {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name] && ![regexp {^SDFH} $master_name]} {
+      lappend other_sequential "[$inst getName] ($master_name)"
+    }
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 101 "no scan flop for $master_name"
+  }
+
+  # Record and rebuild
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$iterm isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set group [$inst getGroup]
+  set region [$inst getRegion]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
+  if {$region ne "NULL"} {
+    $region addInst $scan_inst
+  }
+  incr swapped
+}
+
+# Report
+puts "scan swap: $swapped flops now scan flops"
+if {[llength $other_sequential] > 0} {
+  foreach entry $other_sequential {
+    puts "scan swap: left as is, $entry"
+  }
+  utl::error FLW 102 "[llength $other_sequential] sequential cells have no scan replacement"
+}

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# lane_report.tcl : accumulator loop and broadcast slack by lane
+# ----------------------------------------------------------------------------
+# Environment: CHECK_ODB, CHECK_SPEF, KDOA_SDC, CHECK_REPORT (table, written).
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set failures {}
+
+# ============================================================================
+# Routed design at the slow corner
+# ============================================================================
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(CHECK_ODB)
+read_spef $::env(CHECK_SPEF)
+
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(KDOA_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Registers by name
+# ============================================================================
+# Four 48-bit accumulators and one 18-bit multiplier input register a lane
+set accumulator_bits 192
+set operand_bits     18
+set coefficient [get_cells -quiet u_core.u_coefficient.mantissa*]
+if {[llength $coefficient] == 0} {
+  lappend failures "no coefficient register matches u_core.u_coefficient.mantissa*"
+}
+
+set lanes {}
+foreach cell [get_cells -quiet u_core.g_lane*.u_lane.accumulator*] {
+  regexp {^u_core\.g_lane\[(\d+)\]} [get_full_name $cell] -> lane
+  dict lappend lanes $lane $cell
+}
+set lane_count [dict size $lanes]
+set expected {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend expected $lane
+}
+if {$lane_count ni {6 8 12} || [lsort -integer [dict keys $lanes]] ne $expected} {
+  lappend failures "accumulators match lanes [lsort -integer [dict keys $lanes]], not 6, 8 or 12 lanes from 0"
+}
+
+# ============================================================================
+# Slack and loop structure by lane
+# ============================================================================
+proc worst_slack {from to} {
+  set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+set rows {}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set accumulators [dict get $lanes $lane]
+  set operands [get_cells -quiet "u_core.g_lane\\\[$lane\\\].u_lane.operand_a*"]
+  if {[llength $accumulators] != $accumulator_bits || [llength $operands] != $operand_bits} {
+    lappend failures "lane $lane has [llength $accumulators] accumulator and [llength $operands] operand bits"
+  }
+
+  # A register inside the loop would leave no path from a bit to itself.
+  set broken 0
+  foreach cell $accumulators {
+    if {[llength [find_timing_paths -from $cell -to $cell -path_delay max]] == 0} {
+      incr broken
+    }
+  }
+
+  set loop [worst_slack $accumulators $accumulators]
+  set broadcast [worst_slack $coefficient $operands]
+  lappend rows [list $lane $loop [expr {[llength $accumulators] - $broken}] [llength $accumulators] $broadcast]
+
+  if {$broken > 0} {
+    lappend failures "lane $lane: $broken accumulator bits have no path to themselves"
+  }
+  foreach {name slack} [list "accumulator loop" $loop "coefficient broadcast" $broadcast] {
+    if {$slack eq ""} {
+      lappend failures "lane $lane: no $name path"
+    } elseif {$slack < 0} {
+      lappend failures "lane $lane: $name slack [format %.1f $slack] ps"
+    }
+  }
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+set table [format "%-5s %12s %14s %15s" lane "loop ps" "single-cycle" "broadcast ps"]
+foreach row $rows {
+  lassign $row lane loop closed total broadcast
+  set loop_text [expr {$loop eq "" ? "none" : [format %.1f $loop]}]
+  set broadcast_text [expr {$broadcast eq "" ? "none" : [format %.1f $broadcast]}]
+  append table "\n" [format "%-5s %12s %14s %15s" $lane $loop_text "$closed/$total" $broadcast_text]
+}
+puts $table
+set report [open $::env(CHECK_REPORT) w]
+puts $report $table
+close $report
+
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures] > 0} {
+  puts "lane_report: FAIL, [llength $failures] problems in $lane_count lanes"
+  exit 1
+}
+puts "lane_report: PASS, $lane_count lanes, every loop single-cycle and every slack non-negative"

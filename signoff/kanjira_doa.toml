@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# kanjira_doa.toml : sign-off configuration of the kanjira_doa block
+# ----------------------------------------------------------------------------
+include = "signoff/kanjira_doa.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/kanjira_doa.v"
+def   = "build/flow/results/asap7/kanjira_doa/base/6_final.def"
+gds   = "build/flow/results/asap7/kanjira_doa/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/kanjira_doa.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kanjira_doa.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+# Six snapshot bank macros, Y and R, and the Lanczos basis. The kit's models
+# OR a write into the old word, and the basis macro has none.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+# Ring to compute: a request and acknowledge handshake with a held bundle.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_n"]
+reason = "ring access request, taken into the compute domain by u_config.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_word"]
+reason = "request bundle, loaded before the request is raised and held until the acknowledge has returned"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.acknowledge_n"]
+reason = "acknowledge of a ring access, taken into the ring domain by u_ring_node.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.response_data", "u_config.response_status"]
+reason = "response words, loaded before the acknowledge is raised and held until the ring node has taken them"
+
+# Each domain's registered reset, seen in the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.rst"]
+reason = "compute reset, taken into the ring domain by u_reset_ctrl.u_rst_to_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.ring_rst"]
+reason = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst_to_compute"
+
+# ============================================================================
+# Power
+# ============================================================================
+# The SoC feeds each rail through bumps about 43 um apart across and 54 um
+# along the M9 straps, VDD and VSS interleaved, so the drop is judged from
+# those points rather than from the whole length of every strap.
+[power]
+sources.VDD = [
+  ["M9", 7.36, 27.0], ["M9", 50.56, 27.0], ["M9", 93.76, 27.0],
+  ["M9", 136.96, 27.0], ["M9", 180.16, 27.0], ["M9", 223.36, 27.0],
+  ["M9", 7.36, 81.0], ["M9", 50.56, 81.0], ["M9", 93.76, 81.0],
+  ["M9", 136.96, 81.0], ["M9", 180.16, 81.0], ["M9", 223.36, 81.0],
+  ["M9", 7.36, 135.0], ["M9", 50.56, 135.0], ["M9", 93.76, 135.0],
+  ["M9", 136.96, 135.0], ["M9", 180.16, 135.0], ["M9", 223.36, 135.0],
+]
+sources.VSS = [
+  ["M9", 25.76, 27.0], ["M9", 68.96, 27.0], ["M9", 112.16, 27.0],
+  ["M9", 155.36, 27.0], ["M9", 198.56, 27.0], ["M9", 25.76, 81.0],
+  ["M9", 68.96, 81.0], ["M9", 112.16, 81.0], ["M9", 155.36, 81.0],
+  ["M9", 198.56, 81.0], ["M9", 25.76, 135.0], ["M9", 68.96, 135.0],
+  ["M9", 112.16, 135.0], ["M9", 155.36, 135.0], ["M9", 198.56, 135.0],
+]

@@ -1,0 +1,107 @@
+// ----------------------------------------------------------------------------
+// scan_bad.v : scan netlist with faulty chains
+// ----------------------------------------------------------------------------
+// Chain 3 holds a ring_clk flop, chain 7 has a flop whose scan enable is tied
+// low, and the flop spare is on no chain.
+module kanjira_doa (clk, rst_n, s_axis_tvalid, s_axis_tready, s_axis_tdata, s_axis_tlast, s_axis_tuser,
+    m_axis_tvalid, m_axis_tready, m_axis_tdata, m_axis_tlast, ring_clk, ring_rst_n, ring_in_data,
+    ring_in_frame, ring_out_data, ring_out_frame, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input s_axis_tvalid;
+ output s_axis_tready;
+ input [127:0] s_axis_tdata;
+ input s_axis_tlast;
+ input [27:0] s_axis_tuser;
+ output m_axis_tvalid;
+ input m_axis_tready;
+ output [63:0] m_axis_tdata;
+ output m_axis_tlast;
+ input ring_clk;
+ input ring_rst_n;
+ input [7:0] ring_in_data;
+ input ring_in_frame;
+ output [7:0] ring_out_data;
+ output ring_out_frame;
+ input scan_en;
+ input [16:0] scan_in;
+ output [16:0] scan_out;
+ wire low;
+
+ TIELOx1_ASAP7_75t_L tie (.L(low));
+ wire chain0_a, chain0_b;
+ wire chain1_a, chain1_b;
+ wire chain2_a, chain2_b;
+ wire chain3_a, chain3_b;
+ wire chain4_a, chain4_b;
+ wire chain5_a, chain5_b;
+ wire chain6_a, chain6_b;
+ wire chain7_a, chain7_b;
+ wire chain8_a, chain8_b;
+ wire chain9_a, chain9_b;
+ wire chain10_a, chain10_b;
+ wire chain11_a, chain11_b;
+ wire chain12_a, chain12_b;
+ wire chain13_a, chain13_b;
+ wire chain14_a, chain14_b;
+ wire chain15_a, chain15_b;
+ wire chain16_a, chain16_b;
+ SDFHx1_ASAP7_75t_L chain0_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_a));
+ SDFHx1_ASAP7_75t_SL chain0_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain0_a), .QN(chain0_b));
+ BUFx2_ASAP7_75t_L chain0_out (.A(chain0_b), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_L chain1_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_a));
+ SDFHx1_ASAP7_75t_SL chain1_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain1_a), .QN(chain1_b));
+ BUFx2_ASAP7_75t_L chain1_out (.A(chain1_b), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L chain2_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_a));
+ SDFHx1_ASAP7_75t_SL chain2_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain2_a), .QN(chain2_b));
+ BUFx2_ASAP7_75t_L chain2_out (.A(chain2_b), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_L chain3_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_a));
+ SDFHx1_ASAP7_75t_SL chain3_second (.CLK(ring_clk), .D(low), .SE(scan_en), .SI(chain3_a), .QN(chain3_b));
+ BUFx2_ASAP7_75t_L chain3_out (.A(chain3_b), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_L chain4_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_a));
+ SDFHx1_ASAP7_75t_SL chain4_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain4_a), .QN(chain4_b));
+ BUFx2_ASAP7_75t_L chain4_out (.A(chain4_b), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_L chain5_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_a));
+ SDFHx1_ASAP7_75t_SL chain5_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain5_a), .QN(chain5_b));
+ BUFx2_ASAP7_75t_L chain5_out (.A(chain5_b), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_L chain6_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_a));
+ SDFHx1_ASAP7_75t_SL chain6_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain6_a), .QN(chain6_b));
+ BUFx2_ASAP7_75t_L chain6_out (.A(chain6_b), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_L chain7_first (.CLK(clk), .D(low), .SE(low), .SI(scan_in[7]), .QN(chain7_a));
+ SDFHx1_ASAP7_75t_SL chain7_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain7_a), .QN(chain7_b));
+ BUFx2_ASAP7_75t_L chain7_out (.A(chain7_b), .Y(scan_out[7]));
+ SDFHx1_ASAP7_75t_L chain8_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_a));
+ SDFHx1_ASAP7_75t_SL chain8_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain8_a), .QN(chain8_b));
+ BUFx2_ASAP7_75t_L chain8_out (.A(chain8_b), .Y(scan_out[8]));
+ SDFHx1_ASAP7_75t_L chain9_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[9]), .QN(chain9_a));
+ SDFHx1_ASAP7_75t_SL chain9_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain9_a), .QN(chain9_b));
+ BUFx2_ASAP7_75t_L chain9_out (.A(chain9_b), .Y(scan_out[9]));
+ SDFHx1_ASAP7_75t_L chain10_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[10]), .QN(chain10_a));
+ SDFHx1_ASAP7_75t_SL chain10_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain10_a), .QN(chain10_b));
+ BUFx2_ASAP7_75t_L chain10_out (.A(chain10_b), .Y(scan_out[10]));
+ SDFHx1_ASAP7_75t_L chain11_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[11]), .QN(chain11_a));
+ SDFHx1_ASAP7_75t_SL chain11_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain11_a), .QN(chain11_b));
+ BUFx2_ASAP7_75t_L chain11_out (.A(chain11_b), .Y(scan_out[11]));
+ SDFHx1_ASAP7_75t_L chain12_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[12]), .QN(chain12_a));
+ SDFHx1_ASAP7_75t_SL chain12_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain12_a), .QN(chain12_b));
+ BUFx2_ASAP7_75t_L chain12_out (.A(chain12_b), .Y(scan_out[12]));
+ SDFHx1_ASAP7_75t_L chain13_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[13]), .QN(chain13_a));
+ SDFHx1_ASAP7_75t_SL chain13_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain13_a), .QN(chain13_b));
+ BUFx2_ASAP7_75t_L chain13_out (.A(chain13_b), .Y(scan_out[13]));
+ SDFHx1_ASAP7_75t_L chain14_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[14]), .QN(chain14_a));
+ SDFHx1_ASAP7_75t_SL chain14_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain14_a), .QN(chain14_b));
+ BUFx2_ASAP7_75t_L chain14_out (.A(chain14_b), .Y(scan_out[14]));
+ SDFHx1_ASAP7_75t_L chain15_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[15]), .QN(chain15_a));
+ SDFHx1_ASAP7_75t_SL chain15_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain15_a), .QN(chain15_b));
+ BUFx2_ASAP7_75t_L chain15_out (.A(chain15_b), .Y(scan_out[15]));
+ SDFHx1_ASAP7_75t_L chain16_first (.CLK(ring_clk), .D(low), .SE(scan_en), .SI(scan_in[16]), .QN(chain16_a));
+ SDFHx1_ASAP7_75t_SL chain16_second (.CLK(ring_clk), .D(low), .SE(scan_en), .SI(chain16_a), .QN(chain16_b));
+ BUFx2_ASAP7_75t_L chain16_out (.A(chain16_b), .Y(scan_out[16]));
+ SDFHx1_ASAP7_75t_R spare (.CLK(clk), .D(low), .SE(scan_en), .SI(low), .QN());
+ assign s_axis_tready = low;
+ assign m_axis_tvalid = low;
+ assign m_axis_tdata = 64'd0;
+ assign m_axis_tlast = low;
+ assign ring_out_data = 8'd0;
+ assign ring_out_frame = low;
+endmodule
