@@ -71,6 +71,10 @@ set_register_policy keep
 set_keep_registers
 set_thread_count 4
 
+# The estimate ignores the constraints' 5% derate, and scan flops and wires
+# cost about as much again at placement, so paths are built 10% long.
+set_layout_estimate -figures {derate 0.10}
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates stay as instantiated, also where an enable is constant.
