@@ -67,6 +67,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Port budgets follow the built tree, so timing repair after the tree runs in
 # the post-tree hook, once the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Data into the SRAMs missed hold at the fast corner by 1 ps (run r04), and
+# their typical-only views take a 10% derate, so hold is repaired with margin.
+export HOLD_SLACK_MARGIN   = 15
 export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/cts_trunk.tcl
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/cts_post.tcl
 

@@ -29,14 +29,16 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Trunk
 # ============================================================================
-# Buffers stand in the channel along the south edge, at most 60 um apart,
+# Buffers stand in the channel along the south edge, at most 130 um apart,
 # from the clock pin to the centre of the spine. Every sink of clk hangs
-# below the last one, where tree synthesis starts.
+# below the last one, where tree synthesis starts. A BUFx16f drives 130 um of
+# clock wire well within the slew limit, and at 60 um spacing the two extra
+# stages put the SRAM clock pins 35 ps over the insertion limit (run r04).
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start_x [expr {max([$pin_box xMin], [$core xMin]) / double($dbu) + 1.0}]
 set tap_x   [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set trunk_y [expr {[$core yMin] / double($dbu) + 1.35}]
-set stages  [expr {int(ceil(($tap_x - $start_x) / 60.0))}]
+set stages  [expr {int(ceil(($tap_x - $start_x) / 130.0))}]
 
 set net_name [[[$block findBTerm clk] getNet] getName]
 set trunk {}
