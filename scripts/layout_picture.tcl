@@ -15,15 +15,16 @@ foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins
-# The supply grid and the taps would hide the cells. Below about 900 pixels
-# across, the viewer leaves out standard cells altogether.
-save_image -width 960 \
+# The supply grid and the taps would hide the cells. Below about 1,500 pixels
+# across a block of this size, the viewer leaves out standard cells, so the
+# picture is drawn large and then scaled down.
+save_image -width 1800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)
 
-# An eight-colour palette takes the file from about 850 kB to 70 kB.
+# Scaled to 960 pixels on an eight-colour palette, about 100 kB.
 if {[auto_execok convert] ne ""} {
-  exec convert $::env(PICTURE_PNG) -colors 8 PNG8:$::env(PICTURE_PNG)
+  exec convert $::env(PICTURE_PNG) -resize 960x -colors 8 PNG8:$::env(PICTURE_PNG)
 }
