@@ -51,35 +51,37 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 # ============================================================================
 # Ring to compute: a request and acknowledge handshake with a held bundle.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request_n"]
-reason = "ring access request, taken into the compute domain by u_config.u_request_sync"
+scheme   = "synchroniser"
+from     = ["u_ring_node.request_n"]
+gated_by = ["u_reset_ctrl.rst"]
+reason   = "ring access request, taken into the compute domain by u_config.u_request_sync, which the stretched compute reset clears"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_word"]
-reason = "request bundle, loaded before the request is raised and held until the acknowledge has returned"
+scheme   = "qualified"
+from     = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_word"]
+reason   = "request bundle, loaded before the request is raised and held until the acknowledge has returned"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_config.acknowledge_n"]
-reason = "acknowledge of a ring access, taken into the ring domain by u_ring_node.u_acknowledge_sync"
+scheme   = "synchroniser"
+from     = ["u_config.acknowledge_n"]
+reason   = "acknowledge of a ring access, taken into the ring domain by u_ring_node.u_acknowledge_sync"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_config.response_data", "u_config.response_status"]
-reason = "response words, loaded before the acknowledge is raised and held until the ring node has taken them"
+scheme   = "qualified"
+from     = ["u_config.response_data", "u_config.response_status"]
+reason   = "response words, loaded before the acknowledge is raised and held until the ring node has taken them"
 
 # Each domain's registered reset, seen in the other domain.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_ctrl.rst"]
-reason = "compute reset, taken into the ring domain by u_reset_ctrl.u_rst_to_ring"
+scheme   = "synchroniser"
+from     = ["u_reset_ctrl.rst"]
+reason   = "compute reset, taken into the ring domain by u_reset_ctrl.u_rst_to_ring"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_ctrl.ring_rst"]
-reason = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst_to_compute"
+scheme   = "synchroniser"
+from     = ["u_reset_ctrl.ring_rst"]
+gated_by = ["u_reset_ctrl.rst"]
+reason   = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst_to_compute, which the stretched compute reset clears"
 
 # ============================================================================
 # Power
