@@ -86,22 +86,51 @@ reason   = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst
 # ============================================================================
 # Power
 # ============================================================================
-# The SoC feeds each rail through bumps about 43 um apart across and 54 um
-# along the M9 straps, VDD and VSS interleaved, so the drop is judged from
-# those points rather than from the whole length of every strap.
+# The SoC feeds each rail through bumps on a regular grid over the whole die:
+# 43.2 um across (every second M9 strap of the net) and 54 um along the straps,
+# the rows centred on the die, VDD and VSS interleaved. Each bump is a pad
+# about 16 um across that lands on one strap, so it is three feed points 6 um
+# apart along that strap. The drop is judged from those points rather than
+# from the whole length of every strap. The grid is the project's assumption
+# of the SoC's bump plan, stated in the README.
 [power]
 sources.VDD = [
-  ["M9", 7.36, 27.0], ["M9", 50.56, 27.0], ["M9", 93.76, 27.0],
-  ["M9", 136.96, 27.0], ["M9", 180.16, 27.0], ["M9", 223.36, 27.0],
-  ["M9", 7.36, 81.0], ["M9", 50.56, 81.0], ["M9", 93.76, 81.0],
-  ["M9", 136.96, 81.0], ["M9", 180.16, 81.0], ["M9", 223.36, 81.0],
-  ["M9", 7.36, 135.0], ["M9", 50.56, 135.0], ["M9", 93.76, 135.0],
-  ["M9", 136.96, 135.0], ["M9", 180.16, 135.0], ["M9", 223.36, 135.0],
+  ["M9", 7.36, 26.4], ["M9", 7.36, 32.4], ["M9", 7.36, 38.4],
+  ["M9", 50.56, 26.4], ["M9", 50.56, 32.4], ["M9", 50.56, 38.4],
+  ["M9", 93.76, 26.4], ["M9", 93.76, 32.4], ["M9", 93.76, 38.4],
+  ["M9", 136.96, 26.4], ["M9", 136.96, 32.4], ["M9", 136.96, 38.4],
+  ["M9", 180.16, 26.4], ["M9", 180.16, 32.4], ["M9", 180.16, 38.4],
+  ["M9", 223.36, 26.4], ["M9", 223.36, 32.4], ["M9", 223.36, 38.4],
+  ["M9", 7.36, 80.4], ["M9", 7.36, 86.4], ["M9", 7.36, 92.4],
+  ["M9", 50.56, 80.4], ["M9", 50.56, 86.4], ["M9", 50.56, 92.4],
+  ["M9", 93.76, 80.4], ["M9", 93.76, 86.4], ["M9", 93.76, 92.4],
+  ["M9", 136.96, 80.4], ["M9", 136.96, 86.4], ["M9", 136.96, 92.4],
+  ["M9", 180.16, 80.4], ["M9", 180.16, 86.4], ["M9", 180.16, 92.4],
+  ["M9", 223.36, 80.4], ["M9", 223.36, 86.4], ["M9", 223.36, 92.4],
+  ["M9", 7.36, 134.4], ["M9", 7.36, 140.4], ["M9", 7.36, 146.4],
+  ["M9", 50.56, 134.4], ["M9", 50.56, 140.4], ["M9", 50.56, 146.4],
+  ["M9", 93.76, 134.4], ["M9", 93.76, 140.4], ["M9", 93.76, 146.4],
+  ["M9", 136.96, 134.4], ["M9", 136.96, 140.4], ["M9", 136.96, 146.4],
+  ["M9", 180.16, 134.4], ["M9", 180.16, 140.4], ["M9", 180.16, 146.4],
+  ["M9", 223.36, 134.4], ["M9", 223.36, 140.4], ["M9", 223.36, 146.4],
 ]
 sources.VSS = [
-  ["M9", 25.76, 27.0], ["M9", 68.96, 27.0], ["M9", 112.16, 27.0],
-  ["M9", 155.36, 27.0], ["M9", 198.56, 27.0], ["M9", 25.76, 81.0],
-  ["M9", 68.96, 81.0], ["M9", 112.16, 81.0], ["M9", 155.36, 81.0],
-  ["M9", 198.56, 81.0], ["M9", 25.76, 135.0], ["M9", 68.96, 135.0],
-  ["M9", 112.16, 135.0], ["M9", 155.36, 135.0], ["M9", 198.56, 135.0],
+  ["M9", 25.76, 26.4], ["M9", 25.76, 32.4], ["M9", 25.76, 38.4],
+  ["M9", 68.96, 26.4], ["M9", 68.96, 32.4], ["M9", 68.96, 38.4],
+  ["M9", 112.16, 26.4], ["M9", 112.16, 32.4], ["M9", 112.16, 38.4],
+  ["M9", 155.36, 26.4], ["M9", 155.36, 32.4], ["M9", 155.36, 38.4],
+  ["M9", 198.56, 26.4], ["M9", 198.56, 32.4], ["M9", 198.56, 38.4],
+  ["M9", 241.76, 26.4], ["M9", 241.76, 32.4], ["M9", 241.76, 38.4],
+  ["M9", 25.76, 80.4], ["M9", 25.76, 86.4], ["M9", 25.76, 92.4],
+  ["M9", 68.96, 80.4], ["M9", 68.96, 86.4], ["M9", 68.96, 92.4],
+  ["M9", 112.16, 80.4], ["M9", 112.16, 86.4], ["M9", 112.16, 92.4],
+  ["M9", 155.36, 80.4], ["M9", 155.36, 86.4], ["M9", 155.36, 92.4],
+  ["M9", 198.56, 80.4], ["M9", 198.56, 86.4], ["M9", 198.56, 92.4],
+  ["M9", 241.76, 80.4], ["M9", 241.76, 86.4], ["M9", 241.76, 92.4],
+  ["M9", 25.76, 134.4], ["M9", 25.76, 140.4], ["M9", 25.76, 146.4],
+  ["M9", 68.96, 134.4], ["M9", 68.96, 140.4], ["M9", 68.96, 146.4],
+  ["M9", 112.16, 134.4], ["M9", 112.16, 140.4], ["M9", 112.16, 146.4],
+  ["M9", 155.36, 134.4], ["M9", 155.36, 140.4], ["M9", 155.36, 146.4],
+  ["M9", 198.56, 134.4], ["M9", 198.56, 140.4], ["M9", 198.56, 146.4],
+  ["M9", 241.76, 134.4], ["M9", 241.76, 140.4], ["M9", 241.76, 146.4],
 ]
