@@ -1,6 +1,6 @@
-==============================
+=========================
 Kanjira-DOA design review
-==============================
+=========================
 
 1 Review
 ========
@@ -61,10 +61,12 @@ L4   minor     A synchronous reset cannot reach          The clock-gate wrapper 
 L5   minor     Registering every input would register    Clocks and scan_en are not registered,    scan shift simulation
                scan_en, which breaks the first shift     and scan_en drives a buffer tree.         through every chain
                and the capture edge.
-B1   serious   With 25 um lane columns the spine gets    The south-band columns are sized from     floorplan check,
-               about 1,720 um2 for about 2,230 um2 of    the synthesized areas, about 17 um a      placement utilization by
-               logic, and the result output has no       lane, 65 um for the spine and 20 um for   region
-               room.                                     the result output at 8 lanes.
+B1   serious   With 25 um lane columns the spine gets    Not fixed as planned. Fenced lane and     floorplan check, runs r04
+               about 1,720 um2 for about 2,230 um2 of    spine columns cost 52 to 93 ps of setup   and r05 (utilization and
+               logic, and the result output has no       slack in placement trials, and at the     setup slack)
+               room.                                     built size (spine 4,382 um2) they would
+                                                         need 81% density, so the flow places
+                                                         the south band without fences.
 B2   serious   The lane-count rule could pick 7, 9, 10   As O4.                                    as O4
                or 11 lanes, each adding 559 to 819
                projection cycles.
@@ -111,3 +113,7 @@ word, the macro area of 9,538 um2 with the six snapshot macros in one row, the 1
 70% of their vertical tracks), the pins on each edge, the accumulator loop (about 660 ps at SS) and each
 coefficient stage hold. So do the macro ports in every phase, the result lengths, an IR drop of a few mV
 against 21 mV, and about 11,000 flops in 16 chains of about 700.
+
+Two of these figures do not hold for the built design. It has 17,081 flops, so its 16 compute chains
+hold 1,058 or 1,059 flops each (run r05), and its placed cell count is about twice the plan's (run
+r01). The IR drop is the sign-off run's figure, 2.08% or 14.6 mV (run r07).

@@ -1,6 +1,6 @@
-==========================
+=====================
 Kanjira-DOA interface
-==========================
+=====================
 
 1 Design
 ========

@@ -1,6 +1,6 @@
-==========================
+=========================
 Kanjira-DOA specification
-==========================
+=========================
 
 1 Design
 ========

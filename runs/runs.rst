@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+Each run that decided something is listed below, with a record of its own in this folder. Slack is
+the sign-off command's figure at the slow corner (setup) and at the fast corner (hold), from its own
+extraction; overflow is global routing's; DRC is the router's marker count after detailed routing;
+area is the standard-cell area of the final layout.
+
+=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
+run    commit      stage reached         WNS ps      TNS ps      hold ps     overflow  DRC    area um2
+=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
+r01    bb60cac     synthesis (3 counts)  n/a         n/a         n/a         n/a       n/a    12,992
+r02    1989699     placement (5 trials)  -14 (m10)   n/a         n/a         n/a       n/a    n/a
+r03    (partial)   GDS                   +27.6       0           +8.4        0         0      12,604
+r04    0e2ea67     GDS                   +81.6       0           -0.9        0         0      15,255
+r05    106358c     GDS, own checks       (r07)       (r07)       (r07)       0         0      15,440
+r06    106358c     full sign-off         as r07      as r07      as r07      0         0      15,440
+r07    f17e08d     full sign-off         +17.0       0           +11.6       0         0      15,440
+=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
+
+- r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
+- r02_placement_timing.rst: placed slack of the full RTL, two withdrawn RTL changes and the synthesis
+  derate that fixed it.
+- r03_flow_trial.rst: the first route, on a core that stopped after the covariance.
+- r04_first_release.rst: the first layout of the full RTL, its clock insertion delay and hold miss.
+- r05_release_layout.rst: the layout with the shortened clock trunk and the own checks on it.
+- r06_first_full_signoff.rst: the first whole sign-off run; its IR drop miss and the bump grid.
+- r07_full_signoff.rst: the whole sign-off run with the bump grid, and the first record
+  (signoff.csv); r07/signoff.log is its verdict list.
+- layout.png: the placed layout of r05 (3_place), drawn by scripts/layout_picture.tcl.
