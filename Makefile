@@ -153,7 +153,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.bench --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.bench --only lock,design,bench,coverage,mutants
 
 ci-place: place
 	mkdir -p $(CI_DIR)
