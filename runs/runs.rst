@@ -17,6 +17,7 @@ r04    0e2ea67     GDS                   +81.6       0           -0.9        0  
 r05    106358c     GDS, own checks       (r07)       (r07)       (r07)       0         0      15,440
 r06    106358c     full sign-off         as r07      as r07      as r07      0         0      15,440
 r07    f17e08d     full sign-off         +17.0       0           +11.6       0         0      15,440
+r08    351ab65     release, SIGNOFF PASS as r07      as r07      as r07      0         0      15,440
 =====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -28,4 +29,5 @@ r07    f17e08d     full sign-off         +17.0       0           +11.6       0  
 - r06_first_full_signoff.rst: the first whole sign-off run; its IR drop miss and the bump grid.
 - r07_full_signoff.rst: the whole sign-off run with the bump grid, and the first record
   (signoff.csv); r07/signoff.log is its verdict list.
+- r08_release.rst: the release rebuild from a clean clone, SIGNOFF PASS; r08/signoff.log.
 - layout.png: the placed layout of r05 (3_place), drawn by scripts/layout_picture.tcl.
