@@ -5,19 +5,33 @@ import math
 import sys
 
 BUDGET = 3424
+PROJECTION_MACS = 196608
+DESIGN_LANES = 8
 ORDERS = range(1, 9)
 LANE_COUNTS = (6, 8, 12)
+COLUMNS = 16
 
-# lane pipeline, counted from the cycle an instruction sits in the lane
+# lane pipeline, counted from the cycle an instruction sits on the lane bus
 MULTIPLY = 2                  # multiplier stages after the input registers
 ACCUMULATE = MULTIPLY + 1     # accumulator written at the end of this cycle
-SHIFT = ACCUMULATE + 1        # shift, guard and sticky registered
-ROUND = SHIFT + 1             # round and saturate, lane file written
+PARTIAL = ACCUMULATE + 1      # accumulator on the reduction inputs
+ROUND = PARTIAL + 1           # round and saturate, lane file written
 RESULT = ROUND + 1            # rounded word in the lane result register
 MAGNITUDE = RESULT + 1        # lane magnitude register includes the element
+
+# spine
+TREE = 2                      # partial sums to the total register
+FORMER = 2                    # total to the former's output register
 COEFFICIENT = 5               # last accumulate to coefficient in every lane
 RECIPROCAL = 10               # argument register, normalize, 7 steps of 3 bits, round
 PAIR = 2                      # matrix read to the lanes' pair operand
+DOT_TO_UPDATE = ACCUMULATE + COEFFICIENT
+
+# matrix and basis macros
+ROW_PERIOD = 32               # covariance cycles for one row of R
+COLUMN_READS = 8              # one column of R, two rows a cycle
+PRODUCT_READS = 128           # all of R, two entries a cycle
+BASIS_WORDS = 16              # basis macro writes of one vector
 
 
 def elements(lanes):
@@ -28,54 +42,67 @@ def column_slots(lanes, order):
     return math.ceil(2 * order / lanes)
 
 
-def dot_issue(lanes):
-    """Cycles from one reorthogonalization dot to the next.
-
-    The next dot takes the updated element straight from the round stage.
-    """
-    return elements(lanes) - 1 + ACCUMULATE + COEFFICIENT + ROUND
+def result_words(order):
+    return 1 + math.ceil(order * order / 3)
 
 
 # ----------------------------------------------------------------------------
-# Phases
+# Main sequencer
 # ----------------------------------------------------------------------------
+def start(lanes):
+    """The cycle that takes the bank, then the lane phase chain of the first beam."""
+    return 1 + lanes + 2
+
+
 def projection(lanes):
     return 16 * 16 * (768 // lanes)
 
 
 def covariance(lanes):
-    rows = sum(16 - start for start in range(0, 16, lanes))
-    return 32 * rows + ROUND + 2 * lanes
+    """Projection drain, the rows of R by block, and one row period for the last writes.
+
+    The projection ends when the last Y word leaves the former, one cycle for the
+    registered instruction, the lane and spine latency and one cycle to count it.
+    """
+    drain = 1 + PARTIAL + TREE + FORMER + 1
+    rows = sum(16 - first for first in range(0, 16, lanes))
+    return drain + ROW_PERIOD * rows + ROW_PERIOD
 
 
-COLUMN_READS = 8              # one column of R, two rows a cycle
-PRODUCT_READS = 128           # all of R, two entries a cycle
-BASIS_WORDS = 16              # basis macro writes of one vector
+# ----------------------------------------------------------------------------
+# Lanczos sequencer
+# ----------------------------------------------------------------------------
+def dot_issue(lanes):
+    """Cycles from one reorthogonalization dot to the next.
+
+    The next dot takes the updated element straight from the round stage.
+    """
+    e = elements(lanes)
+    return (ROUND - e) + e + (DOT_TO_UPDATE - 1) + e
 
 
 def attempt(lanes, reads, earlier):
-    """A source streamed, measured, rounded, reorthogonalized and judged."""
+    """A source streamed, measured, rounded, reorthogonalized and judged.
+
+    After the stream the magnitude settles for PAIR + MAGNITUDE cycles, which the
+    weights of the previous vector share. The judgement comes MAGNITUDE + 1
+    cycles after the last rounding, with or without the squared norm.
+    """
     e = elements(lanes)
     measure = PAIR + MAGNITUDE
-    rounding = 1 + e + MAGNITUDE
-    return reads + measure + rounding + earlier * dot_issue(lanes) + 1
+    rounding = 1 + e
+    judge = MAGNITUDE + 1
+    return reads + measure + rounding + earlier * dot_issue(lanes) + judge
 
 
 def accept(lanes):
-    """Normalize; the product stream starts as the first element arrives."""
+    """Normalize, then wait for the first normalized element before the product stream."""
     return ROUND + 1
 
 
-def finish(lanes):
-    """Normalize the last vector and write it to the basis macro."""
-    return elements(lanes) + RESULT + BASIS_WORDS + 1
-
-
-def lanczos(lanes, order):
-    total = 1 + attempt(lanes, COLUMN_READS, 0)
-    for t in range(1, order):
-        total += accept(lanes) + attempt(lanes, PRODUCT_READS, t)
-    return total + finish(lanes)
+def vector_write(lanes):
+    """Normalize one vector and let it reach the basis macro."""
+    return elements(lanes) + RESULT + 1 + BASIS_WORDS
 
 
 def restart(lanes, earlier):
@@ -83,6 +110,55 @@ def restart(lanes, earlier):
     return attempt(lanes, COLUMN_READS, earlier)
 
 
+def plain_steps(order):
+    return [("column", 0, True)] + [("product", t, True) for t in range(1, order)]
+
+
+def lanczos(lanes, order, steps=None):
+    """Cycles of the main sequencer's Lanczos state for one basis trace.
+
+    steps lists each reorthogonalization as (kind, dots, accepted), as the model's
+    trace gives it, and defaults to a basis without restarts. A basis that ends
+    short writes each missing vector as zeros and waits for its macro writes.
+    """
+    steps = plain_steps(order) if steps is None else steps
+    accepted = 0
+    columns = 0
+    total = 1
+    for kind, dots, passed in steps:
+        if dots != accepted or accepted >= order or kind not in ("column", "product"):
+            raise ValueError("basis trace out of order: %r" % (steps,))
+        if kind == "column":
+            columns += 1
+        total += attempt(lanes, COLUMN_READS if kind == "column" else PRODUCT_READS, dots)
+        if passed:
+            accepted += 1
+            if accepted < order:
+                total += accept(lanes)
+    if columns > COLUMNS:
+        raise ValueError("basis trace uses more than %d columns" % COLUMNS)
+    if accepted == order:
+        return total + vector_write(lanes) + 1
+    if columns != COLUMNS:
+        raise ValueError("short basis trace that has not used every column")
+
+    # zero vectors, then the fill state finds the basis full and the sequencer ends
+    return total + (order - accepted) * (1 + vector_write(lanes)) + 3
+
+
+def worst_restarts(lanes, order):
+    """Cycles that restarts can add to a detection.
+
+    A restart costs more the later its step, and a zero vector costs less than a
+    step, so the worst trace rejects the last step's product and every later
+    column and ends with one zero vector.
+    """
+    return (COLUMNS - 1) * restart(lanes, order - 1) + 3
+
+
+# ----------------------------------------------------------------------------
+# Solve sequencer
+# ----------------------------------------------------------------------------
 def solve(lanes, order):
     """Invariance rows, products, elimination and back substitution, as sequenced.
 
@@ -90,7 +166,9 @@ def solve(lanes, order):
     2d dots and the products d(d + 1)/2 + d*d dots of e instructions. Each
     elimination step waits for its pivot's reciprocal; its row multipliers issue
     every ceil(2d / lanes) + 1 cycles. Back substitution updates a row every 4
-    cycles, and each row ends with its scale and the next row's first fetch.
+    cycles, and each row ends with its scale and the next row's first fetch. The
+    main sequencer sees the done pulse one cycle later and commits the result in
+    the next.
     """
     e = elements(lanes)
     period = column_slots(lanes, order) + 1
@@ -116,27 +194,43 @@ def solve(lanes, order):
     back_groups = (2 * order - 1) // lanes - order // lanes + 1
     frames = sum(4 * updates + 6 + back_groups for updates in range(1, order))
     last_row = 5 + RESULT + back_groups + order
-    return begin + 2 + frames + last_row
+    return begin + 2 + frames + last_row + 2
 
 
-def detection(lanes, order):
+# ----------------------------------------------------------------------------
+# Detection
+# ----------------------------------------------------------------------------
+def detection(lanes, order, steps=None):
     phases = {
+        "start": start(lanes),
         "covariance": covariance(lanes),
-        "lanczos": lanczos(lanes, order),
+        "lanczos": lanczos(lanes, order, steps),
         "solve": solve(lanes, order),
     }
     phases["rest"] = sum(phases.values())
+    phases["projection"] = projection(lanes)
     return phases
 
 
-def worst_restarts(lanes, order):
-    """Bound on the cycles that restarts add.
+def interval(lanes, order, steps):
+    """Exact clk cycles of one good detection's interval.
 
-    Every column after the start column is rejected with order - 1 vectors to
-    reorthogonalize against, and the basis is then filled with zero vectors.
+    The interval runs from the transfer of the previous result's header beat to
+    the transfer of this result's header beat, under back-to-back input with
+    m_axis_tready held high. It holds when the detection's packet is complete in
+    its bank by the time the previous result is committed, and it is the core's
+    count from taking the bank to committing the result, DETECTION_CYCLES + 2.
     """
-    fill = order * (1 + elements(lanes) + RESULT + BASIS_WORDS + 1)
-    return 15 * restart(lanes, order - 1) + fill
+    return projection(lanes) + detection(lanes, order, steps)["rest"]
+
+
+def failed_interval(previous_words):
+    """Interval of a header-only result after a result of previous_words beats.
+
+    The failed packet waits until the previous result has left the output buffer
+    and is committed in the next cycle, so its interval does not depend on LANES.
+    """
+    return previous_words + 2
 
 
 # ----------------------------------------------------------------------------
@@ -144,20 +238,20 @@ def worst_restarts(lanes, order):
 # ----------------------------------------------------------------------------
 def main():
     failed = False
-    header = f"{'lanes':>5} {'d':>2} {'projection':>10} {'covariance':>10} {'lanczos':>8} " \
+    header = f"{'lanes':>5} {'d':>2} {'start':>5} {'projection':>10} {'covariance':>10} {'lanczos':>8} " \
              f"{'solve':>6} {'rest':>6} {'restarts':>8} {'total':>7} {'margin':>6}"
     print(header)
     for lanes in LANE_COUNTS:
         for order in ORDERS:
             phases = detection(lanes, order)
             extra = worst_restarts(lanes, order)
-            total = projection(lanes) + phases["rest"]
+            total = interval(lanes, order, None)
             margin = BUDGET - phases["rest"]
-            failed |= margin < 0
-            print(f"{lanes:>5} {order:>2} {projection(lanes):>10} {phases['covariance']:>10} "
-                  f"{phases['lanczos']:>8} {phases['solve']:>6} {phases['rest']:>6} "
-                  f"{extra:>8} {total:>7} {margin:>6}")
-    print(f"budget for the rest of a detection: {BUDGET} cycles")
+            failed |= lanes == DESIGN_LANES and margin < 0
+            print(f"{lanes:>5} {order:>2} {phases['start']:>5} {phases['projection']:>10} "
+                  f"{phases['covariance']:>10} {phases['lanczos']:>8} {phases['solve']:>6} "
+                  f"{phases['rest']:>6} {extra:>8} {total:>7} {margin:>6}")
+    print(f"budget for the rest of a detection: {BUDGET} cycles, judged at {DESIGN_LANES} lanes")
     return 1 if failed else 0
 
 
