@@ -318,26 +318,37 @@ budget for each phase.
 =============  ==============================================================  ==============  ========
 phase          work                                                            budget          schedule
 =============  ==============================================================  ==============  ========
+start          bank taken, lane phases of the first beam formed                fill            11
 projection     16 x 16 x 192 complex products, lane l takes channels           24,576 + fill   24,576
                n = l mod LANES, partial sums meet in the reduction
-covariance     136 entries of 32 real products, lane j holds beam row j,        784 + 72        789
-               R written into both macros as it is formed
-Lanczos        column 8, then d - 1 steps of R p and reorthogonalization       1,250           1,524
-solve          F1, F2, A and B, elimination and back substitution              650             702
-rest           all phases but the projection                                   3,424           3,015
-detection      steady-state interval between results                           28,000          27,591
+covariance     projection drain, then 136 entries of 32 real products, lane    784 + 72        810
+               j holds beam row j, R written into both macros as it is formed
+Lanczos        column 8, then d - 1 steps of R p and reorthogonalization,      1,250           1,525
+               last vector written to the basis macro
+solve          F1, F2, A and B, elimination and back substitution, result      650             704
+               committed to the output
+rest           all phases but the projection                                   3,424           3,050
+detection      steady-state interval between results                           28,000          27,626
 =============  ==============================================================  ==============  ========
 
 The requirement bounds the steady-state interval between results under back-to-back input at d = 8,
-which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it at all three lane counts,
-with 409 cycles to spare at LANES = 8, 521 at 12 and 20 at 6. The latency from a detection's first input
-beat to its last result beat adds the 768 input beats, because the projection waits for the bank's peak
-magnitude, and is reported separately.
+which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it with 374 cycles to spare at
+LANES = 8 and 490 at 12, and misses it by 17 cycles at LANES = 6. The latency from a detection's first
+input beat to its last result beat adds the 768 input beats, because the projection waits for the
+bank's peak magnitude, and is reported separately.
+
+The interval is counted from the transfer of one result's header beat to the transfer of the next while
+m_axis_tready is held high, and it equals DETECTION_CYCLES + 2. The schedule's interval() gives it
+exactly for any d and any basis trace of the reference model, restarts and zero vectors included, when
+the packet is complete in its bank by the time the previous result is committed. Back-to-back input
+meets that condition except after two header-only results in a row, because the packet then enters its
+bank only once the first of them is committed. The interval before a header-only result is the previous
+result's number of beats plus 2.
 
 The testbench's workload run (test=workload) measured the figures below, at 6 and 12 lanes with the
-parameter's default changed in a copy of the top. The measured interval is 31 to 37 cycles longer than
-the schedule's count, and at LANES = 6 it is 17 cycles over the bound, so that run fails before it reads
-the coefficient latency.
+parameter's default changed in a copy of the top. The measured interval equals the schedule's count at
+all three lane counts, and at LANES = 6 it is 17 cycles over the bound, so that run fails before it
+reads the coefficient latency.
 
 =====  ================  ======  ==================  ===================
 LANES  interval, cycles  bound   first beat to last  coefficient latency
