@@ -111,7 +111,8 @@ accepted, and tdata and tlast are stable while it waits. tvalid never waits for 
 ---------------
 
 The header fields are listed below. A failed packet has the ID, beam and order fields of its first beat
-as received, the flags, zero in bit 34 and in both exponent fields, and -13 in the Psi exponent field.
+as received, the flags, zero in bit 34, in both exponent fields and in the basis field, and -13 in the Psi
+exponent field.
 
 =======  ==============  ==============================================================================
 bits     field           content
@@ -129,7 +130,9 @@ bits     field           content
 40       saturated       a rounding in the solve saturated
 46:41    Y exponent      e_Y, unsigned (0 to 24)
 52:47    R exponent      e_R, unsigned (0 to 22)
-63:53    zero
+56:53    basis           r, the number of accepted basis vectors (0 to d), Psi beyond row and column r
+                         zero
+63:57    zero
 =======  ==============  ==============================================================================
 
 For example, an all-zero detection with ID 1, coarse beam 20 and model order 8 gives the header
@@ -264,7 +267,9 @@ Any other address answers status 3 and reads 0. The register fields behave as fo
   keeps bits 17:0 of the data.
 - The basis macro keeps the record of the last basis: word 16 t + k holds element k of basis vector t
   (t = 0 to d - 1) of the last detection that reached the Lanczos phase, as an 18-bit two's complement
-  value. Words of vectors t >= d keep older contents and are undefined after power-up. A BASIS_DATA read
+  value, and the zero vectors t >= r of a short basis read 0. Words of vectors t >= d read 0. A packet
+  with a framing or TUSER error does not reach the Lanczos phase and leaves the record as it was. After
+  a compute reset every word reads 0 until a detection reaches the Lanczos phase. A BASIS_DATA read
   is answered only while STATUS.IDLE is set, with the word at BASIS_INDEX, and then increments
   BASIS_INDEX (modulo 128), so that consecutive reads stream the record. While the core is busy the read
   is refused with status 2, returns 0 and leaves BASIS_INDEX unchanged. A write to BASIS_DATA is

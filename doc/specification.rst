@@ -218,11 +218,15 @@ acceptance.
         w_k    = W(w_k 2^f - h p_i[k], f)
     accepted if max |w_k| > 0 and bitlen(max |w_k|) >= b0 - 8
 
-The loss threshold of 8 bits is the restart rule. A rejected w sets the restart flag, the next column in
-the order becomes the source, and the reorthogonalization is repeated against the same accepted vectors.
-If the order is exhausted first, the basis ends with fewer than d vectors, the rank flag is set and the
-missing vectors are zero. Step t + 1 always multiplies R by the vector accepted at step t, whether it
-came from a product or from a column.
+The loss threshold of 8 bits is the restart rule. A rejected w sets the restart flag. Each detection has
+a restart budget of U = 26 units, and a restart made at step t (t vectors accepted) charges t + 2 units,
+in proportion to its cycles (section 4). A rejected w is followed by a restart only if a column is left in
+the order and the units charged so far plus t + 2 do not exceed U. The next column in the order then
+becomes the source, and the reorthogonalization is repeated against the same accepted vectors.
+Otherwise the basis ends with the r vectors accepted so far, the rank flag is set and the missing vectors
+p_r to p_(d-1) are zero. Step t + 1 always multiplies R by the vector accepted at step t, whether it came
+from a product or from a column. Because the budget counts units and not cycles, the result does not
+depend on LANES.
 
 An accepted w is normalized by a left shift (none when its largest magnitude is already 2^17), and each
 vector except the last gets its weighted copy with the reciprocal unit.
@@ -237,6 +241,15 @@ vector except the last gets its weighted copy with the reciprocal unit.
 so that ``p~_t 2^a_t`` approximates ``p_t / |p_t|^2`` and ``g 2^a_i`` is the Gram-Schmidt coefficient
 ``(p_i . w) / |p_i|^2``. The coefficient lies within +-2, because ``|w|`` is at most 4 times 2^15 and
 ``|p_i|`` is at least 2^16. Step t makes t dot products, and each restart repeats them.
+
+A basis that ends short keeps the targets that were found. Its zero vectors give zero columns i >= r in
+F1 and F2 and zero rows and columns r to d - 1 in A and B, and they change neither D nor v (section 3.9).
+In the elimination the steps k < r find M[i][k] = 0 in every row i >= r, so those rows stay zero, and the
+leading r x r blocks of A and B are reduced exactly as in a solve over the r accepted vectors. The pivots
+k >= r are zero, so the singular flag is set whenever the rank flag is. In the back substitution the rows
+k >= r of Psi are zero, and for k < r the terms with j >= r subtract nothing. The leading r x r block of
+Psi is therefore word for word the solve over the r accepted vectors, the other entries are zero, and r
+is given in the result header (interface document, section 4.2).
 
 3.9 Solve
 ---------
@@ -299,13 +312,15 @@ flag       bit   set when
 framing    35    the packet length was not 768 beats, or tlast was not on beat 768 alone
 tuser      36    order outside 1 to 8, beam above 191, or TUSER not equal on all beats
 restart    37    at least one w was rejected by the restart rule
-rank       38    the column order ran out with fewer than d basis vectors
+rank       38    the basis ended with r < d vectors, when the column order or the restart budget
+                 ran out
 singular   39    a pivot M[k][k] of the elimination was zero
 saturated  40    a rounding of the solve saturated
 =========  ====  ========================================================================
 
 A packet with framing or tuser set yields the header alone, as described in section 5. An all-zero
-detection sets restart, rank and singular (header flags 0x1C) and gives Psi = 0.
+detection sets restart, rank and singular (header flags 0x1C), gives r = 0 and Psi = 0, and spends the
+whole budget on 13 restarts at t = 0.
 
 4 Phases and cycle schedule
 ===========================
@@ -347,12 +362,77 @@ LANES  interval, cycles  bound   first beat to last  coefficient latency
 12     19,318            19,808  20,113              5
 =====  ================  ======  ==================  ===================
 
-A restart repeats one reorthogonalization from a new column, which costs 28 + 14 t cycles at LANES = 8
-with t vectors accepted. A detection can restart at most 15 times. The worst case, all 15 restarts at
-the last step of d = 8 followed by zero vectors for the rest of the basis, adds 2,098 cycles at
-LANES = 8. The bound therefore holds at LANES = 8 and d = 8 for up to three restarts at the last step,
-and more restarts lengthen that detection's interval. Restarts come from inputs with fewer than d
-independent targets or with a target that is not coupled to beam c, and the header reports them.
+A restart repeats one reorthogonalization from a new column. At LANES = 8 a restart at step t takes
+28 + 14 t = 14 (t + 2) cycles, so one unit of the restart budget (section 3.8) is 14 cycles. The
+testbench measured exactly this from one judgement of w to the next at t = 0, 1, 3, 5, 6 and 7, and 29 +
+15 t cycles at LANES = 6. When the budget ends the basis at its last step, the zero vector takes 3 cycles
+more than an accepted last vector would. A basis that ends at an earlier step skips the matrix-vector
+products of the remaining steps and is shorter than one that ends at the last step.
+
+The measured interval between result headers at LANES = 8 without restarts is listed below for each d
+(testbench, back-to-back input, result stream always ready). It does not depend on the data.
+
+======  ======  ======  ======  ======  ======  ======  ======  ======
+d       1       2       3       4       5       6       7       8
+======  ======  ======  ======  ======  ======  ======  ======  ======
+cycles  25,513  25,730  25,980  26,261  26,571  26,901  27,255  27,626
+======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The worst detection is at d = 8 with the whole budget spent and the basis ended at its last step. U is
+the largest budget that keeps it within the bound, with the margin that is left.
+
+::
+
+    27,626 + 14 U + 3 <= 28,000          U = 26,  worst interval 27,993 cycles,  margin 7 cycles
+
+At d < 8 the worst interval is at least 371 cycles shorter. The scenes below were run back to back in the
+testbench at d = 8 and LANES = 8, each interval measured from the previous result header. The seven
+targets of the second scene stand on integer beams and leave columns 8, 9, 7 and 10 of R empty, so it
+makes four restarts at t = 0 and two at t = 7, which spend exactly 26 units, and its third rejection at
+t = 7 ends the basis. The alternate-beam scene has a covariance of rank 7 at high SNR and would make 14
+restarts at t = 7 without the budget. At LANES = 12 the same scenes add the same cycles (worst 19,685 of
+19,808). At LANES = 6 the worst is 36,596 cycles, 404 over its bound of 36,192, which the nominal
+interval already misses.
+
+======================================  ======================  =====  =  ========
+scene                                   restarts                units  r  interval
+======================================  ======================  =====  =  ========
+eight targets, noise 30                 none                    0      8  27,626
+seven targets, columns 7 to 10 empty    4 at t = 0, 2 at t = 7  26     7  27,993
+seven targets on alternate beams        1 at t = 0, 2 at t = 7  20     7  27,909
+five targets, noise 30                  3 at t = 6              24     6  27,739
+two targets, noise 30                   5 at t = 3              25     3  27,159
+one target, noise 30                    8 at t = 1              24     1  26,819
+all-zero snapshots                      13 at t = 0             26     0  26,705
+======================================  ======================  =====  =  ========
+
+Restarts come from inputs with fewer than d independent targets or with a target that is not coupled to
+beam c, and the header reports them. The reference model counts them for some ordinary scenes below
+(python3 model/kanjira_restarts.py), with restarts/units for each d, first as the column order alone
+would allow and then with the budget. Without the budget a scene with fewer targets than d spends its
+restarts at the step where its signal subspace is exhausted, up to 128 units (1,792 cycles) here. Seven
+targets spread over the beams at fractional positions give no restart at d = 8, because the Lanczos
+residual at step 7 stays above the loss threshold, and only a well-conditioned rank-7 scene such as the
+alternate-beam one is rejected at t = 7.
+
+======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+scene                                   rule    d = 1   d = 2   d = 3   d = 4   d = 5   d = 6   d = 7   d = 8
+======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+all-zero snapshots                      order   15/30   15/30   15/30   15/30   15/30   15/30   15/30   15/30
+                                        budget  13/26   13/26   13/26   13/26   13/26   13/26   13/26   13/26
+one target, noise 30                    order   0/0     15/45   15/45   15/45   15/45   15/45   15/45   15/45
+                                        budget  0/0     8/24    8/24    8/24    8/24    8/24    8/24    8/24
+7 targets on alternate beams, no noise  order   1/2     1/2     1/2     1/2     1/2     1/2     1/2     15/128
+                                        budget  1/2     1/2     1/2     1/2     1/2     1/2     1/2     3/20
+7 targets spread, no noise              order   0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
+                                        budget  0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
+2 targets, noise 30                     order   0/0     0/0     0/0     15/75   15/75   15/75   15/75   15/75
+                                        budget  0/0     0/0     0/0     5/25    5/25    5/25    5/25    5/25
+4 targets, noise 30                     order   0/0     0/0     0/0     0/0     0/0     15/105  15/105  15/105
+                                        budget  0/0     0/0     0/0     0/0     0/0     3/21    3/21    3/21
+8 targets, noise 30                     order   0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
+                                        budget  0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
+======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The coefficient latency is the number of cycles from the cycle in which the lanes make the last
 accumulate of a reorthogonalization dot product to the cycle in which its rounded coefficient h is in
@@ -381,9 +461,10 @@ as soon as it takes the packet. Its result is the header beat alone, with the fl
 of the packet's first beat (interface document, section 4.2). ERRORS counts framing and TUSER errors
 separately.
 
-Numerical conditions do not stop a detection. A rejected basis vector restarts from the next column, a
-basis short of d vectors is padded with zero vectors, and a zero pivot gives a zero row of Psi. Each is
-reported by its flag (section 3.11), and the result always has its full length.
+Numerical conditions do not stop a detection. A rejected basis vector restarts from the next column
+while the restart budget lasts, a basis that ends with r < d vectors is padded with zero vectors and
+gives the solve over the r accepted vectors, and a zero pivot gives a zero row of Psi. Each is reported
+by its flag (section 3.11), r is given in the header, and the result always has its full length.
 
 A weight write while the datapath is not held idle is refused and counted. Section 6 gives the effect of
 each reset.
