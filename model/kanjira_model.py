@@ -14,7 +14,9 @@ ACC_MAX = (1 << 47) - 1
 ACC_MIN = -(1 << 47)
 PSI_FRACTION = 13
 RESTART_BITS = 8
+RESTART_BUDGET = 26
 START_COLUMN = 8
+RECORD_WORDS = 128
 COLUMN_ORDER = [8, 9, 7, 10, 6, 11, 5, 12, 4, 13, 3, 14, 2, 15, 1, 0]
 
 # status flags of the result header
@@ -199,6 +201,8 @@ class Basis:
         self.tilde = []
         self.scales = []
         self.restarts = 0
+        self.units = 0
+        self.accepted = 0
         self.steps = []
 
 
@@ -232,12 +236,13 @@ def reorthogonalize(source, basis, rounder):
     return w, accepted, dots
 
 
-def lanczos(r, order):
+def lanczos(r, order, budget=RESTART_BUDGET):
+    """A budget of None lets restarts go on until the column order runs out."""
     basis = Basis()
     rounder = Rounder()
     columns = iter(COLUMN_ORDER)
     flags = 0
-    exhausted = False
+    ended = False
     for t in range(order):
         if t == 0:
             column = next(columns)
@@ -254,12 +259,15 @@ def lanczos(r, order):
                 break
             flags |= FLAG_RESTART
             column = next(columns, None)
-            if column is None:
-                exhausted = True
+            charge = t + 2
+            if column is None or (budget is not None and basis.units + charge > budget):
+                ended = True
                 break
+            basis.restarts += 1
+            basis.units += charge
             source = [r[k][column] for k in range(BEAMS)]
             kind = "column"
-        if exhausted:
+        if ended:
             break
         p = normalize_vector(w)
         basis.vectors.append(p)
@@ -267,11 +275,22 @@ def lanczos(r, order):
             tilde, scale = weight_vector(p, rounder)
             basis.tilde.append(tilde)
             basis.scales.append(scale)
-    if len(basis.vectors) < order:
+    basis.accepted = len(basis.vectors)
+    if basis.accepted < order:
         flags |= FLAG_RANK
     while len(basis.vectors) < order:
         basis.vectors.append([0] * BEAMS)
     return basis, flags
+
+
+def basis_record(vectors):
+    """Words of the basis record after a detection that reached the Lanczos phase.
+
+    A failed packet leaves the record as it was, and after a compute reset the
+    record reads as basis_record([]).
+    """
+    words = [value for vector in vectors for value in vector]
+    return words + [0] * (RECORD_WORDS - len(words))
 
 
 # ----------------------------------------------------------------------------
@@ -349,6 +368,8 @@ class Result:
         self.psi = []
         self.beats = []
         self.trace = {}
+        # basis record words, None for a failed packet
+        self.record = None
 
 
 def run_detection(beats, table=None):
@@ -361,6 +382,7 @@ def run_detection(beats, table=None):
     y_exponent = 0
     r_exponent = 0
     exchanged = False
+    accepted = 0
     psi = []
     if not flags:
         samples = unpack_samples(beats)
@@ -369,9 +391,12 @@ def run_detection(beats, table=None):
         basis, basis_flags = lanczos(r, order)
         psi, solve_flags, exchanged, m_shift = solve(basis.vectors, table, beam)
         flags |= basis_flags | solve_flags
+        accepted = basis.accepted
+        result.record = basis_record(basis.vectors)
         result.trace = {"peak": peak, "y_exponent": y_exponent, "r_exponent": r_exponent,
                         "m_shift": m_shift, "steps": basis.steps, "y_real": y_real,
-                        "y_imag": y_imag, "r": r, "basis": basis.vectors}
+                        "y_imag": y_imag, "r": r, "basis": basis.vectors,
+                        "restarts": basis.restarts, "units": basis.units}
     header = (ident
               | beam << 16
               | order << 24
@@ -379,14 +404,16 @@ def run_detection(beats, table=None):
               | int(exchanged) << 34
               | flags << 35
               | (y_exponent & 0x3F) << 41
-              | (r_exponent & 0x3F) << 47)
+              | (r_exponent & 0x3F) << 47
+              | accepted << 53)
     entries = [v & 0x3FFFF for row in psi for v in row]
     words = [header]
     for start in range(0, len(entries), 3):
         group = entries[start:start + 3] + [0, 0]
         words.append(group[0] | group[1] << 18 | group[2] << 36)
     result.header = {"id": ident, "beam": beam, "order": order, "flags": flags,
-                     "exchanged": exchanged, "y_exponent": y_exponent, "r_exponent": r_exponent}
+                     "exchanged": exchanged, "y_exponent": y_exponent, "r_exponent": r_exponent,
+                     "accepted": accepted}
     result.psi = psi
     result.beats = [(w, int(i == len(words) - 1)) for i, w in enumerate(words)]
     return result
