@@ -124,14 +124,15 @@ bits     field           content
 34       form            1 when 48 <= c < 144 (G1 and G2 exchanged, Psi carries cot(mu/2))
 35       framing         packet length or tlast position wrong
 36       tuser           order or beam out of range, or TUSER changed within the packet
-37       restart         a basis vector was rejected and the basis restarted from another column of R
+37       restart         a basis vector was rejected, the basis restarting from another column of R while
+                         the restart budget lasted
 38       rank            fewer than d basis vectors, the missing ones zero
 39       singular        a zero pivot in the solve
 40       saturated       a rounding in the solve saturated
 46:41    Y exponent      e_Y, unsigned (0 to 24)
 52:47    R exponent      e_R, unsigned (0 to 22)
-56:53    basis           r, the number of accepted basis vectors (0 to d), Psi beyond row and column r
-                         zero
+56:53    basis           r, the number of accepted basis vectors (0 to d). Rows and columns r to d - 1 of
+                         Psi are zero.
 63:57    zero
 =======  ==============  ==============================================================================
 

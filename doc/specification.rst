@@ -408,31 +408,39 @@ all-zero snapshots                      13 at t = 0             26     0  26,705
 
 Restarts come from inputs with fewer than d independent targets or with a target that is not coupled to
 beam c, and the header reports them. The reference model counts them for some ordinary scenes below
-(python3 model/kanjira_restarts.py), with restarts/units for each d, first as the column order alone
+(python3 model/kanjira_restarts.py), with restarts/units/r for each d, first as the column order alone
 would allow and then with the budget. Without the budget a scene with fewer targets than d spends its
 restarts at the step where its signal subspace is exhausted, up to 128 units (1,792 cycles) here. Seven
 targets spread over the beams at fractional positions give no restart at d = 8, because the Lanczos
 residual at step 7 stays above the loss threshold, and only a well-conditioned rank-7 scene such as the
 alternate-beam one is rejected at t = 7.
 
-======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-scene                                   rule    d = 1   d = 2   d = 3   d = 4   d = 5   d = 6   d = 7   d = 8
-======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-all-zero snapshots                      order   15/30   15/30   15/30   15/30   15/30   15/30   15/30   15/30
-                                        budget  13/26   13/26   13/26   13/26   13/26   13/26   13/26   13/26
-one target, noise 30                    order   0/0     15/45   15/45   15/45   15/45   15/45   15/45   15/45
-                                        budget  0/0     8/24    8/24    8/24    8/24    8/24    8/24    8/24
-7 targets on alternate beams, no noise  order   1/2     1/2     1/2     1/2     1/2     1/2     1/2     15/128
-                                        budget  1/2     1/2     1/2     1/2     1/2     1/2     1/2     3/20
-7 targets spread, no noise              order   0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
-                                        budget  0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
-2 targets, noise 30                     order   0/0     0/0     0/0     15/75   15/75   15/75   15/75   15/75
-                                        budget  0/0     0/0     0/0     5/25    5/25    5/25    5/25    5/25
-4 targets, noise 30                     order   0/0     0/0     0/0     0/0     0/0     15/105  15/105  15/105
-                                        budget  0/0     0/0     0/0     0/0     0/0     3/21    3/21    3/21
-8 targets, noise 30                     order   0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
-                                        budget  0/0     0/0     0/0     0/0     0/0     0/0     0/0     0/0
-======================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+===========================  ======  ========  ========  ========  ========  ========  ========  ========  ========
+scene                        rule    d = 1     d = 2     d = 3     d = 4     d = 5     d = 6     d = 7     d = 8
+===========================  ======  ========  ========  ========  ========  ========  ========  ========  ========
+all-zero snapshots           order   15/30/0   15/30/0   15/30/0   15/30/0   15/30/0   15/30/0   15/30/0   15/30/0
+                             budget  13/26/0   13/26/0   13/26/0   13/26/0   13/26/0   13/26/0   13/26/0   13/26/0
+one target, noise 30         order   0/0/1     15/45/1   15/45/1   15/45/1   15/45/1   15/45/1   15/45/1   15/45/1
+                             budget  0/0/1     8/24/1    8/24/1    8/24/1    8/24/1    8/24/1    8/24/1    8/24/1
+7 targets, alternate beams   order   1/2/1     1/2/2     1/2/3     1/2/4     1/2/5     1/2/6     1/2/7     15/128/7
+                             budget  1/2/1     1/2/2     1/2/3     1/2/4     1/2/5     1/2/6     1/2/7     3/20/7
+7 targets spread             order   0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     0/0/6     0/0/7     0/0/8
+                             budget  0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     0/0/6     0/0/7     0/0/8
+2 targets, noise 30          order   0/0/1     0/0/2     0/0/3     15/75/3   15/75/3   15/75/3   15/75/3   15/75/3
+                             budget  0/0/1     0/0/2     0/0/3     5/25/3    5/25/3    5/25/3    5/25/3    5/25/3
+2 uncoupled, beams c, c + 6  order   0/0/1     11/33/2   15/49/2   15/49/2   15/49/2   15/49/2   15/49/2   15/49/2
+                             budget  0/0/1     8/24/1    8/24/1    8/24/1    8/24/1    8/24/1    8/24/1    8/24/1
+4 targets, noise 30          order   0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     15/105/5  15/105/5  15/105/5
+                             budget  0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     3/21/5    3/21/5    3/21/5
+8 targets, noise 30          order   0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     0/0/6     0/0/7     0/0/8
+                             budget  0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     0/0/6     0/0/7     0/0/8
+===========================  ======  ========  ========  ========  ========  ========  ========  ========  ========
+
+The budget limits how far the restarts reach. At t = 1 a restart costs 3 units, so the 8 restarts that
+the budget allows try the columns of beams c - 4 to c + 4. A second target that is not coupled to beam c
+(design review, finding S2) is therefore found only within 4 beams of c. The uncoupled pair above, with
+the second target on beam c + 6, ends with r = 1 and the rank flag, where the column order alone would
+have found both targets.
 
 The coefficient latency is the number of cycles from the cycle in which the lanes make the last
 accumulate of a reorthogonalization dot product to the cycle in which its rounded coefficient h is in
