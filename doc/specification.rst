@@ -436,8 +436,11 @@ one target, noise 30         order   0/0/1     15/45/1   15/45/1   15/45/1   15/
                              budget  0/0/1     0/0/2     0/0/3     0/0/4     0/0/5     0/0/6     0/0/7     0/0/8
 ===========================  ======  ========  ========  ========  ========  ========  ========  ========  ========
 
-The budget limits how far the restarts reach. At t = 1 a restart costs 3 units, so the 8 restarts that
-the budget allows try the columns of beams c - 4 to c + 4. A second target that is not coupled to beam c
+The budget limits how far the restarts reach. At t = 0 a restart costs 2 units, so the 13 restarts that
+the budget allows try the columns of beams c - 6 to c + 7. A lone target on beam c + 7 without noise
+leaves every other column of R zero and is found with the last unit of the budget (r = 1), and one on
+beam c - 7 is not (r = 0). At t = 1 a restart costs 3 units, so the 8 restarts that the budget allows
+try the columns of beams c - 4 to c + 4. A second target that is not coupled to beam c
 (design review, finding S2) is therefore found only within 4 beams of c. The uncoupled pair above, with
 the second target on beam c + 6, ends with r = 1 and the rank flag, where the column order alone would
 have found both targets.
