@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------------
 # kanjira_schedule.py : cycle schedule of the Kanjira-DOA core by phase
 # ----------------------------------------------------------------------------
+import functools
 import math
 import sys
+
+from kanjira_model import RESTART_BUDGET
 
 BUDGET = 3424
 PROJECTION_MACS = 196608
@@ -42,10 +45,6 @@ def column_slots(lanes, order):
     return math.ceil(2 * order / lanes)
 
 
-def result_words(order):
-    return 1 + math.ceil(order * order / 3)
-
-
 # ----------------------------------------------------------------------------
 # Main sequencer
 # ----------------------------------------------------------------------------
@@ -55,7 +54,7 @@ def start(lanes):
 
 
 def projection(lanes):
-    return 16 * 16 * (768 // lanes)
+    return PROJECTION_MACS // lanes
 
 
 def covariance(lanes):
@@ -105,11 +104,6 @@ def vector_write(lanes):
     return elements(lanes) + RESULT + 1 + BASIS_WORDS
 
 
-def restart(lanes, earlier):
-    """A rejected vector: the next column, rounded and reorthogonalized again."""
-    return attempt(lanes, COLUMN_READS, earlier)
-
-
 def plain_steps(order):
     return [("column", 0, True)] + [("product", t, True) for t in range(1, order)]
 
@@ -124,36 +118,63 @@ def lanczos(lanes, order, steps=None):
     steps = plain_steps(order) if steps is None else steps
     accepted = 0
     columns = 0
+    expected = "column"
+    passed = True
     total = 1
     for kind, dots, passed in steps:
-        if dots != accepted or accepted >= order or kind not in ("column", "product"):
+        if kind != expected or dots != accepted or accepted >= order:
             raise ValueError("basis trace out of order: %r" % (steps,))
-        if kind == "column":
-            columns += 1
+        columns += kind == "column"
         total += attempt(lanes, COLUMN_READS if kind == "column" else PRODUCT_READS, dots)
         if passed:
             accepted += 1
+            expected = "product"
             if accepted < order:
                 total += accept(lanes)
+        else:
+            expected = "column"
     if columns > COLUMNS:
         raise ValueError("basis trace uses more than %d columns" % COLUMNS)
     if accepted == order:
         return total + vector_write(lanes) + 1
-    if columns != COLUMNS:
-        raise ValueError("short basis trace that has not used every column")
+    if passed:
+        raise ValueError("basis trace ends short after an accepted vector")
 
     # zero vectors, then the fill state finds the basis full and the sequencer ends
     return total + (order - accepted) * (1 + vector_write(lanes)) + 3
 
 
-def worst_restarts(lanes, order):
-    """Cycles that restarts can add to a detection.
+def worst_lanczos(lanes, order, budget=RESTART_BUDGET):
+    """Longest Lanczos state over every accept and reject pattern that the budget allows.
 
-    A restart costs more the later its step, and a zero vector costs less than a
-    step, so the worst trace rejects the last step's product and every later
-    column and ends with one zero vector.
+    A budget of None lets restarts go on until the column order runs out.
     """
-    return (COLUMNS - 1) * restart(lanes, order - 1) + 3
+    @functools.lru_cache(maxsize=None)
+    def longest(accepted, units, column, kind):
+        reads = COLUMN_READS if kind == "column" else PRODUCT_READS
+        cost = attempt(lanes, reads, accepted)
+        if accepted + 1 == order:
+            passed = vector_write(lanes) + 1
+        else:
+            passed = accept(lanes) + longest(accepted + 1, units, column, "product")
+        charge = accepted + 2
+        if column + 1 < COLUMNS and (budget is None or units + charge <= budget):
+            failed = longest(accepted, units + charge, column + 1, "column")
+        else:
+            failed = (order - accepted) * (1 + vector_write(lanes)) + 3
+        return cost + max(passed, failed)
+
+    return 1 + longest(0, 0, 0, "column")
+
+
+def worst_restarts(lanes, order):
+    """Cycles that restarts can add to a detection within the restart budget.
+
+    At e = 2 every unit of the budget costs the same 14 cycles wherever it is
+    spent, and a basis that the budget ends at its last step adds 3 cycles for
+    its zero vector.
+    """
+    return worst_lanczos(lanes, order) - lanczos(lanes, order)
 
 
 # ----------------------------------------------------------------------------
@@ -239,7 +260,7 @@ def failed_interval(previous_words):
 def main():
     failed = False
     header = f"{'lanes':>5} {'d':>2} {'start':>5} {'projection':>10} {'covariance':>10} {'lanczos':>8} " \
-             f"{'solve':>6} {'rest':>6} {'restarts':>8} {'total':>7} {'margin':>6}"
+             f"{'solve':>6} {'rest':>6} {'restarts':>8} {'total':>7} {'margin':>6} {'worst':>6}"
     print(header)
     for lanes in LANE_COUNTS:
         for order in ORDERS:
@@ -247,11 +268,12 @@ def main():
             extra = worst_restarts(lanes, order)
             total = interval(lanes, order, None)
             margin = BUDGET - phases["rest"]
-            failed |= lanes == DESIGN_LANES and margin < 0
+            failed |= lanes == DESIGN_LANES and margin - extra < 0
             print(f"{lanes:>5} {order:>2} {phases['start']:>5} {phases['projection']:>10} "
                   f"{phases['covariance']:>10} {phases['lanczos']:>8} {phases['solve']:>6} "
-                  f"{phases['rest']:>6} {extra:>8} {total:>7} {margin:>6}")
-    print(f"budget for the rest of a detection: {BUDGET} cycles, judged at {DESIGN_LANES} lanes")
+                  f"{phases['rest']:>6} {extra:>8} {total:>7} {margin:>6} {margin - extra:>6}")
+    print(f"budget for the rest of a detection: {BUDGET} cycles, judged at {DESIGN_LANES} lanes "
+          f"with the worst restarts")
     return 1 if failed else 0
 
 
