@@ -220,9 +220,10 @@ acceptance.
 
 The loss threshold of 8 bits is the restart rule. A rejected w sets the restart flag. Each detection has
 a restart budget of U = 26 units, and a restart made at step t (t vectors accepted) charges t + 2 units,
-in proportion to its cycles (section 4). A rejected w is followed by a restart only if a column is left in
-the order and the units charged so far plus t + 2 do not exceed U. The next column in the order then
-becomes the source, and the reorthogonalization is repeated against the same accepted vectors.
+in proportion to its cycles (section 4). A rejected w is followed by a restart only if the units charged
+so far plus t + 2 do not exceed U. The next column in the order then becomes the source, and the
+reorthogonalization is repeated against the same accepted vectors. Because every restart charges at
+least 2 units, a detection makes at most 13 restarts, and the 15 columns after column 8 never run out.
 Otherwise the basis ends with the r vectors accepted so far, the rank flag is set and the missing vectors
 p_r to p_(d-1) are zero. Step t + 1 always multiplies R by the vector accepted at step t, whether it came
 from a product or from a column. Because the budget counts units and not cycles, the result does not
@@ -312,8 +313,7 @@ flag       bit   set when
 framing    35    the packet length was not 768 beats, or tlast was not on beat 768 alone
 tuser      36    order outside 1 to 8, beam above 191, or TUSER not equal on all beats
 restart    37    at least one w was rejected by the restart rule
-rank       38    the basis ended with r < d vectors, when the column order or the restart budget
-                 ran out
+rank       38    the basis ended with r < d vectors, when the restart budget ran out
 singular   39    a pivot M[k][k] of the elimination was zero
 saturated  40    a rounding of the solve saturated
 =========  ====  ========================================================================
@@ -402,8 +402,9 @@ targets of the second scene stand on integer beams and leave columns 8, 9, 7 and
 makes four restarts at t = 0 and two at t = 7, which spend exactly 26 units, and its third rejection at
 t = 7 ends the basis. The alternate-beam scene has a covariance of rank 7 at high SNR and would make 14
 restarts at t = 7 without the budget. At LANES = 12 the same scenes add the same cycles (worst 19,685 of
-19,808). At LANES = 6 the worst is 36,596 cycles, 404 over its bound of 36,192, which the nominal
-interval already misses.
+19,808). At LANES = 6 the worst scene of the table takes 36,596 cycles, over the bound of 36,192,
+which the nominal interval already misses. Two restarts at t = 7 and one at t = 6 cost 3 cycles more
+there, at 29 + 15 t cycles a restart, and give 36,599 cycles, 407 over.
 
 ======================================  ======================  =====  =  ========
 scene                                   restarts                units  r  interval
@@ -450,9 +451,11 @@ one target, noise 30         order   0/0/1     15/45/1   15/45/1   15/45/1   15/
 The budget limits how far the restarts reach. At t = 0 a restart costs 2 units, so the 13 restarts that
 the budget allows try the columns of beams c - 6 to c + 7. A lone target on beam c + 7 without noise
 leaves every other column of R zero and is found with the last unit of the budget (r = 1), and one on
-beam c - 7 is not (r = 0). At t = 1 a restart costs 3 units, so the 8 restarts that the budget allows
-try the columns of beams c - 4 to c + 4. A second target that is not coupled to beam c
-(design review, finding S2) is therefore found only within 4 beams of c. The uncoupled pair above, with
+beam c - 7 is not (r = 0). At t = 1 a restart costs 3 units. After k restarts at t = 0 the budget
+allows floor((26 - 2 k) / 3) restarts at t = 1, which try that many of the next columns in the order,
+the columns of beams c - 4 to c + 4 when p_0 came from column 8. A second target that is not coupled to
+the column of p_0 (design review, finding S2) is therefore found only within about 4 beams of c. The
+uncoupled pair above, with
 the second target on beam c + 6, ends with r = 1 and the rank flag, where the column order alone would
 have found both targets.
 
