@@ -16,6 +16,8 @@ BUILD        = build
 SYNTH_DIR    = $(BUILD)/synth
 FLOW_DIR     = $(BUILD)/flow
 RESULTS      = $(FLOW_DIR)/results/asap7/$(TOP)/base
+LOGS         = $(FLOW_DIR)/logs/asap7/$(TOP)/base
+REPORTS      = $(FLOW_DIR)/reports/asap7/$(TOP)/base
 VIEWS_DIR    = $(BUILD)/views
 CI_DIR       = $(BUILD)/ci
 
@@ -32,7 +34,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth floorplan place cts route final gds views signoff ci clean
+.PHONY: all rtl-lint bench synth floorplan place cts route eco eco-test final gds views signoff ci clean
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
 
@@ -102,7 +104,38 @@ cts: place
 route: cts
 	$(FLOW) route
 
-final: route
+# The change round reads the routed and filled database and writes the one
+# that the finish stage reads (5_route.odb), so the final DEF, GDS, netlist
+# and SPEF carry its edits. A clean database is passed on unchanged.
+ECO_EDITS    =
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+ECO_RUN      = ECO_EDITS=$(ECO_EDITS) ECO_DONT_USE='$(DONT_USE)' KDOA_SDC=$(SDC) \
+               $(call LAYOUT_SCRIPT,flow/eco.tcl)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl $(SDC) $(ECO_EDITS)
+	ECO_ODB=$< ECO_OUT=$@ ECO_REPORTS=$(REPORTS) $(ECO_RUN) > $(LOGS)/5_4_eco.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep '^eco:' $(LOGS)/5_4_eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
+# The round once on a copy of the routed database whose closest hold paths
+# lost their hold buffers: it has to find the misses and repair them all.
+ECO_TEST_DIR = $(BUILD)/eco_test
+
+eco-test:
+	mkdir -p $(ECO_TEST_DIR)
+	ECO_CASE_IN=$(RESULTS)/5_3_fillcell.odb ECO_CASE_OUT=$(ECO_TEST_DIR)/hold_missed.odb KDOA_SDC=$(SDC) \
+	  $(call LAYOUT_SCRIPT,tests/cases/eco_hold_missed.tcl) > $(ECO_TEST_DIR)/hold_missed.log 2>&1
+	ECO_ODB=$(ECO_TEST_DIR)/hold_missed.odb ECO_OUT=$(ECO_TEST_DIR)/repaired.odb ECO_REPORTS=$(ECO_TEST_DIR) \
+	  $(ECO_RUN) > $(ECO_TEST_DIR)/eco.log 2>&1
+	grep '^eco:' $(ECO_TEST_DIR)/eco.log
+	grep -q '^eco: before hold .* [1-9][0-9]* violating' $(ECO_TEST_DIR)/eco.log
+	grep -q '^eco: database written with the edits, 0 setup and 0 hold' $(ECO_TEST_DIR)/eco.log
+
+final: eco
 	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
 
 gds: final
@@ -172,7 +205,8 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
+	  $(ECO_TEST_DIR)
 
 # ============================================================================
 # Own checks

@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
 # eco.tcl : one change round on the routed database
 # ----------------------------------------------------------------------------
-# Environment: ECO_ODB (routed database in), ECO_EDITS (Tcl file of edits,
-# may be empty), ECO_SPEF_DIR (extracted parasitics by corner, optional),
-# ECO_OUT (folder for the new database, DEF and netlist), KDOA_SDC.
+# Environment: ECO_ODB (routed database in), ECO_OUT (database out),
+# ECO_REPORTS (folder for parasitics and router report), ECO_DONT_USE,
+# ECO_EDITS (Tcl file of hand edits, may be empty), KDOA_SDC.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
+set reports  $::env(ECO_REPORTS)
 
 # ============================================================================
 # Design
@@ -24,82 +25,174 @@ foreach corner {slow fast} corner_tag {SS FF} {
   }
 }
 read_db $::env(ECO_ODB)
+
+# The functional mode is timed. Shift runs ten times slower clocks, and its
+# hold checks at the scan pins are the same ones.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(KDOA_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
 
-# The platform leaves M8 and M9 without resistance, which stops power analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Parasitics from sign-off where they exist, so the edits aim at its figures
-if {[info exists ::env(ECO_SPEF_DIR)]} {
+# ============================================================================
+# Timing with extracted parasitics
+# ============================================================================
+# Setup at SS, hold at SS and FF. Prints one line a check and returns the
+# number of endpoints with negative slack, setup and hold.
+proc time_routed {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::reports/5_4_eco.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $::reports/5_4_eco.spef
   }
-} else {
-  estimate_parasitics -global_routing
+
+  set counts [dict create setup 0 hold 0]
+  foreach check {setup hold hold} corner {slow slow fast} delay {max min min} {
+    with_output_to_variable ends {
+      report_checks -path_delay $delay -corner $corner -slack_max 0 -format end \
+        -group_path_count 100000 -endpoint_path_count 1
+    }
+    set failing [regexp -all {VIOLATED} $ends]
+    set worst [worst_slack -$delay -corner $corner]
+    puts [format "eco: %-6s %-5s %-4s worst %8.2f ps, %5d violating endpoints" \
+      $stage $check $corner $worst $failing]
+    dict incr counts $check $failing
+  }
+  return $counts
+}
+
+set counts [time_routed before]
+set edits  [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
+
+if {[dict get $counts setup] + [dict get $counts hold] == 0 && !$edits} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  file mtime $::env(ECO_OUT) [clock seconds]
+  puts "eco: no violating endpoint and no edits, database passed on unchanged"
+  exit
 }
 
 # ============================================================================
 # Edits
 # ============================================================================
 set block [ord::get_db_block]
+
+# Fill is put back with the masters that the routed database used.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fill_masters [$master getName]] < 0} {
+    lappend fill_masters [$master getName]
+  }
+}
 remove_fillers
+
+# Cells as they stand, by master and location, and nets by their pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+source [file dirname [info script]]/global_route.tcl
 global_route -start_incremental
 
-# Standing cells are locked, so that legalization moves only new and resized ones.
+if {$edits} {
+  source $::env(ECO_EDITS)
+}
+
+# Timing repair
+# Hold is repaired to zero slack, without the margin of the clock-tree stage.
+# The extracted wires and the SRAM derates are already in this timing, and a
+# margin would pad every endpoint under it as well.
+if {[dict get $counts setup] > 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {[dict get $counts hold] > 0} {
+  repair_timing -hold -hold_margin 0
+}
+
+# New, resized and moved cells
+set changed [dict create]
+set added   0
+set resized 0
+set moved   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $now} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed $name $inst
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $removed removed, $resized resized and $moved moved by the edits"
+
+# Standing cells are locked, so that legalization moves only the changed ones.
 set standing {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend standing $inst
   }
 }
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
-}
 detailed_placement
-
 foreach inst $standing {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed are routed again
+# Wires of the nets whose pins changed, or that reach a changed cell, are
+# taken off, so that the router joins them anew.
+set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
   if {[$net isSpecial]} {
     continue
   }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set touched [expr {![dict exists $nets_before [$net getName]]
+                     || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
     }
   }
+  set wire [$net getWire]
+  if {$touched && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted $touched
 }
+puts "eco: $rerouted nets routed again"
+
 global_route -end_incremental
-detailed_route
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ============================================================================
-# Fill and results
+# Fill, supplies and results
 # ============================================================================
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+filler_placement $fill_masters
 global_connect
 check_placement
 
-# The database and DEF are written before extraction, which drops the router's patches.
-file mkdir $::env(ECO_OUT)
-write_db      $::env(ECO_OUT)/eco.odb
-write_def     $::env(ECO_OUT)/eco.def
-write_verilog $::env(ECO_OUT)/eco.v
-report_worst_slack -max
-report_worst_slack -min
+set counts [time_routed after]
+write_db $::env(ECO_OUT)
+puts "eco: database written with the edits, [dict get $counts setup] setup and [dict get $counts hold] hold endpoints still violating"
