@@ -34,7 +34,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth floorplan place cts route eco eco-test final gds views signoff ci clean
+.PHONY: all rtl-lint bench synth floorplan place cts route eco eco-test final gds pictures views signoff ci clean
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
 
@@ -139,6 +139,11 @@ final: eco
 	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
 
 gds: final
+
+# Pictures of the final layout for the README and the run records
+pictures: final
+	python3 scripts/layout_pictures.py $(RESULTS)/6_final.def \
+	  --routed runs/layout_routed.png --units runs/layout_units.png
 
 # ============================================================================
 # Hand-off views

@@ -30,4 +30,8 @@ r08    351ab65     release, SIGNOFF PASS as r07      as r07      as r07      0  
 - r07_full_signoff.rst: the whole sign-off run with the bump grid, and the first record
   (signoff.csv); r07/signoff.log is its verdict list.
 - r08_release.rst: the release rebuild from a clean clone, SIGNOFF PASS; r08/signoff.log.
-- layout.png: the placed layout of r05 (3_place), drawn by scripts/layout_picture.tcl.
+- layout_routed.png and layout_units.png: the final layout of the build of commit 0e6b81e, which
+  is not a recorded run, drawn by scripts/layout_pictures.py (``make pictures``). The first shows
+  the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
+  cells by unit, so that the path from the snapshot input through the lanes and the spine to the
+  result output can be followed.
