@@ -2,13 +2,14 @@
 # ----------------------------------------------------------------------------
 # equiv.sh : eqcheck of a layout netlist against the RTL
 # ----------------------------------------------------------------------------
-# usage: tools/equiv.sh NETLIST STAGES WORK RTL_FILES..
+# usage: tools/equiv.sh NETLIST STAGES WORK THREADS RTL_FILES..
 set -e
 netlist=$1
 stages=$2
 # eqcheck refuses paths through a symbolic link, and build/ is one.
 work=$(readlink -f "$3")
-shift 3
+threads=$4
+shift 4
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 rm -rf "$work"
@@ -52,7 +53,7 @@ open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 
 cp -r "$stages" "$work/in/stages"
-sed "s|@LIBS@|$lib_list|" tools/eqcheck.yaml > "$work/job.yaml"
+sed -e "s|@LIBS@|$lib_list|" -e "s|@THREADS@|$threads|" tools/eqcheck.yaml > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml

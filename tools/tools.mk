@@ -39,4 +39,4 @@ LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
 # Equivalence
 # ============================================================================
 # $(1): layout netlist, $(2): synthesis stages, $(3): RTL files
-EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(BUILD)/equiv $(3)
+EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(BUILD)/equiv $(THREADS) $(3)
