@@ -138,19 +138,47 @@ signoff: views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Bench and mutants, then the layout through placement and the checks on it.
-# Each step runs even when an earlier one failed, and the tally comes last.
-CI_STEPS     = ci-bench ci-place ci-equiv ci-early ci-floorplan
+# The bench group runs beside the layout through placement, and the checks on
+# the placed design follow it. Each step runs even when another one failed,
+# writes its log and exit status under build/ci, and the tally comes last.
+CI_STEPS     = ci-bench ci-place ci-equiv ci-floorplan ci-early
+CI_TAIL      = 12
+
+# Threads of each step. The steps that run at the same time stay within the
+# 15 cores of the build machine: ci-bench (9) beside ci-place (4), then beside
+# ci-equiv and ci-floorplan (4 and 1), then beside ci-early (6).
+CI_THREADS.ci-bench     = 9
+CI_THREADS.ci-place     = 4
+CI_THREADS.ci-equiv     = 4
+CI_THREADS.ci-floorplan = 1
+CI_THREADS.ci-early     = 6
 
 ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/steps
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/steps/%)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  read status seconds < $(CI_DIR)/steps/$$step; \
+	  echo; echo "== $$step: exit $$status, $$seconds s, $(CI_DIR)/$$step.log"; \
+	  tail -n $(CI_TAIL) $(CI_DIR)/$$step.log; \
+	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The early run waits for equivalence only to stay within the cores.
+$(CI_DIR)/steps/ci-equiv $(CI_DIR)/steps/ci-floorplan: $(CI_DIR)/steps/ci-place
+$(CI_DIR)/steps/ci-early: $(CI_DIR)/steps/ci-equiv $(CI_DIR)/steps/ci-floorplan
+
+$(CI_DIR)/steps/%:
+	@echo "== $* started at $$(date +%T) with $(CI_THREADS.$*) threads"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 1 $* THREADS=$(CI_THREADS.$*) > $(CI_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	echo "$$status $$(($$(date +%s) - start))" > $@; \
+	echo "== $* ended at $$(date +%T) with exit $$status"
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.bench --only lock,design,bench,coverage,mutants
