@@ -153,10 +153,26 @@ CI_THREADS.ci-equiv     = 4
 CI_THREADS.ci-floorplan = 1
 CI_THREADS.ci-early     = 6
 
+# $(1): step, run with its threads. Its output goes to its log, and its exit
+# status and time in seconds to build/ci/steps.
+CI_STEP      = start=$$(date +%s); \
+               echo "== $(1) started at $$(date +%T) with $(CI_THREADS.$(1)) threads"; \
+               $(MAKE) --no-print-directory $(1) THREADS=$(CI_THREADS.$(1)) > $(CI_DIR)/$(1).log 2>&1; \
+               status=$$?; \
+               echo "$$status $$(($$(date +%s) - start))" > $(CI_DIR)/steps/$(1); \
+               echo "== $(1) ended at $$(date +%T) with exit $$status"
+
+# The early run waits for equivalence only to stay within the cores.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)/steps
-	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_DIR)/steps/%)
+	@( $(call CI_STEP,ci-bench) ) & \
+	( $(call CI_STEP,ci-place); \
+	  ( $(call CI_STEP,ci-equiv) ) & \
+	  ( $(call CI_STEP,ci-floorplan) ) & \
+	  wait; \
+	  $(call CI_STEP,ci-early) ) & \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  read status seconds < $(CI_DIR)/steps/$$step; \
@@ -167,18 +183,6 @@ ci:
 	done; \
 	echo; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# The early run waits for equivalence only to stay within the cores.
-$(CI_DIR)/steps/ci-equiv $(CI_DIR)/steps/ci-floorplan: $(CI_DIR)/steps/ci-place
-$(CI_DIR)/steps/ci-early: $(CI_DIR)/steps/ci-equiv $(CI_DIR)/steps/ci-floorplan
-
-$(CI_DIR)/steps/%:
-	@echo "== $* started at $$(date +%T) with $(CI_THREADS.$*) threads"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 1 $* THREADS=$(CI_THREADS.$*) > $(CI_DIR)/$*.log 2>&1; \
-	status=$$?; \
-	echo "$$status $$(($$(date +%s) - start))" > $@; \
-	echo "== $* ended at $$(date +%T) with exit $$status"
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.bench --only lock,design,bench,coverage,mutants
