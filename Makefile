@@ -176,18 +176,50 @@ signoff: views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Bench and mutants, then the layout through placement and the checks on it.
-# Each step runs even when an earlier one failed, and the tally comes last.
-CI_STEPS     = ci-bench ci-place ci-equiv ci-early ci-floorplan
+# The bench group runs beside the layout through placement, and the checks on
+# the placed design follow it. Each step runs even when another one failed,
+# writes its log and exit status under build/ci, and the tally comes last.
+CI_STEPS     = ci-bench ci-place ci-equiv ci-floorplan ci-early
+CI_TAIL      = 12
 
+# Threads of each step. The steps that run at the same time stay within the
+# 15 cores of the build machine: ci-bench (9) beside ci-place (4), then beside
+# ci-equiv and ci-floorplan (4 and 1), then beside ci-early (6).
+CI_THREADS.ci-bench     = 9
+CI_THREADS.ci-place     = 4
+CI_THREADS.ci-equiv     = 4
+CI_THREADS.ci-floorplan = 1
+CI_THREADS.ci-early     = 6
+
+# $(1): step, run with its threads. Its output goes to its log, and its exit
+# status and time in seconds to build/ci/steps.
+CI_STEP      = start=$$(date +%s); \
+               echo "== $(1) started at $$(date +%T) with $(CI_THREADS.$(1)) threads"; \
+               $(MAKE) --no-print-directory $(1) THREADS=$(CI_THREADS.$(1)) > $(CI_DIR)/$(1).log 2>&1; \
+               status=$$?; \
+               echo "$$status $$(($$(date +%s) - start))" > $(CI_DIR)/steps/$(1); \
+               echo "== $(1) ended at $$(date +%T) with exit $$status"
+
+# The early run waits for equivalence only to stay within the cores.
 ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/steps
+	@( $(call CI_STEP,ci-bench) ) & \
+	( $(call CI_STEP,ci-place); \
+	  ( $(call CI_STEP,ci-equiv) ) & \
+	  ( $(call CI_STEP,ci-floorplan) ) & \
+	  wait; \
+	  $(call CI_STEP,ci-early) ) & \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  read status seconds < $(CI_DIR)/steps/$$step; \
+	  echo; echo "== $$step: exit $$status, $$seconds s, $(CI_DIR)/$$step.log"; \
+	  tail -n $(CI_TAIL) $(CI_DIR)/$$step.log; \
+	  if [ "$$status" -eq 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-bench:
