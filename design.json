@@ -65,6 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=restarts",
       "+test=orders",
       "+test=signals",
       "+test=stalls +seed=2",
