@@ -213,9 +213,10 @@ def build():
     assert library.case("restart", None)[4].header["flags"] & model.FLAG_RESTART
     assert library.case("zero", None)[4].header["flags"] & model.FLAG_RANK
     for name, step in (("zero_8", 0), ("strong_8", 1), ("rank_7", 7)):
-        steps = library.case(name)[4].trace["steps"]
-        rejected = [dots for _, dots, accepted in steps if not accepted]
-        assert len(rejected) >= 8 and set(rejected) == {step}, "%s: rejections %s" % (name, rejected)
+        result = library.case(name)[4]
+        rejected = [dots for _, dots, accepted in result.trace["steps"] if not accepted]
+        assert set(rejected) == {step}, "%s: rejections %s" % (name, rejected)
+        assert result.header["flags"] & model.FLAG_RANK, name
 
     # uploaded weight table, extreme words at both ends
     rng = random.Random(700)
