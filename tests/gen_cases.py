@@ -142,10 +142,7 @@ def schedule_counts(result):
     steps = result.trace.get("steps")
     if steps is None:
         return [0] * len(LANE_COUNTS)
-    count = getattr(schedule, "interval", None)
-    if count is None:
-        return [0] * len(LANE_COUNTS)
-    return [count(lanes, result.header["order"], steps) for lanes in LANE_COUNTS]
+    return [schedule.interval(lanes, result.header["order"], steps) for lanes in LANE_COUNTS]
 
 
 def check_flags(library, name, expected, table=None, table_name="nominal"):
@@ -255,11 +252,10 @@ def runs(library, uploaded):
     }
 
     # A header-only result's interval depends on the length of the result before it.
-    failed = getattr(schedule, "failed_interval", None)
     for entries in plan.values():
         for previous, entry in zip(entries, entries[1:]):
-            if entry[3] == 1 and failed is not None:
-                entry[4:] = [failed(previous[3])] * len(LANE_COUNTS)
+            if entry[3] == 1:
+                entry[4:] = [schedule.failed_interval(previous[3])] * len(LANE_COUNTS)
     return plan
 
 
@@ -311,8 +307,6 @@ def main():
                  header["exchanged"], header["y_exponent"], header["r_exponent"], beats, words, rejected,
                  schedule_counts(result)[LANE_COUNTS.index(8)]))
     print("%d beats, %d result words" % (len(library.beats), len(library.results)))
-    if not hasattr(schedule, "interval"):
-        print("the schedule model has no interval(), so every schedule count is 0")
 
 
 if __name__ == "__main__":
