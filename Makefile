@@ -167,9 +167,13 @@ views: gds
 # ============================================================================
 # The sign-off command, then the project's own checks of the targets that it
 # does not judge; both run, and either one failing fails the target.
+# SIGNOFF_FLAGS takes --record after a change that moves the figures, and
+# --release for a release.
+SIGNOFF_FLAGS =
+
 signoff: views
 	@failed=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) || failed=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	exit $$failed
 
