@@ -182,6 +182,14 @@ def build():
     good(library, "rank_7", 0x0703, 100, 8,
          scene(5, [Target(100 + offset, 4000) for offset in (-4.19, -0.65, 3.8, 4.1, 4.79, 4.82, 4.94)]))
 
+    # The worst case of the restart budget at d = 8 comes from seven targets
+    # on integer beams that leave columns 8, 9, 7 and 10 of R empty. The basis
+    # makes four restarts at t = 0 and two at t = 7, which spend all 26 units,
+    # and ends at its last step with r = 7. The alternate-beam scene has rank 7.
+    good(library, "budget_8", 0x0704, 40, 8,
+         scene(386, [Target(32 + offset, 2500) for offset in (1, 2, 3, 6, 12, 13, 15)]))
+    good(library, "alternate_8", 0x0705, 40, 8, scene(3, [Target(33 + 2 * k, 2000) for k in range(7)]))
+
     # backpressure and table upload
     good(library, "stall_1", 0x0501, 144, 8, scene(501, spread(144, 8, 9000, 21), 30))
     good(library, "stall_2", 0x0502, 150, 3, scene(502, [Target(151.2, 9000)], 30))
@@ -214,6 +222,13 @@ def build():
         rejected = [dots for _, dots, accepted in result.trace["steps"] if not accepted]
         assert set(rejected) == {step}, "%s: rejections %s" % (name, rejected)
         assert result.header["flags"] & model.FLAG_RANK, name
+    for name, restarts, units in (("budget_8", 6, 26), ("alternate_8", 3, 20)):
+        result = library.case(name)[4]
+        trace = result.trace
+        assert (trace["restarts"], trace["units"], result.header["accepted"]) == (restarts, units, 7), name
+        assert not trace["steps"][-1][2] and trace["steps"][-1][1] == 7, name
+    assert library.entry("budget_8")[4:] == [36596, 27993, 19685]
+    assert library.entry("alternate_8")[4:] == [36509, 27909, 19601]
 
     # uploaded weight table, extreme words at both ends
     rng = random.Random(700)
@@ -248,7 +263,8 @@ def runs(library, uploaded):
         "weights": (cases("workload_2") + [library.entry("upload", uploaded, "uploaded")]
                     + cases("single", "order_1")),
         "ring": cases("both"),
-        "restarts": cases("workload_1", "zero_8", "strong_8", "restart", "workload_2", "rank_7"),
+        "restarts": cases("workload_1", "zero_8", "strong_8", "restart", "workload_2", "budget_8", "alternate_8",
+                          "rank_7"),
     }
 
     # A header-only result's interval depends on the length of the result before it.
