@@ -104,7 +104,59 @@ S3   serious   A compute reset of two cycles is shorter  The internal compute re
 ===  ========  ========================================  ========================================  ========================
 
 
-2 Checked and held
+2 Review of the restart budget
+==============================
+
+The restart budget of the Lanczos phase (specification, sections 3.8 and 4) changed the plan after the
+design was built, so it was reviewed the same way by a reviewer who had no part in the change, given the
+requirements and the changed sections. The review worked cases through the reference model and read the
+RTL, and found R1 to R5.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+R1   serious   No bench run checked the bound on a       A run of back-to-back detections that     bench run test=restarts
+               detection that restarts. A restart path   restart (all-zero, one strong target,     (every interval against
+               one cycle slower a unit (28,019 cycles    rank 7, S2, the budget's worst case),     the bound and the
+               at the worst case) would have passed.     each interval checked against the bound   schedule model)
+                                                         and the schedule model.
+R2   minor     The stated reach of restarts at t = 1     The reach is stated as floor((26 - 2 k)   reference model, restart
+               (beams c - 4 to c + 4) is wrong after     / 3) columns after k restarts at t = 0.   table of specification
+               restarts at t = 0: targets on beams 41                                              section 4
+               and 45 with c = 40 give r = 2.
+R3   minor     The column-order term of the restart      The term is removed from the RTL, and     bench runs test=restarts
+               decision can never act, because the       the specification states that at most     and test=signals
+               budget allows at most 13 restarts.        13 restarts are made.
+R4   minor     The worst interval at LANES = 6 is        Stated as 36,599 cycles (LANES = 6 is     cycle schedule
+               36,599 cycles, not 36,596.                not the design's lane count).             (worst_restarts)
+R5   minor     The bench read only 16 d words of each    The bench reads all 128 words of each     bench runs
+               basis record, so the masking of words     record, and the whole record after a      test=workload and
+               t >= d went unjudged.                     compute reset.                            test=weights
+===  ========  ========================================  ========================================  ========================
+
+3 Changes after the sign-off of run r08
+=======================================
+
+The design changed after run r08 for the reasons listed below. Each change is in the specification or
+the interface document, and the table gives the test that covers it.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+restart budget of 26 units        every detection within 28,000 cycles at       bench run test=restarts, worst 27,993
+                                  LANES = 8 (all-column restarts took up to     cycles against the schedule model
+                                  29,519)
+basis rank r in header bits       a short basis keeps the targets that were     every bench run, header bit for bit
+56:53                             found, in the leading r x r block of Psi
+basis-record words t >= d read 0  the words were undefined                      bench runs test=workload, test=restarts,
+                                                                                test=weights
+read views padded to 128 and 32   two reads that lint reported could leave      rtl-lint (no warning), every bench run,
+entries                           their arrays (SV-276)                         equivalence in sign-off
+ECO stage between routing and     the stage had never run                       make eco-test (nine hold misses repaired)
+finish
+================================  ============================================  ==========================================
+
+4 Checked and held
 ==================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at
