@@ -374,14 +374,15 @@ LANES  interval, cycles  bound   first beat to last  coefficient latency
 =====  ================  ======  ==================  ===================
 
 A restart repeats one reorthogonalization from a new column. At LANES = 8 a restart at step t takes
-28 + 14 t = 14 (t + 2) cycles, so one unit of the restart budget (section 3.8) is 14 cycles. The
-testbench measured exactly this from one judgement of w to the next at t = 0, 1, 3, 5, 6 and 7, and 29 +
-15 t cycles at LANES = 6. When the budget ends the basis at its last step, the zero vector takes 3 cycles
+28 + 14 t = 14 (t + 2) cycles, so one unit of the restart budget (section 3.8) is 14 cycles, and at
+LANES = 6 it takes 29 + 15 t cycles. A trial simulation of the RTL, outside the committed bench runs,
+measured exactly this from one judgement of w to the next at t = 0, 1, 3, 5, 6 and 7. When the budget ends the basis at its last step, the zero vector takes 3 cycles
 more than an accepted last vector would. A basis that ends at an earlier step skips the matrix-vector
 products of the remaining steps and is shorter than one that ends at the last step.
 
-The measured interval between result headers at LANES = 8 without restarts is listed below for each d
-(testbench, back-to-back input, result stream always ready). It does not depend on the data.
+The interval between result headers at LANES = 8 without restarts is listed below for each d, as the
+schedule counts it and the bench runs measure it (back-to-back input, result stream always ready). It
+does not depend on the data.
 
 ======  ======  ======  ======  ======  ======  ======  ======  ======
 d       1       2       3       4       5       6       7       8
@@ -396,8 +397,10 @@ the largest budget that keeps it within the bound, with the margin that is left.
 
     27,626 + 14 U + 3 <= 28,000          U = 26,  worst interval 27,993 cycles,  margin 7 cycles
 
-At d < 8 the worst interval is at least 371 cycles shorter. The scenes below were run back to back in the
-testbench at d = 8 and LANES = 8, each interval measured from the previous result header. The seven
+At d < 8 the worst interval is at least 371 cycles shorter. The intervals of the scenes below are the
+schedule's counts at d = 8 and LANES = 8. Bench run test=restarts holds the all-zero, one-target,
+alternate-beam and columns-7-to-10 scenes back to back, with a second rank-7 scene (27,881 cycles), and
+checks each measured interval against the count and the bound. The seven
 targets of the second scene stand on integer beams and leave columns 8, 9, 7 and 10 of R empty, so it
 makes four restarts at t = 0 and two at t = 7, which spend exactly 26 units, and its third rejection at
 t = 7 ends the basis. The alternate-beam scene has a covariance of rank 7 at high SNR and would make 14
