@@ -55,14 +55,18 @@ if {$lane_count ni {6 8 12} || [lsort -integer [dict keys $lanes]] ne $expected}
 # ============================================================================
 # Slack and loop structure by lane
 # ============================================================================
-proc worst_slack {from to} {
+# Worst slack in ps and its endpoint pin, without the lane's own prefix
+proc worst_path {from to prefix} {
   set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
   if {[llength $ends] == 0} {
-    return ""
+    return {"" none}
   }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
+  set end [lindex $ends 0]
+  set endpoint [string map [list $prefix ""] [get_full_name [$end pin]]]
+  return [list [format %.1f [expr {[$end slack] * 1e12}]] $endpoint]
 }
 
+set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set rows {}
 foreach lane [lsort -integer [dict keys $lanes]] {
   set accumulators [dict get $lanes $lane]
@@ -71,26 +75,30 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     lappend failures "lane $lane has [llength $accumulators] accumulator and [llength $operands] operand bits"
   }
 
-  # A register inside the loop would leave no path from a bit to itself.
-  set broken 0
+  # Each bit's own loop is a timing path from its clock pin to its data pin,
+  # so no register lies inside it, captured one clock period after launch.
+  set closed 0
   foreach cell $accumulators {
-    if {[llength [find_timing_paths -from $cell -to $cell -path_delay max]] == 0} {
-      incr broken
+    set loop [find_timing_paths -from $cell -to $cell -path_delay max]
+    if {[llength $loop] > 0 && abs([[lindex $loop 0] target_clk_time] - $period) < 1e-15} {
+      incr closed
     }
   }
 
-  set loop [worst_slack $accumulators $accumulators]
-  set broadcast [worst_slack $coefficient $operands]
-  lappend rows [list $lane $loop [expr {[llength $accumulators] - $broken}] [llength $accumulators] $broadcast]
+  set prefix "u_core.g_lane\[$lane\].u_lane."
+  set loop [worst_path $accumulators $accumulators $prefix]
+  set broadcast [worst_path $coefficient $operands $prefix]
+  lappend rows [list $lane $loop $closed [llength $accumulators] $broadcast]
 
-  if {$broken > 0} {
-    lappend failures "lane $lane: $broken accumulator bits have no path to themselves"
+  if {$closed < [llength $accumulators]} {
+    lappend failures "lane $lane: [expr {[llength $accumulators] - $closed}] accumulator bits have no single-cycle path to themselves"
   }
-  foreach {name slack} [list "accumulator loop" $loop "coefficient broadcast" $broadcast] {
+  foreach {name path} [list "accumulator loop" $loop "coefficient broadcast" $broadcast] {
+    lassign $path slack endpoint
     if {$slack eq ""} {
       lappend failures "lane $lane: no $name path"
     } elseif {$slack < 0} {
-      lappend failures "lane $lane: $name slack [format %.1f $slack] ps"
+      lappend failures "lane $lane: $name slack $slack ps at $endpoint"
     }
   }
 }
@@ -98,12 +106,14 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 # ============================================================================
 # Report
 # ============================================================================
-set table [format "%-5s %12s %14s %15s" lane "loop ps" "single-cycle" "broadcast ps"]
+set layout "%-4s %8s  %-30s %12s %10s  %s"
+set table "lane report: SS, 0.63 V, 100 C, 5% OCV, parasitics [file tail $::env(CHECK_SPEF)]\n"
+append table [format $layout lane "loop ps" "loop endpoint" single-cycle "bcast ps" "broadcast endpoint"]
 foreach row $rows {
   lassign $row lane loop closed total broadcast
-  set loop_text [expr {$loop eq "" ? "none" : [format %.1f $loop]}]
-  set broadcast_text [expr {$broadcast eq "" ? "none" : [format %.1f $broadcast]}]
-  append table "\n" [format "%-5s %12s %14s %15s" $lane $loop_text "$closed/$total" $broadcast_text]
+  lassign $loop loop_slack loop_end
+  lassign $broadcast broadcast_slack broadcast_end
+  append table "\n" [format $layout $lane $loop_slack $loop_end "$closed/$total" $broadcast_slack $broadcast_end]
 }
 puts $table
 set report [open $::env(CHECK_REPORT) w]
