@@ -38,5 +38,6 @@ LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
 # ============================================================================
 # Equivalence
 # ============================================================================
-# $(1): layout netlist, $(2): synthesis stages, $(3): RTL files
-EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(BUILD)/equiv $(3)
+# $(1): layout netlist, $(2): synthesis stages, $(3): RTL files,
+# $(4): work folder, build/equiv if not given
+EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(or $(4),$(BUILD)/equiv) $(3)
