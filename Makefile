@@ -112,15 +112,22 @@ gds: final
 # ============================================================================
 # Each corner's Liberty is written in a session of its own, with no driving
 # cell on the ports, so that the integrator's timing counts its own drivers.
+VIEW_ODB     = $(FINAL_ODB)
+VIEW_GDS     = $(RESULTS)/6_final.gds
+VIEW_LAYOUT  = VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC)
+
 views: gds
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	VIEW_CORNER=abstract VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC) \
-	  $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/abstract.log 2>&1
+	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds
+	VIEW_CORNER=abstract $(VIEW_LAYOUT) $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/abstract.log 2>&1
 	python3 scripts/port_order.py rtl/$(TOP).sv $(VIEWS_DIR)/$(TOP)_written.v $(VIEWS_DIR)/$(TOP).v
 	rm $(VIEWS_DIR)/$(TOP)_written.v
+	for mode in func shift; do \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode $(VIEW_LAYOUT) \
+	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC) \
+	  VIEW_CORNER=$$corner $(VIEW_LAYOUT) \
 	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
 	done
 

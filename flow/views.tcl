@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # views.tcl : hand-off views of the routed block
 # ----------------------------------------------------------------------------
-# Environment: VIEW_CORNER (abstract, SS, TT or FF), VIEW_ODB, VIEW_DIR, KDOA_SDC.
+# Environment: VIEW_CORNER (abstract, SS, TT or FF), VIEW_MODE (func or shift,
+# for the constraints alone), VIEW_ODB, VIEW_DIR, KDOA_SDC.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -28,26 +29,37 @@ read_db $::env(VIEW_ODB)
 # ============================================================================
 # Abstract, netlist and parasitics
 # ============================================================================
+# ASAP7 has one set of extraction rules, so the SPEF of each corner holds the
+# same extraction.
 if {$corner eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} ${out}_written.v
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out.spef
+  foreach spef_corner {SS TT FF} {
+    write_spef ${out}_$spef_corner.spef
+  }
+  exit
+}
+read_spef ${out}_$kit_corner.spef
 
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
+# ============================================================================
+# Constraints of a mode
+# ============================================================================
+# The port budgets name a register near the mean clock arrival, which the
+# timing of the routed block picks, so the written file holds that register.
+if {[info exists ::env(VIEW_MODE)]} {
+  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+  set ::clock_tree_built  1
   read_sdc $::env(KDOA_SDC)
-  write_sdc $out.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc ${out}_$::env(VIEW_MODE).sdc
   exit
 }
 
 # ============================================================================
 # Timing model of the corner
 # ============================================================================
-# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-read_spef $out.spef
-
 set ::env(SIGNOFF_MODE)  func
 set ::env(KDOA_VIEW_SDC) 1
 set ::clock_tree_built   1
