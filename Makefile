@@ -32,7 +32,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth floorplan place cts route final gds views signoff ci clean
+.PHONY: all rtl-lint bench synth floorplan place cts route final gds views view-check signoff ci clean
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
 
@@ -131,6 +131,36 @@ views: gds
 	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
 	done
 
+# The LEF and Liberty against the RTL and against the port timing that the
+# routed database gives at each corner with that corner's SPEF, then the
+# netlist against the RTL. Every part runs, and any failing fails the check.
+VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+VIEW_LEF       = $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIBERTY   = $(VIEWS_DIR)/$(TOP)
+VIEW_NETLIST   = $(VIEWS_DIR)/$(TOP).v
+
+view-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  CHECK_ODB=$(VIEW_ODB) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef KDOA_SDC=$(SDC) VIEW_CORNER=$$corner \
+	    CHECK_REPORT=$(VIEW_CHECK_DIR)/port_timing_$$corner.txt \
+	    $(call LAYOUT_SCRIPT,scripts/port_timing.tcl) > $(VIEW_CHECK_DIR)/port_timing_$$corner.log 2>&1 || \
+	    { failed=1; echo "FAIL: no port timing at $$corner, see $(VIEW_CHECK_DIR)/port_timing_$$corner.log"; }; \
+	done; \
+	python3 scripts/view_check.py --rtl rtl/$(TOP).sv --lef $(VIEW_LEF) \
+	  $(foreach corner,SS TT FF,--liberty $(corner)=$(VIEW_LIBERTY)_$(corner).lib \
+	  --expected $(corner)=$(VIEW_CHECK_DIR)/port_timing_$(corner).txt) \
+	  $(addprefix --view $(VIEWS_DIR)/$(TOP),.gds _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc) || failed=1; \
+	if $(call EQUIVALENCE,$(VIEW_NETLIST),$(SYNTH_DIR)/stages,$(RTL),$(VIEW_CHECK_DIR)/equiv) \
+	  > $(VIEW_CHECK_DIR)/equiv.log 2>&1; then \
+	  echo "view_check: netlist proven equal to the RTL with scan_en at 0"; \
+	else \
+	  failed=1; tail -n 3 $(VIEW_CHECK_DIR)/equiv.log; \
+	  echo "FAIL: netlist not proven equal to the RTL, see $(VIEW_CHECK_DIR)/equiv.log"; \
+	fi; \
+	test $$failed -eq 0
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -194,7 +224,7 @@ FINAL_DEF     = $(RESULTS)/6_final.def
 FINAL_NETLIST = $(RESULTS)/6_final.v
 XCHECK_PATCH  =
 CHECK_LAYOUT  = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) KDOA_SDC=$(SDC)
-CHECKS        = lane-report clock-report vt-mix scan-shift xcheck
+CHECKS        = lane-report clock-report vt-mix scan-shift xcheck view-check
 
 .PHONY: checks checks-test $(CHECKS)
 
@@ -235,8 +265,10 @@ xcheck:
 
 # Bad inputs: a loop with a register inside it and setup 400 ps tighter, one
 # flop clocked through eight extra buffers, a DEF over the SLVT share, a
-# netlist with a broken chain, a mixed chain and a loose flop, and RTL with a
-# register that lost its reset.
+# netlist with a broken chain, a mixed chain and a loose flop, RTL with a
+# register that lost its reset, and views with a LEF pin missing and one on
+# the wrong layer, a Liberty pin missing and a setup 5 ps short, and two
+# netlist outputs swapped. Each of the three views must fail on its own.
 checks-test:
 	mkdir -p $(CHECKS_DIR)/test
 	CHECK_ODB=$(FINAL_ODB) CHECK_BROKEN_ODB=$(CHECKS_DIR)/test/loop_broken.odb \
@@ -250,4 +282,10 @@ checks-test:
 	! $(MAKE) --no-print-directory vt-mix FINAL_DEF=tests/cases/vt_mix_bad.def
 	! $(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(CHECKS_DIR)/test FINAL_NETLIST=tests/cases/scan_bad.v
 	! $(MAKE) --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/test XCHECK_PATCH=tests/cases/xcheck_no_reset.patch
+	python3 tests/cases/view_faults.py $(VIEWS_DIR) $(CHECKS_DIR)/test/faulty_views
+	! $(MAKE) --no-print-directory view-check CHECKS_DIR=$(CHECKS_DIR)/test \
+	  VIEW_LEF=$(CHECKS_DIR)/test/faulty_views/$(TOP).lef VIEW_LIBERTY=$(CHECKS_DIR)/test/faulty_views/$(TOP) \
+	  VIEW_NETLIST=$(CHECKS_DIR)/test/faulty_views/$(TOP).v > $(CHECKS_DIR)/test/view_check.log 2>&1
+	grep '^FAIL' $(CHECKS_DIR)/test/view_check.log
+	for part in LEF Liberty netlist; do grep -q "^FAIL: $$part" $(CHECKS_DIR)/test/view_check.log || exit 1; done
 	@echo "checks-test: every check failed on its bad input"
