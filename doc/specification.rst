@@ -606,14 +606,14 @@ flow/floorplan.py derives the outline and places the macros and pins from it.
     A_core = (A_cells + 9,538 um2) / 0.53
     H      = sqrt(A_core / 1.5),   W = 1.5 H
 
-The outlines for the plan's estimate and for the synthesis of the complete RTL (``make synth``, 92,258
-standard cells and the nine macros) are listed below.
+The outlines for the plan's estimate and for the synthesis of the complete RTL (``make synth`` in run
+r10, 92,536 standard cells and the nine macros) are listed below.
 
 ====================  ==========  ===============  ==========  ==========
 case                  A_cells     core W x H       north band  south band
 ====================  ==========  ===============  ==========  ==========
 plan estimate         8,500 um2   226.0 x 150.7    178.0 um    62.6 um
-synthesis             12,975 um2  252.3 x 168.2    178.0 um    79.9 um
+synthesis, r10        13,009 um2  252.7 x 168.5    178.0 um    80.2 um
 ====================  ==========  ===============  ==========  ==========
 
 All macros have their pins on the west edge on M4, which only a horizontal wire can reach. Every macro
@@ -633,8 +633,15 @@ under the macros for hold buffers. When lane fences are made, each lane and the 
 wide as the unit's synthesized area divided by the fence height and by a common density of 0.60 to 0.80,
 with 3 um between columns. In the synthesis a lane is 904 um2 and the spine 4,382 um2, of which the
 weight table with its LANES read ports is the largest part. They would fill 0.81 of their fences, so no
-fences are made, and the placement is guided by the macros and pins alone. The snapshot input is then
-drawn to the west pins and the ring node to the north-east, below the ring pins.
+fences are made, and the placement is guided by the macros and pins alone.
+
+Without fences the placer does not keep the planned order. In the layout of run r10
+(runs/layout_units.png, drawn by scripts/layout_pictures.py) the lanes fill the west and centre of the
+south band and the west edge below the snapshot macros, the sequencers and the reciprocal unit stand east
+of them with the reduction and coefficient former near the lanes, and the weight table forms a column
+along the east edge. The result output is placed in the south-east corner next to the result pins, the
+ring node in the north-east corner below the ring pins, and the snapshot input at the west pins in the
+north-west corner.
 
 The pins are listed below by edge.
 
@@ -676,8 +683,8 @@ the routed database, and its figure is recorded with the run.
 ==================
 
 All flops are on scan chains. The 17 chains stay within one clock domain each and need no lockup latch.
-Chains 0 to 15 share the flops of the clk domain, about 1,050 each at the 17,073 registers of the
-synthesis, and chain 16 holds the flops of the ring_clk domain. Plain flops are swapped for the scan
+Chains 0 to 15 share the flops of the clk domain, 1,059 or 1,060 each at the 17,097 flops of run r10,
+and chain 16 holds the 145 flops of the ring_clk domain. Plain flops are swapped for the scan
 flops of the same drive and Vt after the floorplan, and the chains are stitched by location after the
 first global placement, each clk chain in one sixteenth of the core width. No chain ends on the first
 stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,

@@ -7,18 +7,21 @@ the sign-off command's figure at the slow corner (setup) and at the fast corner 
 extraction; overflow is global routing's; DRC is the router's marker count after detailed routing;
 area is the standard-cell area of the final layout.
 
-=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
-run    commit      stage reached         WNS ps      TNS ps      hold ps     overflow  DRC    area um2
-=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
-r01    bb60cac     synthesis (3 counts)  n/a         n/a         n/a         n/a       n/a    12,992
-r02    1989699     placement (5 trials)  -14 (m10)   n/a         n/a         n/a       n/a    n/a
-r03    (partial)   GDS                   +27.6       0           +8.4        0         0      12,604
-r04    0e2ea67     GDS                   +81.6       0           -0.9        0         0      15,255
-r05    106358c     GDS, own checks       (r07)       (r07)       (r07)       0         0      15,440
-r06    106358c     full sign-off         as r07      as r07      as r07      0         0      15,440
-r07    f17e08d     full sign-off         +17.0       0           +11.6       0         0      15,440
-r08    351ab65     release, SIGNOFF PASS as r07      as r07      as r07      0         0      15,440
-=====  ==========  ====================  ==========  ==========  ==========  ========  =====  ==========
+=====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
+run    commit      stage reached           WNS ps      TNS ps      hold ps     overflow  DRC    area um2
+=====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
+r01    bb60cac     synthesis (3 counts)    n/a         n/a         n/a         n/a       n/a    12,992
+r02    1989699     placement (5 trials)    -14 (m10)   n/a         n/a         n/a       n/a    n/a
+r03    (partial)   GDS                     +27.6       0           +8.4        0         0      12,604
+r04    0e2ea67     GDS                     +81.6       0           -0.9        0         0      15,255
+r05    106358c     GDS, own checks         (r07)       (r07)       (r07)       0         0      15,440
+r06    106358c     full sign-off           as r07      as r07      as r07      0         0      15,440
+r07    f17e08d     full sign-off           +17.0       0           +11.6       0         0      15,440
+r08    351ab65     release, SIGNOFF PASS   as r07      as r07      as r07      0         0      15,440
+r09    19d02ba     GDS, slack (no ECO)     +93.6       0           -6.9        0         0      n/a
+r09    3f153ff     GDS, ECO, slack         +82.5       0           +12.0       0         0      15,381
+r10    3f153ff     full sign-off, record   +82.5       0           +12.0       0         0      15,381
+=====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
 - r02_placement_timing.rst: placed slack of the full RTL, two withdrawn RTL changes and the synthesis
@@ -30,8 +33,12 @@ r08    351ab65     release, SIGNOFF PASS as r07      as r07      as r07      0  
 - r07_full_signoff.rst: the whole sign-off run with the bump grid, and the first record
   (signoff.csv); r07/signoff.log is its verdict list.
 - r08_release.rst: the release rebuild from a clean clone, SIGNOFF PASS; r08/signoff.log.
-- layout_routed.png and layout_units.png: the final layout of the build of commit 0e6b81e, which
-  is not a recorded run, drawn by scripts/layout_pictures.py (``make pictures``). The first shows
+- r09_eco_trial.rst: the layout of the restart budget, its hold misses at two input ports, and the ECO
+  stage that repaired them.
+- r10_closure_signoff.rst: the whole sign-off of the changed design from a clean clone, with --record
+  (runs/signoff.csv); r10/signoff.log and r10/checks.log.
+- layout_routed.png and layout_units.png: the final layout of run r10, drawn by
+  scripts/layout_pictures.py (``make pictures``) from a rebuild of the same layout. The first shows
   the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
   cells by unit, so that the path from the snapshot input through the lanes and the spine to the
   result output can be followed.

@@ -3,7 +3,7 @@ kanjira_doa,bench_coefficient_latency,5
 kanjira_doa,bench_detection_cycles,27626
 kanjira_doa,bench_detection_latency,28421
 kanjira_doa,bench_lanes,8
-kanjira_doa,cell_area_um2,15439.5
+kanjira_doa,cell_area_um2,15380.8
 kanjira_doa,coefficient_latency_cycles,5
 kanjira_doa,core_area_um2,42578.3
 kanjira_doa,detection_overhead_cycles,3050
@@ -11,11 +11,12 @@ kanjira_doa,detections_per_second,36197.8
 kanjira_doa,die_area_um2,44416.5
 kanjira_doa,excepted_endpoints,232
 kanjira_doa,exceptions,5
-kanjira_doa,hold_slack_ns,0.011563
+kanjira_doa,hold_slack_ns,0.011954
 kanjira_doa,max_delays_ns,1
 kanjira_doa,period_ns,1
-kanjira_doa,power_mw,62.3453
-kanjira_doa,setup_slack_ns,0.017035
-kanjira_doa,synth_cells,92617
-kanjira_doa,timed_endpoints,70332
-kanjira_doa,wire_length_um,958632
+kanjira_doa,power_mw,62.8428
+kanjira_doa,setup_slack_ns,0.082498
+kanjira_doa,synth_cells,92536
+kanjira_doa,timed_endpoints,70396
+kanjira_doa,wire_length_um,834495
+kanjira_doa,worst_detection_overhead_cycles,3417
