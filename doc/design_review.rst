@@ -166,6 +166,6 @@ word, the macro area of 9,538 um2 with the six snapshot macros in one row, the 1
 coefficient stage hold. So do the macro ports in every phase, the result lengths, an IR drop of a few mV
 against 21 mV, and about 11,000 flops in 16 chains of about 700.
 
-Two of these figures do not hold for the built design. It has 17,081 flops, so its 16 compute chains
-hold 1,058 or 1,059 flops each (run r05), and its placed cell count is about twice the plan's (run
-r01). The IR drop is the sign-off run's figure, 2.08% or 14.6 mV (run r07).
+Two of these figures do not hold for the built design. It has 17,097 flops, so its 16 compute chains
+hold 1,059 or 1,060 flops each (run r10), and its placed cell count is about twice the plan's (run
+r01). The IR drop is the sign-off run's figure, 2.04% or 14.3 mV (run r10).
