@@ -87,19 +87,24 @@ def add_layer(view, layout, name, colour, stipple=0, width=1):
     view.insert_layer(view.end_layers(), properties)
 
 
+def new_view(layout, settings):
+    view = lay.LayoutView()
+    view.set_config("grid-visible", "false")
+    for key, value in settings.items():
+        view.set_config(key, value)
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    return view
+
+
 def save(view, box, path, width):
     height = int(width * box.height() / box.width())
     view.save_image_with_options(path, width, height, 0, 1, 0, box, False)
 
 
 def draw_routed(layout, path, width):
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
+    view = new_view(layout, {"background-color": "#000000", "text-visible": "false"})
 
     for name, colour, stipple in ROUTED_LAYERS:
         add_layer(view, layout, name, colour, stipple, width=2 if name == "M4.OBS" else 1)
@@ -161,13 +166,7 @@ def draw_units(layout, path, width):
         text.valign = db.Text.VAlignCenter
         top.shapes(text_layer).insert(text)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-color", "#000000")
-    view.show_layout(units, False)
-    view.max_hier()
-    view.clear_layers()
+    view = new_view(units, {"background-color": "#ffffff", "text-color": "#000000"})
     for index, (_, colour, _) in enumerate(UNITS):
         add_layer(view, units, f"unit{index}", colour)
     add_layer(view, units, "macro", "#000000", 1, width=2)
