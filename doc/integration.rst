@@ -14,22 +14,35 @@ functional input is registered and every output leaves a register (interface doc
 
 ``make views`` writes the hand-off views into build/views. They are listed below.
 
-==================  =====================================================================
-file                content
-==================  =====================================================================
-kanjira_doa.gds     layout of the routed block, with the SRAMs as empty cells
-kanjira_doa.lef     abstract with the outline, the pins and an obstruction on every layer
-kanjira_doa_SS.lib  timing model at SS (0.63 V, 100 C) in mode func
-kanjira_doa_TT.lib  timing model at TT (0.70 V, 25 C) in mode func
-kanjira_doa_FF.lib  timing model at FF (0.77 V, 0 C) in mode func
-kanjira_doa.v       scan-inserted netlist in the port order of the RTL, without taps and fill
-kanjira_doa.spef    extracted parasitics, one set for every corner
-kanjira_doa.sdc     the block's own constraints in mode func
-==================  =====================================================================
+=====================  =====================================================================
+file                   content
+=====================  =====================================================================
+kanjira_doa.gds        layout of the routed block, with the SRAMs as empty cells
+kanjira_doa.lef        abstract with the outline, the pins and an obstruction on every layer
+kanjira_doa_SS.lib     timing model at SS (0.63 V, 100 C) in mode func
+kanjira_doa_TT.lib     timing model at TT (0.70 V, 25 C) in mode func
+kanjira_doa_FF.lib     timing model at FF (0.77 V, 0 C) in mode func
+kanjira_doa.v          scan-inserted netlist in the port order of the RTL, without taps and fill
+kanjira_doa_SS.spef    extracted parasitics for corner SS
+kanjira_doa_TT.spef    extracted parasitics for corner TT
+kanjira_doa_FF.spef    extracted parasitics for corner FF
+kanjira_doa_func.sdc   the block's own constraints in mode func
+kanjira_doa_shift.sdc  the block's own constraints in mode shift
+=====================  =====================================================================
 
-Each figure below names the run that made it, and runs/ holds the record of each run. Figures that no
-run record holds were measured with the project's own make targets on the routed layout of commit
-0e6b81e, named "baseline of commit 0e6b81e".
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction.
+
+``make view-check`` checks the views against the RTL and the layout, and writes its reports into
+build/checks/views. It holds the LEF pins to the RTL's ports, on the edges and layers of the
+specification, and each Liberty view to the port timing that the routed database gives at that corner
+with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
+0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
+check then proves the netlist equal to the RTL with scan_en at 0. It joined the flow at commit 42d301d
+and passed on a rebuild of the layout of run r10, whose figures it gave unchanged.
+
+Each figure below names the run that made it, and runs/ holds the record of each run. All figures are
+those of run r10 (commit 3f153ff). The figures of the timing views were read from the views that commit
+42d301d writes, built on a rebuild of the same layout.
 
 2 Outline and pins
 ==================
@@ -37,17 +50,17 @@ run record holds were measured with the project's own make targets on the routed
 2.1 Outline
 -----------
 
-The outline is derived from the synthesized cell area (specification, section 9), so it moves by a
+The outline is derived from the synthesized cell area (specification, section 9), so it can move by a
 fraction of a micron from one synthesis to the next and is fixed by the release run. The origin is the
-south-west corner of the die, and the core is inset by 2.16 um on each side. The outlines of two layouts
-are listed below.
+south-west corner of the die, and the core is inset by 2.16 um on each side. The outline is listed
+below.
 
-==============  ===================  ===================  ==========================
-layout          die um               core um              run
-==============  ===================  ===================  ==========================
-commit f17e08d  257.040 x 172.800    252.720 x 168.480    r07
-commit 0e6b81e  256.608 x 172.530    252.288 x 168.210    baseline of commit 0e6b81e
-==============  ===================  ===================  ==========================
+=====  ===================  ===================  ==========
+item   width um             height um            run
+=====  ===================  ===================  ==========
+die    257.040              172.800              r10
+core   252.720              168.480              r10
+=====  ===================  ===================  ==========
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so the SoC routes nothing across the
 block and reaches it only at its pins.
@@ -55,24 +68,24 @@ block and reaches it only at its pins.
 2.2 Pins
 --------
 
-Each signal pin is a 0.024 x 0.084 um rectangle at the die edge. Along each edge the pins follow the
-dictionary order of their names, from south to north or from west to east, so s_axis_tdata[0] is the
-southernmost west pin. The pins are listed below by edge, with the centres of the baseline of commit
-0e6b81e. The LEF gives each one exactly.
+Each signal pin is a rectangle at the die edge, 0.024 um wide along the edge and 0.084 um deep. Along
+each edge the pins follow the order of their names, with the bits of a bus in ascending order, from
+south to north or from west to east, so s_axis_tdata[0] is the southernmost west pin. The pins are
+listed below by edge, with their centres in run r10. The LEF gives each one exactly.
 
 =====  =====  ====  ===========================================  ===================  ==========
 edge   layer  pins  ports                                        centres um           mean pitch
 =====  =====  ====  ===========================================  ===================  ==========
-west   M4     159   s_axis_tdata, s_axis_tlast, s_axis_tready,   y 84.492 to 170.076  0.542 um
+west   M4     159   s_axis_tdata, s_axis_tlast, s_axis_tready,   y 86.652 to 170.364  0.530 um
                     s_axis_tuser, s_axis_tvalid
-east   M4     67    m_axis_tdata, m_axis_tlast, m_axis_tready,   y 2.748 to 81.468    1.193 um
+east   M4     67    m_axis_tdata, m_axis_tlast, m_axis_tready,   y 2.796 to 83.628    1.225 um
                     m_axis_tvalid
-north  M5     20    ring_clk, ring_in_data, ring_in_frame,       x 224.556 to         1.534 um
-                    ring_out_data, ring_out_frame, ring_rst_n    253.692
+north  M5     20    ring_clk, ring_in_data, ring_in_frame,       x 224.796 to         1.544 um
+                    ring_out_data, ring_out_frame, ring_rst_n    254.124
 south  M5     3     clk, rst_n, scan_en                          x 2.652, 3.660,      1.008 um
                                                                  4.668
 south  M5     34    scan_in and scan_out of each chain           x 11.292 to          section 7.2
-                                                                 253.692
+                                                                 254.124
 =====  =====  ====  ===========================================  ===================  ==========
 
 3 Power
@@ -82,10 +95,10 @@ south  M5     34    scan_in and scan_out of each chain           x 11.292 to    
 ------------------------
 
 The block has one supply, VDD at 0.7 V, and its ground VSS, with no power domains or switches. Its
-supply pins are 12 vertical M9 straps of each net, which run the core height from y = 2.151 to 170.379
-um. Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6 straps, and M5
-reaches the cell rails and the SRAMs' M4 supply pins (specification, section 10). The M8 and M9 straps
-of the baseline of commit 0e6b81e are listed below by their centre lines (n = 0, 1, 2 and so on).
+supply pins are 12 vertical M9 straps of each net, which run the core height from y = 2.151 to 170.649
+um (run r10). Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6
+straps, and M5 reaches the cell rails and the SRAMs' M4 supply pins (specification, section 10). The M8
+and M9 straps of run r10 are listed below by their centre lines (n = 0, 1, 2 and so on).
 
 =====  ==========  ========  ========  ========================  ========================
 layer  direction   width um  pitch um  VSS straps                VDD straps
@@ -118,23 +131,24 @@ VSS   25.76 + 43.2 n, n < 6   32.4, 86.4 and 140.4, each +-6  54
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (62.35 mW at TT, run r07). The SRAMs draw the specification's
+points, at the power of the workload run (62.84 mW at TT, run r10). The SRAMs draw the specification's
 1.2 mW for each snapshot macro and 0.8 mW for each other macro. The drop of each rail is listed below
 against the specification's limit of 3%, which is 21 mV at 0.7 V.
 
 ====  ==============  ===========================  ==============  =====
 rail  drop            worst point, um              left of the 3%  run
 ====  ==============  ===========================  ==============  =====
-VDD   2.08%, 14.6 mV  basis macro, (118.1, 144.7)  0.92%, 6.4 mV   r07
-VSS   1.99%, 13.9 mV  R macro, (122.0, 107.2)      1.01%, 7.1 mV   r07
+VDD   2.04%, 14.3 mV  basis macro, (118.1, 144.7)  0.96%, 6.7 mV   r10
+VSS   1.94%, 13.6 mV  R macro, (122.0, 107.2)      1.06%, 7.4 mV   r10
 ====  ==============  ===========================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.08% on VDD and 1.99% on
-VSS, and the 3% given to it leaves 0.92 and 1.01 points that the SoC can count toward its own level.
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.04% on VDD and 1.94% on
+VSS, and the 3% given to it leaves 0.96 and 1.06 points that the SoC can count toward its own level.
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 89 mA, or about 5 mA a bump when its 18 bumps share it evenly.
+workload's power each rail carries about 90 mA, or about 5 mA a bump when its 18 bumps share it evenly
+(run r10).
 
 4 Clocks
 ========
@@ -143,28 +157,31 @@ workload's power each rail carries about 89 mA, or about 5 mA a bump when its 18
 ---------------
 
 The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block
-(x = 2.652 um on the south edge, baseline of commit 0e6b81e). Two BUFx16f buffers carry it east along a
+(x = 2.652 um on the south edge, run r10). Two BUFx16f buffers carry it east along a
 4 um channel at the south edge to the centre of the spine, where the tree begins. The nine SRAM clock
 pins hang on leaves of the register tree, so they are balanced with the flops and count in the skew. The
-ring clock ring_clk enters on M5 on the north edge (x = 224.556 um) next to the ring node and clocks
-only the 145 flops of the ring domain. The Liberty views give an input capacitance of 2.73 fF on clk and
-4.95 fF on ring_clk at SS (baseline of commit 0e6b81e).
+ring clock ring_clk enters on M5 on the north edge (x = 224.796 um) next to the ring node and clocks
+only the 145 flops of the ring domain. The Liberty views give an input capacitance of 2.76 fF on clk and
+4.73 fF on ring_clk at SS (run r10).
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay of clk is its latency from the clk pin to every register and SRAM clock pin,
-without the OCV derates, as ``make clock-report`` measures it. The figures below are those of run r05,
-on the layout that runs r07 and r08 signed off. The specification limits the insertion delay to 350 ps
-and the skew to 80 ps.
+without the OCV derates, as ``make clock-report`` measures it. The specification limits the insertion
+delay to 350 ps and the skew to 80 ps. The figures are listed below, with the mean arrival at the
+block's registers that the sign-off run refers the port budgets to.
 
-======  =============  ================  ==============  =======  =====
-corner  conditions     earliest sink ps  latest sink ps  skew ps  run
-======  =============  ================  ==============  =======  =====
-SS      0.63 V, 100 C  277.3             322.2           44.9     r05
-TT      0.70 V, 25 C   208.0             246.9           38.9     r05
-FF      0.77 V, 0 C    168.2             204.4           36.1     r05
-======  =============  ================  ==============  =======  =====
+======  =============  ================  ==============  =======  ===============  =====
+corner  conditions     earliest sink ps  latest sink ps  skew ps  mean arrival ps  run
+======  =============  ================  ==============  =======  ===============  =====
+SS      0.63 V, 100 C  282.5             321.5           39.0     304.1            r10
+TT      0.70 V, 25 C   215.3             248.1           32.8     233.4            r10
+FF      0.77 V, 0 C    174.7             206.0           31.3     192.6            r10
+======  =============  ================  ==============  =======  ===============  =====
+
+The latest sink is the clock pin of a snapshot SRAM at every corner. The mean arrival of ring_clk at its
+registers is 66.4 ps at SS, 50.1 ps at TT and 40.8 ps at FF (run r10).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -174,19 +191,19 @@ tabulated against the transition at the pin, which clock tree synthesis reads. T
 transition of 0 ps are listed below, the smaller of rise and fall for the earliest sink and the larger
 for the latest.
 
-========  ======  ===========  ===========  ==========================
+========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
-========  ======  ===========  ===========  ==========================
-clk       SS      266.4        323.4        baseline of commit 0e6b81e
-clk       TT      202.7        255.6        baseline of commit 0e6b81e
-clk       FF      165.8        219.5        baseline of commit 0e6b81e
-ring_clk  SS      51.3         62.0         baseline of commit 0e6b81e
-ring_clk  TT      39.6         45.8         baseline of commit 0e6b81e
-ring_clk  FF      33.3         37.6         baseline of commit 0e6b81e
-========  ======  ===========  ===========  ==========================
+========  ======  ===========  ===========  =====
+clk       SS      274.8        329.7        r10
+clk       TT      210.0        253.2        r10
+clk       FF      170.8        210.1        r10
+ring_clk  SS      51.0         61.7         r10
+ring_clk  TT      39.3         45.5         r10
+ring_clk  FF      33.0         37.3         r10
+========  ======  ===========  ===========  =====
 
-Without the balance, the hold arcs of the s_axis inputs (up to 147 ps at FF, section 5.2) would have to
-be met by delay on the SoC's side of each input.
+Without the balance, the hold arcs of the s_axis inputs (up to 218 ps at SS and 144 ps at FF, section
+5.2) would have to be met by delay on the SoC's side of each input.
 
 5 Port budgets and timing views
 ===============================
@@ -223,44 +240,57 @@ asynchronous.
 ----------------
 
 The Liberty views are extracted timing models of the routed block in mode func. Each corner's view is
-written in a session of its own from the SPEF, with propagated clocks (flow/views.tcl). A view holds no
-budget as a number. It holds the block's own part of each port path, counted from the clock pin with the
-clock tree included, as a setup and a hold arc on each input and a late and an early clock-to-output arc
-on each output (the early one in the group with an sdf_cond). Timing the SoC with the views therefore
-checks each whole path, and the budgets of section 5.1 state what share of it the SoC may take. The
-views are written without a driving cell on the ports, so that the SoC's own drivers count. No port arc
-passes through an SRAM, because every port is registered.
+written in a session of its own from that corner's SPEF, with propagated clocks (flow/views.tcl). A view
+holds no budget as a number. It holds the block's own part of each port path, counted from the clock pin
+with the clock tree included, as a setup and a hold arc on each input and a late and an early
+clock-to-output arc on each output (the early one in the group with an sdf_cond). Timing the SoC with
+the views therefore checks each whole path, and the budgets of section 5.1 state what share of it the
+SoC may take. The views are written without a driving cell on the ports, so that the SoC's own drivers
+count. No port arc passes through an SRAM, because every port is registered.
 
-The clock reaches the block's registers 170 to 320 ps after the clk pin (section 4.2), so at the pin the
+The clock reaches the block's registers 175 to 322 ps after the clk pin (section 4.2), so at the pin the
 compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late. With
-the clock balanced these offsets cancel. The worst input arcs of each group in the views of the
-baseline of commit 0e6b81e are listed below, at a transition of 0 ps at the pin.
+the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r10
+are listed below for each corner, the larger of rise and fall at a transition of 0 ps at both pins.
 
-===============  =============================================  ==============  =============
-interface        inputs                                         setup at SS ps  hold at FF ps
-===============  =============================================  ==============  =============
-snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     129.6           146.7
-                 s_axis_tuser
-result stream    m_axis_tready                                  50.7            130.2
-compute reset    rst_n                                          -98.6           130.9
-register ring    ring_rst_n, ring_in_data, ring_in_frame        48.0            11.4
-===============  =============================================  ==============  =============
+===============  =============================================  ======  ========  =======
+interface        inputs                                         corner  setup ps  hold ps
+===============  =============================================  ======  ========  =======
+snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      104.6     217.5
+                 s_axis_tuser                                   TT      60.3      169.9
+                                                                FF      40.9      143.7
+result stream    m_axis_tready                                  SS      71.4      195.3
+                                                                TT      38.8      156.0
+                                                                FF      25.1      132.1
+compute reset    rst_n                                          SS      -105.9    198.4
+                                                                TT      -92.1     160.0
+                                                                FF      -83.1     137.1
+register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      48.8      1.5
+                                                                TT      30.2      7.4
+                                                                FF      20.8      11.3
+===============  =============================================  ======  ========  =======
 
 The clock-to-output arcs of the same views are listed below, at a transition of 0 ps at the clock pin
-and a load of 10 fF.
+and a load of 10 fF. The latest is the larger of rise and fall on the late arc, and the earliest the
+smaller on the early arc.
 
-===============  =============================================  ===============  =================
-interface        outputs                                        latest at SS ps  earliest at FF ps
-===============  =============================================  ===============  =================
-snapshot stream  s_axis_tready                                  439.5            246.2
-result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      585.2            234.9
-register ring    ring_out_data, ring_out_frame                  189.6            92.3
-===============  =============================================  ===============  =================
+===============  =============================================  ======  =========  ===========
+interface        outputs                                        corner  latest ps  earliest ps
+===============  =============================================  ======  =========  ===========
+snapshot stream  s_axis_tready                                  SS      478.3      450.8
+                                                                TT      353.6      337.0
+                                                                FF      281.9      270.0
+result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      490.1      389.0
+                                                                TT      359.5      292.7
+                                                                FF      284.7      236.1
+register ring    ring_out_data, ring_out_frame                  SS      186.1      163.8
+                                                                TT      131.9      118.7
+                                                                FF      101.4      92.7
+===============  =============================================  ======  =========  ===========
 
-kanjira_doa.sdc of the views holds the constraints of mode func as the sign-off run read them, with each
-budget referred to the clock pin of a register at the mean arrival. It serves to time the block from its
-netlist and SPEF. The constraints of mode shift are those of constraints/kanjira_doa.sdc read with
-SIGNOFF_MODE set to shift.
+kanjira_doa_func.sdc and kanjira_doa_shift.sdc of the views hold the constraints of each mode as the
+sign-off run read them, with propagated clocks and each budget referred to the clock pin of a register
+at the mean arrival. They serve to time the block from its netlist and SPEF.
 
 6 Resets
 ========
@@ -290,7 +320,7 @@ step  action
       repeats them, or reads STATUS until it gets status 0.
 ====  ====================================================================================
 
-The four-state check (``make xcheck``, run r05) follows this sequence, with both resets low from the
+The four-state check (``make xcheck``, run r10) follows this sequence, with both resets low from the
 start and ring_rst_n released before rst_n, and finds no unknown control output. The 24-cycle stretch
 turns even one low sample of rst_n into a compute reset of at least 24 ns, which the ring domain's
 two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
@@ -308,7 +338,7 @@ section 8).
 7.1 Test modes
 --------------
 
-All 17,081 flops are scan flops on 17 chains (run r05), each chain within one clock domain and without
+All 17,097 flops are scan flops on 17 chains (run r10), each chain within one clock domain and without
 lockup latches. scan_en drives the select of every scan flop and the test enable of every clock gate,
 so gated registers shift. It is not registered and must be held low in operation. The settings of each
 mode are listed below with the timing that the sign-off run checked.
@@ -321,8 +351,8 @@ clk                100 MHz                         up to 1.0 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +662 ps at    mode func, setup +17.0 ps at SS, hold +11.6 ps
-                   SS, hold as mode func (r07)     at FF (r07)
+signed off as      mode shift, setup +552 ps at    mode func, setup +82.5 ps at SS, hold +12.0 ps
+                   SS, hold as mode func (r10)     at FF (r10)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -333,33 +363,32 @@ delivers it inverted.
 ----------
 
 The chains are stitched by location after the first global placement (specification, section 11). Chains
-0 to 15 take the clk flops in sixteen groups of equal count, ordered from west to east, and chain 16
-takes the flops of the ring domain. Each clk chain starts and ends at the south end of its group, above
-its scan_in and scan_out pins, and the pins of chain 16 stand at the south-east corner. The chains are
-listed below as ``make scan-shift`` traced them and shifted through them on the baseline of commit
-0e6b81e, where every pattern bit arrived. Run r05 found the same 17,081 flops, with 1,058 or 1,059 on
-each clk chain.
+0 to 15 take the clk flops in sixteen groups, ordered from west to east, whose counts differ by one flop
+at most, and chain 16 takes the flops of the ring domain. Each clk chain starts and ends at the south
+end of its group, above its scan_in and scan_out pins, and the pins of chain 16 stand at the south-east
+corner. The chains are listed below as ``make scan-shift`` traced them and shifted through them in run
+r10, where every pattern bit arrived. The pin positions are those of run r10.
 
 =====  ========  =====  ==========  ============  =============
 chain  clock     flops  scan_out    scan_in x um  scan_out x um
 =====  ========  =====  ==========  ============  =============
-0      clk       1,058  as entered  11.292        11.772
-1      clk       1,059  inverted    25.548        26.076
-2      clk       1,058  as entered  41.340        41.820
-3      clk       1,059  inverted    57.084        57.612
-4      clk       1,058  as entered  72.876        73.356
-5      clk       1,059  inverted    88.620        89.148
-6      clk       1,058  as entered  104.412       104.892
-7      clk       1,059  inverted    120.156       120.684
-8      clk       1,058  as entered  135.948       136.428
-9      clk       1,059  inverted    151.692       152.220
-10     clk       1,058  as entered  167.484       167.964
-11     clk       1,059  inverted    183.228       183.756
-12     clk       1,058  as entered  199.020       199.500
-13     clk       1,059  inverted    214.764       215.292
-14     clk       1,058  as entered  230.556       231.036
-15     clk       1,059  inverted    246.300       246.828
-16     ring_clk  145    inverted    253.212       253.692
+0      clk       1,059  inverted    11.292        11.820
+1      clk       1,060  as entered  25.596        26.124
+2      clk       1,059  inverted    41.388        41.916
+3      clk       1,060  as entered  57.180        57.708
+4      clk       1,059  inverted    72.972        73.500
+5      clk       1,060  as entered  88.764        89.292
+6      clk       1,059  inverted    104.556       105.084
+7      clk       1,060  as entered  120.396       120.876
+8      clk       1,059  inverted    136.188       136.668
+9      clk       1,060  as entered  151.980       152.460
+10     clk       1,059  inverted    167.772       168.252
+11     clk       1,060  as entered  183.564       184.044
+12     clk       1,059  inverted    199.356       199.836
+13     clk       1,060  as entered  215.148       215.628
+14     clk       1,059  inverted    230.940       231.420
+15     clk       1,060  as entered  246.732       247.212
+16     ring_clk  145    inverted    253.644       254.124
 =====  ========  =====  ==========  ============  =============
 
 The chain order is held only in the netlist. scripts/scan_shift.py traces it from each scan_out back
@@ -376,9 +405,9 @@ item                   rests on
 SRAM timing            typical-only SRAM views, used at every corner with a 10% derate, so internal
                        paths through the SRAMs are estimates
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
-                       the power (62.35 mW, r07) and the drop of section 3.3 are estimates
+                       the power (62.84 mW, r10) and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r07)
+switching activity     the workload run without cell delays, which leaves out glitch power (r10)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -387,20 +416,23 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r07)
-DRC                    the deck ran on 94 of the die's 468 windows, and 48,823 markers in 14 rules
-                       that stock blocks break too were not judged (r07)
+                       and LVS took them as their LEF pins (r10)
+DRC                    the deck ran on 94 of the die's 468 windows, and 45,776 markers in 14 rules
+                       that stock blocks break too were not judged (r10)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r07)
+                       deck, and no device was extracted (r10)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
-equivalence            with scan_en at 0 only, and 497 of 52,281 compare points rest on 20,000
-                       random cycles (r07)
-clock crossings        searched in mode func only (r07)
+equivalence            with scan_en at 0 only. In the sign-off run 447 of 52,329 compare points rest
+                       on 20,000 random cycles (r10), and the view check proves the hand-off
+                       netlist equal to the RTL in full
+clock crossings        searched in mode func only (r10)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
                        with -through or -to, so a view may be tighter than the block (its log in
                        build/views)
-ring_clk insertion     taken from the Liberty views only, not from a clock report
+ring_clk skew          not measured, since ``make clock-report`` covers clk only. The insertion
+                       delay of ring_clk rests on the Liberty views and the sign-off run's mean
+                       arrival
 =====================  ==========================================================================
