@@ -21,6 +21,7 @@ r08    351ab65     release, SIGNOFF PASS   as r07      as r07      as r07      0
 r09    19d02ba     GDS, slack (no ECO)     +93.6       0           -6.9        0         0      n/a
 r09    3f153ff     GDS, ECO, slack         +82.5       0           +12.0       0         0      15,381
 r10    3f153ff     full sign-off, record   +82.5       0           +12.0       0         0      15,381
+r11    5817c16     release 1.0, PASS       +82.5       0           +12.0       0         0      15,381
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -37,6 +38,8 @@ r10    3f153ff     full sign-off, record   +82.5       0           +12.0       0
   stage that repaired them.
 - r10_closure_signoff.rst: the whole sign-off of the changed design from a clean clone, with --record
   (runs/signoff.csv); r10/signoff.log and r10/checks.log.
+- r11_release.rst: release 1.0 from a clean clone with the release bars, SIGNOFF PASS;
+  r11/signoff.log, r11/checks.log and r11/lane_report.txt.
 - layout_routed.png and layout_units.png: the final layout of run r10, drawn by
   scripts/layout_pictures.py (``make pictures``) from a rebuild of the same layout. The first shows
   the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
