@@ -101,6 +101,27 @@ proc serpentine {members band} {
   return [lmap member $order {lindex $member 0}]
 }
 
+# Flops behind one clock gate are kept together, in the walk's order, from the
+# first of them that the walk meets. Neighbours on different gates or on the
+# free clock see the skew between those branches in shift, which would cost a
+# hold buffer at nearly every hop.
+proc group_by_clock {chain} {
+  set groups [dict create]
+  foreach inst $chain {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  set emitted [dict create]
+  foreach inst $chain {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $emitted $clock]} {
+      dict set emitted $clock 1
+      lappend order {*}[dict get $groups $clock]
+    }
+  }
+  return $order
+}
+
 # A chain must not end on a synchronizer's first stage, whose output would then
 # reach a port besides the second stage.
 proc safe_end {chain} {
@@ -125,9 +146,9 @@ set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $total / $clk_chains}]
   set last [expr {($chain + 1) * $total / $clk_chains - 1}]
-  lappend chains [safe_end [serpentine [lrange $by_x $first $last] $band]]
+  lappend chains [safe_end [group_by_clock [serpentine [lrange $by_x $first $last] $band]]]
 }
-lappend chains [safe_end [serpentine $flops(ring_clk) $band]]
+lappend chains [safe_end [group_by_clock [serpentine $flops(ring_clk) $band]]]
 
 # Stitching
 proc output_net {inst pin} {

@@ -50,8 +50,37 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates from synthesis come with their test enable tied low, and
+# their flops would not shift. The RTL's own gates already take scan_en.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    set driven_by_tie 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set driven_by_tie 1
+      }
+    }
+    if {!$driven_by_tie} {
+      utl::error FLW 103 "clock gate [$inst getName] has its test enable on [$net getName]"
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr gates_joined
+}
+
 # Report
 puts "scan swap: $swapped flops now scan flops"
+puts "scan swap: $gates_joined clock gates now take scan_en"
 if {[llength $other_sequential] > 0} {
   foreach entry $other_sequential {
     puts "scan swap: left as is, $entry"
