@@ -11,8 +11,8 @@ set reports  $::env(ECO_REPORTS)
 # ============================================================================
 # Design
 # ============================================================================
-define_corners slow fast
-foreach corner {slow fast} corner_tag {SS FF} {
+define_corners slow typical fast
+foreach corner {slow typical fast} corner_tag {SS TT FF} {
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date.lib.gz
@@ -38,25 +38,25 @@ set_dont_use $::env(ECO_DONT_USE)
 # ============================================================================
 # Timing with extracted parasitics
 # ============================================================================
-# Setup at SS, hold at SS and FF. Prints one line a check and returns the
+# Setup at SS, hold at SS, TT and FF. Prints one line a check and returns the
 # number of endpoints with negative slack, setup and hold.
 proc time_routed {stage} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::reports/5_4_eco.spef
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $::reports/5_4_eco.spef
   }
 
   set counts [dict create setup 0 hold 0]
-  foreach check {setup hold hold} corner {slow slow fast} delay {max min min} {
+  foreach check {setup hold hold hold} corner {slow slow typical fast} delay {max min min min} {
     with_output_to_variable ends {
       report_checks -path_delay $delay -corner $corner -slack_max 0 -format end \
         -group_path_count 100000 -endpoint_path_count 1
     }
     set failing [regexp -all {VIOLATED} $ends]
     set worst [worst_slack -$delay -corner $corner]
-    puts [format "eco: %-6s %-5s %-4s worst %8.2f ps, %5d violating endpoints" \
+    puts [format "eco: %-6s %-5s %-7s worst %8.2f ps, %5d violating endpoints" \
       $stage $check $corner $worst $failing]
     dict incr counts $check $failing
   }
