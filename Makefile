@@ -34,7 +34,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth floorplan place cts route eco eco-test final gds pictures views view-check
+.PHONY: all rtl-lint bench synth unit-table floorplan place cts route eco eco-test final gds pictures views view-check
 .PHONY: signoff ci clean
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
@@ -79,6 +79,12 @@ $(SYNTH_DIR)/$(TOP).v: design.json $(RTL) $(SDC) tools/synth.tcl
 	$(call SYNTHESIZE,$(SYNTH_DIR),$(SDC),$(RTL))
 	python3 scripts/cell_mix.py $@ --depth 2 $(CELL_LEFS) --area $(SYNTH_DIR)/cell_area.txt --max-slvt 32 \
 	  | tee $(SYNTH_DIR)/cell_mix.txt
+
+# Cells, flops and area by unit in the synthesized netlist, the placed design
+# and, once built, the final layout.
+unit-table: ci-place
+	python3 scripts/unit_table.py synth=$(SYNTH_DIR)/$(TOP).v placed=$(CI_DIR)/placed.def \
+	  $(if $(wildcard $(RESULTS)/6_final.def),final=$(RESULTS)/6_final.def) $(CELL_LEFS) | tee $(BUILD)/unit_table.txt
 
 # ============================================================================
 # Floorplan to final layout
