@@ -41,3 +41,6 @@ LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
 # $(1): layout netlist, $(2): synthesis stages, $(3): RTL files,
 # $(4): work folder, build/equiv if not given
 EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(or $(4),$(BUILD)/equiv) $(THREADS) $(3)
+
+# Exit status of a job that found a difference, as against 2 for no answer
+EQUIVALENCE_DIFFERS = 1
