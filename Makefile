@@ -350,7 +350,9 @@ xcheck:
 # netlist with a broken chain, a mixed chain and a loose flop, RTL with a
 # register that lost its reset, and views with a LEF pin missing and one on
 # the wrong layer, a Liberty pin missing and a setup 5 ps short, and two
-# netlist outputs swapped. Each of the three views must fail on its own.
+# netlist outputs swapped. Each of the three views must fail on its own. The
+# swapped outputs end only at the equivalence job's time-out, so a netlist with
+# an output inverted must end with a difference found.
 checks-test:
 	mkdir -p $(CHECKS_DIR)/test
 	CHECK_ODB=$(FINAL_ODB) CHECK_BROKEN_ODB=$(CHECKS_DIR)/test/loop_broken.odb \
@@ -370,4 +372,8 @@ checks-test:
 	  VIEW_NETLIST=$(CHECKS_DIR)/test/faulty_views/$(TOP).v > $(CHECKS_DIR)/test/view_check.log 2>&1
 	grep '^FAIL' $(CHECKS_DIR)/test/view_check.log
 	for part in LEF Liberty netlist; do grep -q "^FAIL: $$part" $(CHECKS_DIR)/test/view_check.log || exit 1; done
+	status=0; $(call EQUIVALENCE,$(CHECKS_DIR)/test/faulty_views/$(TOP)_inverted.v,$(SYNTH_DIR)/stages,$(RTL),$(CHECKS_DIR)/test/equiv_inverted) \
+	  > $(CHECKS_DIR)/test/equiv_inverted.log 2>&1 || status=$$?; \
+	  echo "equivalence of the netlist with m_axis_tvalid inverted: exit $$status"; \
+	  test $$status -eq $(EQUIVALENCE_DIFFERS)
 	@echo "checks-test: every check failed on its bad input"

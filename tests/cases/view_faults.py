@@ -8,7 +8,9 @@ usage: view_faults.py VIEWS_DIR OUT_DIR
 
 LEF: s_axis_tvalid moved to M5 and ring_in_frame left out. SS Liberty: the
 setup of m_axis_tready 5 ps short and the pin s_axis_tlast left out. Netlist:
-m_axis_tdata[0] and m_axis_tdata[1] swapped at their drivers.
+m_axis_tdata[0] and m_axis_tdata[1] swapped at their drivers. A second netlist,
+TOP_inverted.v, has m_axis_tvalid inverted behind its driver, a difference that
+shows in the first cycle after reset.
 """
 
 import os
@@ -53,6 +55,16 @@ def main():
     netlist = replace_once(netlist, r"\.Y\(m_axis_tdata\[1\]\)", ".Y(m_axis_tdata[0])", "m_axis_tdata[1] driver")
     netlist = netlist.replace(".Y(m_axis_tdata[@])", ".Y(m_axis_tdata[1])")
     open(f"{out}/{TOP}.v", "w").write(netlist)
+
+    # Netlist with an inverted output
+    netlist = open(f"{views}/{TOP}.v").read()
+    netlist = replace_once(netlist, r"\.Y\(m_axis_tvalid\)", ".Y(m_axis_tvalid_fault)", "m_axis_tvalid driver")
+    netlist = replace_once(netlist, r"^(\s*output m_axis_tvalid;\n)", r"\1  wire m_axis_tvalid_fault;\n",
+                           "m_axis_tvalid declaration")
+    netlist = replace_once(netlist, r"^endmodule",
+                           "  INVx1_ASAP7_75t_L fault_inverter (.A(m_axis_tvalid_fault), .Y(m_axis_tvalid));\n"
+                           "endmodule", "end of module")
+    open(f"{out}/{TOP}_inverted.v", "w").write(netlist)
 
 
 if __name__ == "__main__":
