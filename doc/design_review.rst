@@ -5,10 +5,10 @@ Kanjira-DOA design review
 1 Review
 ========
 
-The plan was reviewed before any design work by engineers who had no part in it and were given only the
-requirements and the plan. They worked concrete cases through it (area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
-hazards), recomputed its budgets, and reported only faults that they could show with a failing case.
+Before any design work the plan was reviewed from the requirements and the plan alone. The review worked
+concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and
+reported only faults that a failing case shows.
 Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the
 budgets. A second review, of the numerical definition and the reset rules, found S1 to S3. Every fix is
 in the specification, and the findings are listed below with the test or run that covers each.
@@ -108,9 +108,9 @@ S3   serious   A compute reset of two cycles is shorter  The internal compute re
 ==============================
 
 The restart budget of the Lanczos phase (specification, sections 3.8 and 4) changed the plan after the
-design was built, so it was reviewed the same way by a reviewer who had no part in the change, given the
-requirements and the changed sections. The review worked cases through the reference model and read the
-RTL, and found R1 to R5.
+design was built, so it was reviewed the same way, from the requirements and the changed sections alone.
+The review worked cases through the reference model, read the RTL, reported only faults that a failing
+case shows, and found R1 to R5.
 
 ===  ========  ========================================  ========================================  ========================
 id   severity  failing case                              fix                                       covered by
