@@ -34,8 +34,8 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth unit-table floorplan place cts route eco eco-test final gds pictures views view-check
-.PHONY: signoff ci clean
+.PHONY: all rtl-lint bench synth unit-table outline floorplan place cts route eco eco-test final gds pictures views view-check
+.PHONY: signoff ci clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
 
@@ -89,9 +89,26 @@ unit-table: ci-place
 # ============================================================================
 # Floorplan to final layout
 # ============================================================================
-$(FLOW_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py
+# The outline and pin rows are fixed numbers in flow/outline.toml, derived
+# once from a synthesis by make outline, so that the block's LEF stays put.
+# FLOORPLAN_REGIONS fences the lanes, or the lanes and the spine (all).
+FLOORPLAN_REGIONS = none
+
+# The choice of regions is kept in a file that changes only with it, and a new
+# floorplan clears the layout stages that the flow would otherwise keep.
+$(FLOW_DIR)/regions.txt: FORCE
 	mkdir -p $(FLOW_DIR)
-	python3 flow/floorplan.py --area $(SYNTH_DIR)/cell_area.txt --out $(FLOW_DIR)
+	echo $(FLOORPLAN_REGIONS) | cmp -s - $@ || echo $(FLOORPLAN_REGIONS) > $@
+
+$(FLOW_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py flow/outline.toml $(FLOW_DIR)/regions.txt
+	mkdir -p $(FLOW_DIR)
+	rm -f $(RESULTS)/[2-6]_*
+	python3 flow/floorplan.py --outline flow/outline.toml --netlist $< --area $(SYNTH_DIR)/cell_area.txt \
+	  --regions $(FLOORPLAN_REGIONS) --out $(FLOW_DIR)
+
+outline: $(SYNTH_DIR)/$(TOP).v
+	python3 flow/floorplan.py --derive --outline flow/outline.toml --area $(SYNTH_DIR)/cell_area.txt
+	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_CFG)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(SDC)
 	mkdir -p $(RESULTS)
@@ -288,6 +305,7 @@ ci-early:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
+	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_CFG) --check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \

@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Targets
@@ -47,7 +48,7 @@ MACRO_COUNT = {SNAPSHOT: 6, VECTOR: 2, BASIS: 1}
 
 # Unit name patterns
 LANE_PATTERN = r"^u_core\.\w*lane\w*\[(\d+)\]\."
-SPINE_PATTERN = r"^u_core\."
+SPINE_PATTERN = r"^(u_core|u_config)\."
 RESULT_PATTERN = r"^u_result_output\."
 
 INSTANCE_LINE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
@@ -113,9 +114,13 @@ def unit_areas(cells, sizes, lane_pattern, spine_pattern, result_pattern):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="synthesized netlist")
+    parser.add_argument("--outline", required=True,
+                        help="outline file: read, or written with --derive")
+    parser.add_argument("--derive", action="store_true",
+                        help="derive the outline and pin rows from --area and write them to --outline")
+    parser.add_argument("--netlist", help="synthesized netlist, for the unit areas of the regions")
     parser.add_argument("--area", help="standard-cell area in um2, or a file holding it")
-    parser.add_argument("--out", required=True, help="folder for floorplan.mk and floorplan_place.tcl")
+    parser.add_argument("--out", help="folder for floorplan.mk and floorplan_place.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--lane-pattern", default=LANE_PATTERN)
@@ -124,8 +129,10 @@ def main():
     parser.add_argument("--regions", choices=("none", "lanes", "all"), default="none",
                         help="fence nothing, the lanes, or the lanes and the spine")
     args = parser.parse_args()
-    if not args.netlist and not args.area:
-        parser.error("give --netlist or --area")
+    if args.derive and not args.area:
+        parser.error("--derive needs --area")
+    if not args.derive and not args.out:
+        parser.error("give --out, or --derive")
 
     sizes = read_lef_sizes(args.lef_dir)
     cells = read_netlist(args.netlist, sizes) if args.netlist else []
@@ -142,9 +149,15 @@ def main():
             print(f"floorplan.py: netlist holds macros {found}, expected {MACRO_COUNT}")
 
     # Core outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    core_width = snap(core_height * ASPECT, SITE_WIDTH)
+    # The outline is derived once from a synthesis and then read as fixed
+    # numbers, so that the block's LEF stays put while the cell area moves.
+    if args.derive:
+        core_area = (cell_area + macro_area) / UTILIZATION
+        core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+        core_width = snap(core_height * ASPECT, SITE_WIDTH)
+    else:
+        outline = tomllib.loads(Path(args.outline).read_text())
+        core_width, core_height = outline["core_um"]
     core_lx = CORE_MARGIN
     core_ly = CORE_MARGIN
     core_ux = round(core_lx + core_width, 4)
@@ -239,6 +252,31 @@ def main():
             if regions[0][1] < core_lx or regions[-1][2] > core_ux:
                 sys.exit("floorplan.py: lane fences do not fit in the south band")
 
+    # Pin rows
+    # Snapshots west, results east, ring north, clock, reset and scan enable at
+    # the south-west corner, and each scan pair above its strip of flops.
+    if args.derive:
+        north_ring_from = min(snapshot_places[-1][0] + snapshot_width + PIN_HALO, core_ux - 20.0)
+        pin_rows = [
+            ("^s_axis_", "M4", "west", band_bottom, core_uy),
+            ("^m_axis_", "M4", "east", core_ly, south_top),
+            ("^ring_", "M5", "north", north_ring_from, core_ux),
+            ("^clk$", "M5", "south", core_lx, core_lx + 1.0),
+            ("^rst_n$", "M5", "south", core_lx + 1.0, core_lx + 2.0),
+            ("^scan_en$", "M5", "south", core_lx + 2.0, core_lx + 3.0),
+        ]
+        strip = core_width / 16
+        for chain in range(16):
+            left = core_lx + chain * strip + (3.0 if chain == 0 else 0.0)
+            right = core_lx + (chain + 1) * strip
+            centre = (left + right) / 2
+            pin_rows.append((f"^scan_(in|out)\\[{chain}\\]$", "M5", "south", centre - 0.5, centre + 0.5))
+        pin_rows.append(("^scan_(in|out)\\[16\\]$", "M5", "south", core_ux - 1.5, core_ux - 0.5))
+        pin_rows = [(pattern, layer, side, round(start, 3), round(end, 3))
+                    for pattern, layer, side, start, end in pin_rows]
+    else:
+        pin_rows = [tuple(row) for row in outline["pin_rows"]]
+
     # Report
     print(f"cell area        {cell_area:10.1f} um2")
     print(f"macro area       {macro_area:10.1f} um2")
@@ -250,15 +288,31 @@ def main():
         print(f"fence {name:<11}{left - core_lx:8.1f} to {right - core_lx:6.1f} um, "
               f"density {fence_density:.2f}")
 
+    if args.derive:
+        rows = "".join(f'  ["{pattern}", "{layer}", "{side}", {start}, {end}],\n'.replace("\\", "\\\\")
+                       for pattern, layer, side, start, end in pin_rows)
+        Path(args.outline).write_text(
+            "# " + "-" * 76 + "\n"
+            f"# {Path(args.outline).name} : fixed core outline and pin rows of the floorplan\n"
+            "# " + "-" * 76 + "\n"
+            "# Written by flow/floorplan.py --derive and committed.\n"
+            f'derived_from = "standard-cell area {cell_area:.1f} um2 and macros {macro_area:.1f} um2, '
+            f'utilization {UTILIZATION}, aspect {ASPECT}"\n'
+            f"core_um = [{core_width}, {core_height}]\n"
+            "\n"
+            "# pattern, layer, edge, from and to along the edge (um)\n"
+            f"pin_rows = [\n{rows}]\n")
+        print(f"outline written to {args.outline}")
+        return 0
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "floorplan.mk").write_text(
-        "# floorplan.mk : core outline from the synthesized area\n"
+        "# floorplan.mk : core outline of the fixed floorplan\n"
         f"export DIE_AREA  = 0 0 {die_ux} {die_uy}\n"
         f"export CORE_AREA = {core_lx} {core_ly} {core_ux} {core_uy}\n")
 
     # Placement script
-    north_ring_from = min(snapshot_places[-1][0] + snapshot_width + PIN_HALO, core_ux - 20.0)
     lines = [
         "# ----------------------------------------------------------------------------",
         "# floorplan_place.tcl : macros, halos, pins and regions",
@@ -326,30 +380,9 @@ def main():
     for index, (x, y, orientation) in enumerate(column_places):
         lines.append(f"place_with_halo [lindex $column {index}] {x:.3f} {y:.3f} {orientation} "
                      f"{PIN_HALO} {HALO} {PIN_HALO} {HALO}")
-    ring_names = "{^ring_}"
-    lines += [
-        "",
-        "# Snapshots west, results east, ring north",
-        f"place_pin_row {{^s_axis_}} M4 west {band_bottom:.3f} {core_uy:.3f}",
-        f"place_pin_row {{^m_axis_}} M4 east {core_ly:.3f} {south_top:.3f}",
-        f"place_pin_row {ring_names} M5 north {north_ring_from:.3f} {core_ux:.3f}",
-        "",
-        "# Clock and reset at the south-west corner",
-        f"place_pin_row {{^clk$}} M5 south {core_lx:.3f} {core_lx + 1.0:.3f}",
-        f"place_pin_row {{^rst_n$}} M5 south {core_lx + 1.0:.3f} {core_lx + 2.0:.3f}",
-        f"place_pin_row {{^scan_en$}} M5 south {core_lx + 2.0:.3f} {core_lx + 3.0:.3f}",
-        "",
-        "# Scan chains, each pair above its strip of flops",
-    ]
-    strip = core_width / 16
-    for chain in range(16):
-        left = core_lx + chain * strip + (3.0 if chain == 0 else 0.0)
-        right = core_lx + (chain + 1) * strip
-        centre = (left + right) / 2
-        lines.append(f"place_pin_row {{^scan_(in|out)\\[{chain}\\]$}} M5 south "
-                     f"{centre - 0.5:.3f} {centre + 0.5:.3f}")
-    lines.append(f"place_pin_row {{^scan_(in|out)\\[16\\]$}} M5 south "
-                 f"{core_ux - 1.5:.3f} {core_ux - 0.5:.3f}")
+    lines += ["", "# Pins, in rows of fixed span along the die's edges"]
+    for pattern, layer, side, start, end in pin_rows:
+        lines.append(f"place_pin_row {{{pattern}}} {layer} {side} {start:.3f} {end:.3f}")
 
     if regions:
         lines += [

@@ -92,45 +92,46 @@ reason   = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst
 # about 16 um across that lands on one strap, so it is three feed points 6 um
 # apart along that strap. The drop is judged from those points rather than
 # from the whole length of every strap. The grid is the project's assumption
-# of the SoC's bump plan, stated in the README.
+# of the SoC's bump plan, stated in the README. The sources below are written
+# by scripts/bump_grid.py from the fixed outline (make outline).
 [power]
 sources.VDD = [
-  ["M9", 7.36, 26.4], ["M9", 7.36, 32.4], ["M9", 7.36, 38.4],
-  ["M9", 50.56, 26.4], ["M9", 50.56, 32.4], ["M9", 50.56, 38.4],
-  ["M9", 93.76, 26.4], ["M9", 93.76, 32.4], ["M9", 93.76, 38.4],
-  ["M9", 136.96, 26.4], ["M9", 136.96, 32.4], ["M9", 136.96, 38.4],
-  ["M9", 180.16, 26.4], ["M9", 180.16, 32.4], ["M9", 180.16, 38.4],
-  ["M9", 223.36, 26.4], ["M9", 223.36, 32.4], ["M9", 223.36, 38.4],
-  ["M9", 7.36, 80.4], ["M9", 7.36, 86.4], ["M9", 7.36, 92.4],
-  ["M9", 50.56, 80.4], ["M9", 50.56, 86.4], ["M9", 50.56, 92.4],
-  ["M9", 93.76, 80.4], ["M9", 93.76, 86.4], ["M9", 93.76, 92.4],
-  ["M9", 136.96, 80.4], ["M9", 136.96, 86.4], ["M9", 136.96, 92.4],
-  ["M9", 180.16, 80.4], ["M9", 180.16, 86.4], ["M9", 180.16, 92.4],
-  ["M9", 223.36, 80.4], ["M9", 223.36, 86.4], ["M9", 223.36, 92.4],
-  ["M9", 7.36, 134.4], ["M9", 7.36, 140.4], ["M9", 7.36, 146.4],
-  ["M9", 50.56, 134.4], ["M9", 50.56, 140.4], ["M9", 50.56, 146.4],
-  ["M9", 93.76, 134.4], ["M9", 93.76, 140.4], ["M9", 93.76, 146.4],
-  ["M9", 136.96, 134.4], ["M9", 136.96, 140.4], ["M9", 136.96, 146.4],
-  ["M9", 180.16, 134.4], ["M9", 180.16, 140.4], ["M9", 180.16, 146.4],
-  ["M9", 223.36, 134.4], ["M9", 223.36, 140.4], ["M9", 223.36, 146.4],
+  ["M9", 7.36, 23.7], ["M9", 7.36, 29.7], ["M9", 7.36, 35.7],
+  ["M9", 50.56, 23.7], ["M9", 50.56, 29.7], ["M9", 50.56, 35.7],
+  ["M9", 93.76, 23.7], ["M9", 93.76, 29.7], ["M9", 93.76, 35.7],
+  ["M9", 136.96, 23.7], ["M9", 136.96, 29.7], ["M9", 136.96, 35.7],
+  ["M9", 180.16, 23.7], ["M9", 180.16, 29.7], ["M9", 180.16, 35.7],
+  ["M9", 223.36, 23.7], ["M9", 223.36, 29.7], ["M9", 223.36, 35.7],
+  ["M9", 7.36, 77.7], ["M9", 7.36, 83.7], ["M9", 7.36, 89.7],
+  ["M9", 50.56, 77.7], ["M9", 50.56, 83.7], ["M9", 50.56, 89.7],
+  ["M9", 93.76, 77.7], ["M9", 93.76, 83.7], ["M9", 93.76, 89.7],
+  ["M9", 136.96, 77.7], ["M9", 136.96, 83.7], ["M9", 136.96, 89.7],
+  ["M9", 180.16, 77.7], ["M9", 180.16, 83.7], ["M9", 180.16, 89.7],
+  ["M9", 223.36, 77.7], ["M9", 223.36, 83.7], ["M9", 223.36, 89.7],
+  ["M9", 7.36, 131.7], ["M9", 7.36, 137.7], ["M9", 7.36, 143.7],
+  ["M9", 50.56, 131.7], ["M9", 50.56, 137.7], ["M9", 50.56, 143.7],
+  ["M9", 93.76, 131.7], ["M9", 93.76, 137.7], ["M9", 93.76, 143.7],
+  ["M9", 136.96, 131.7], ["M9", 136.96, 137.7], ["M9", 136.96, 143.7],
+  ["M9", 180.16, 131.7], ["M9", 180.16, 137.7], ["M9", 180.16, 143.7],
+  ["M9", 223.36, 131.7], ["M9", 223.36, 137.7], ["M9", 223.36, 143.7],
 ]
 sources.VSS = [
-  ["M9", 25.76, 26.4], ["M9", 25.76, 32.4], ["M9", 25.76, 38.4],
-  ["M9", 68.96, 26.4], ["M9", 68.96, 32.4], ["M9", 68.96, 38.4],
-  ["M9", 112.16, 26.4], ["M9", 112.16, 32.4], ["M9", 112.16, 38.4],
-  ["M9", 155.36, 26.4], ["M9", 155.36, 32.4], ["M9", 155.36, 38.4],
-  ["M9", 198.56, 26.4], ["M9", 198.56, 32.4], ["M9", 198.56, 38.4],
-  ["M9", 241.76, 26.4], ["M9", 241.76, 32.4], ["M9", 241.76, 38.4],
-  ["M9", 25.76, 80.4], ["M9", 25.76, 86.4], ["M9", 25.76, 92.4],
-  ["M9", 68.96, 80.4], ["M9", 68.96, 86.4], ["M9", 68.96, 92.4],
-  ["M9", 112.16, 80.4], ["M9", 112.16, 86.4], ["M9", 112.16, 92.4],
-  ["M9", 155.36, 80.4], ["M9", 155.36, 86.4], ["M9", 155.36, 92.4],
-  ["M9", 198.56, 80.4], ["M9", 198.56, 86.4], ["M9", 198.56, 92.4],
-  ["M9", 241.76, 80.4], ["M9", 241.76, 86.4], ["M9", 241.76, 92.4],
-  ["M9", 25.76, 134.4], ["M9", 25.76, 140.4], ["M9", 25.76, 146.4],
-  ["M9", 68.96, 134.4], ["M9", 68.96, 140.4], ["M9", 68.96, 146.4],
-  ["M9", 112.16, 134.4], ["M9", 112.16, 140.4], ["M9", 112.16, 146.4],
-  ["M9", 155.36, 134.4], ["M9", 155.36, 140.4], ["M9", 155.36, 146.4],
-  ["M9", 198.56, 134.4], ["M9", 198.56, 140.4], ["M9", 198.56, 146.4],
-  ["M9", 241.76, 134.4], ["M9", 241.76, 140.4], ["M9", 241.76, 146.4],
+  ["M9", 25.76, 23.7], ["M9", 25.76, 29.7], ["M9", 25.76, 35.7],
+  ["M9", 68.96, 23.7], ["M9", 68.96, 29.7], ["M9", 68.96, 35.7],
+  ["M9", 112.16, 23.7], ["M9", 112.16, 29.7], ["M9", 112.16, 35.7],
+  ["M9", 155.36, 23.7], ["M9", 155.36, 29.7], ["M9", 155.36, 35.7],
+  ["M9", 198.56, 23.7], ["M9", 198.56, 29.7], ["M9", 198.56, 35.7],
+  ["M9", 241.76, 23.7], ["M9", 241.76, 29.7], ["M9", 241.76, 35.7],
+  ["M9", 25.76, 77.7], ["M9", 25.76, 83.7], ["M9", 25.76, 89.7],
+  ["M9", 68.96, 77.7], ["M9", 68.96, 83.7], ["M9", 68.96, 89.7],
+  ["M9", 112.16, 77.7], ["M9", 112.16, 83.7], ["M9", 112.16, 89.7],
+  ["M9", 155.36, 77.7], ["M9", 155.36, 83.7], ["M9", 155.36, 89.7],
+  ["M9", 198.56, 77.7], ["M9", 198.56, 83.7], ["M9", 198.56, 89.7],
+  ["M9", 241.76, 77.7], ["M9", 241.76, 83.7], ["M9", 241.76, 89.7],
+  ["M9", 25.76, 131.7], ["M9", 25.76, 137.7], ["M9", 25.76, 143.7],
+  ["M9", 68.96, 131.7], ["M9", 68.96, 137.7], ["M9", 68.96, 143.7],
+  ["M9", 112.16, 131.7], ["M9", 112.16, 137.7], ["M9", 112.16, 143.7],
+  ["M9", 155.36, 131.7], ["M9", 155.36, 137.7], ["M9", 155.36, 143.7],
+  ["M9", 198.56, 131.7], ["M9", 198.56, 137.7], ["M9", 198.56, 143.7],
+  ["M9", 241.76, 131.7], ["M9", 241.76, 137.7], ["M9", 241.76, 143.7],
 ]
