@@ -5,7 +5,7 @@ Kanjira-DOA interface
 1 Design
 ========
 
-Kanjira-DOA (module kanjira_doa, parameter LANES = 6, 8 or 12) takes detections on a 128-bit
+Kanjira-DOA (module kanjira_doa, parameter LANES = 8) takes detections on a 128-bit
 AXI4-Stream, returns one result packet for each detection on a 64-bit AXI4-Stream in the same order, and
 is configured over a daisy-chained register ring. The two streams are in the compute clock domain (clk)
 and the ring in the ring clock domain (ring_clk). Every functional input is registered at the edge that

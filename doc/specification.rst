@@ -18,13 +18,14 @@ reorthogonalization, and solves the real invariance equation for the d x d matri
 equations. Psi leaves on a 64-bit AXI4-Stream to the DSP cluster, which extracts its eigenvalues and the
 angles.
 
-All phases share one row of LANES multiply-accumulate lanes (LANES = 8, and only 6, 8 or 12 are
-accepted, because only these divisors of 192 keep the projection at 196,608 / LANES cycles). Two
-snapshot banks let the next detection arrive while the current one is projected, and the result output
-holds one complete result while the lanes start the next detection. Under back-to-back input at d = 8
-and LANES = 8 the results leave at intervals of at most 28,000 cycles, about 35,700 detections per
-second. Configuration and status travel on a daisy-chained register ring in the ring clock domain. The
-ports, packets and registers are specified in the interface document.
+All phases share one row of LANES multiply-accumulate lanes. LANES = 8 is the only value accepted,
+because the projection shares each weight table read among four lanes and fits its bank reads into a
+group of four cycles only at 8 lanes (section 4). Two snapshot banks let the next detection arrive while
+the current one is projected, and the result output holds one complete result while the lanes start the
+next detection. Under back-to-back input at d = 8 and LANES = 8 the results leave at intervals of at
+most 28,000 cycles, about 35,700 detections per second. Configuration and status travel on a
+daisy-chained register ring in the ring clock domain. The ports, packets and registers are specified in
+the interface document.
 
 The arithmetic is defined bit for bit by the reference model (model/kanjira_model.py). Section 3 states
 it in words and formulas, and the RTL output must equal the model's for any input.
@@ -56,7 +57,8 @@ multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
                                          slice of the basis
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
-weight table        kdoa_weight_table    97 x 18-bit registers, one read port for each lane
+weight table        kdoa_weight_table    97 x 18-bit registers, two read ports shared by four lanes each,
+                                         the 16 beam weight pairs of the solve
 reduction           kdoa_reduction       adder tree over the lanes' partial sums
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
 broadcast           kdoa_broadcast       register stages from the spine to all lanes
@@ -333,9 +335,9 @@ budget for each phase.
 =============  ==============================================================  ==============  ========
 phase          work                                                            budget          schedule
 =============  ==============================================================  ==============  ========
-start          bank taken, lane phases of the first beam formed                fill            11
-projection     16 x 16 x 192 complex products, lane l takes channels           24,576 + fill   24,576
-               n = l mod LANES, partial sums meet in the reduction
+start          bank taken, port phases of the first beam formed                fill            11
+projection     16 x 16 x 192 complex products, lanes 4j to 4j + 3 take one     24,576 + fill   24,576
+               channel family, partial sums meet in the reduction
 covariance     projection drain, then 136 entries of 32 real products, lane    784 + 72        810
                j holds beam row j, R written into both macros as it is formed
 Lanczos        column 8, then d - 1 steps of R p and reorthogonalization,      1,250           1,525
@@ -346,11 +348,31 @@ rest           all phases but the projection                                   3
 detection      steady-state interval between results                           28,000          27,626
 =============  ==============================================================  ==============  ========
 
+In the projection each group of four cycles takes eight channels of one snapshot. The channels a,
+95 - a, a + 96 and 191 - a (a = 0 to 47) form a family. With phi = phi(m, a) their phases are phi,
+-phi - 192 m, phi + 192 m and -phi, which read the same table entry. Group g takes the families 2g and
+2g + 1, so the weight table has two read ports, and lane 4j + k takes member k of family 2g + j in the
+order above. Each lane gives the port's entry its own sign. The odd members negate S, and for odd m
+members 1 and 2 negate both C and S. At entry 96 the fold of section 3.3 is not symmetric, because a
+written T[96] need not be zero, so there C is negated by the odd members and, for odd m, by members 1
+and 2, and S keeps the port's sign in every lane.
+
+The members of both families of group g lie in the beats g / 2, 23 - g / 2, 24 + g / 2 and 47 - g / 2
+of the snapshot (integer division). Counted from the first cycle of the projection, the beats of group
+h are read in cycles 4h - 6 to 4h - 3, one a cycle in the order of the members, and reach the lanes two
+cycles later. Each lane takes its sample from the beat of its member into a next-sample register, which moves
+to the operand's sample register when the previous group ends.
+
+The solve needs the pairs (C(m), S(m)) of the 16 beams in eight lanes at once (section 3.9), which two
+ports cannot give. Channel 96 has the phase m, so the weight table keeps the weight and sign of its lane
+(lane 2) from group 0 of snapshot 0 of each beam, and the solve reads the 16 pairs from there. A weight
+write cannot fall between a projection and its solve, because it is done only while the datapath is
+idle.
+
 The requirement bounds the steady-state interval between results under back-to-back input at d = 8,
-which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it with 374 cycles to spare at
-LANES = 8 and 490 at 12, and misses it by 17 cycles at LANES = 6. The latency from a detection's first
-input beat to its last result beat adds the 768 input beats, because the projection waits for the
-bank's peak magnitude, and is reported separately.
+which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it with 374 cycles to spare.
+The latency from a detection's first input beat to its last result beat adds the 768 input beats,
+because the projection waits for the bank's peak magnitude, and is reported separately.
 
 The interval is counted from the transfer of one result's header beat to the transfer of the next while
 m_axis_tready is held high, and it equals DETECTION_CYCLES + 2. The schedule's interval() gives it
@@ -360,25 +382,16 @@ meets that condition except after two header-only results in a row, because the 
 bank only once the first of them is committed. The interval before a header-only result is the previous
 result's number of beats plus 2.
 
-The testbench's workload run (test=workload) measured the figures below, at 6 and 12 lanes with the
-parameter's default changed in a copy of the top. The measured interval equals the schedule's count at
-all three lane counts, and at LANES = 6 it is 17 cycles over the bound, so that run fails before it
-reads the coefficient latency.
-
-=====  ================  ======  ==================  ===================
-LANES  interval, cycles  bound   first beat to last  coefficient latency
-=====  ================  ======  ==================  ===================
-6      36,209            36,192  37,004              not read
-8      27,626            28,000  28,421              5
-12     19,318            19,808  20,113              5
-=====  ================  ======  ==================  ===================
+The testbench's workload run (test=workload) measured an interval of 27,626 cycles, equal to the
+schedule's count and within the bound of 28,000, 28,421 cycles from the first input beat to the last
+result beat, and a coefficient latency of 5.
 
 A restart repeats one reorthogonalization from a new column. At LANES = 8 a restart at step t takes
-28 + 14 t = 14 (t + 2) cycles, so one unit of the restart budget (section 3.8) is 14 cycles, and at
-LANES = 6 it takes 29 + 15 t cycles. A trial simulation of the RTL, outside the committed bench runs,
-measured exactly this from one judgement of w to the next at t = 0, 1, 3, 5, 6 and 7. When the budget ends the basis at its last step, the zero vector takes 3 cycles
-more than an accepted last vector would. A basis that ends at an earlier step skips the matrix-vector
-products of the remaining steps and is shorter than one that ends at the last step.
+28 + 14 t = 14 (t + 2) cycles, so one unit of the restart budget (section 3.8) is 14 cycles. A trial
+simulation of the RTL, outside the committed bench runs, measured exactly this from one judgement of w
+to the next at t = 0, 1, 3, 5, 6 and 7. When the budget ends the basis at its last step, the zero vector
+takes 3 cycles more than an accepted last vector would. A basis that ends at an earlier step skips the
+matrix-vector products of the remaining steps and is shorter than one that ends at the last step.
 
 The interval between result headers at LANES = 8 without restarts is listed below for each d, as the
 schedule counts it and the bench runs measure it (back-to-back input, result stream always ready). It
@@ -404,10 +417,7 @@ checks each measured interval against the count and the bound. The seven
 targets of the second scene stand on integer beams and leave columns 8, 9, 7 and 10 of R empty, so it
 makes four restarts at t = 0 and two at t = 7, which spend exactly 26 units, and its third rejection at
 t = 7 ends the basis. The alternate-beam scene has a covariance of rank 7 at high SNR and would make 14
-restarts at t = 7 without the budget. At LANES = 12 the same scenes add the same cycles (worst 19,685 of
-19,808). At LANES = 6 the worst scene of the table takes 36,596 cycles, over the bound of 36,192,
-which the nominal interval already misses. Two restarts at t = 7 and one at t = 6 cost 3 cycles more
-there, at 29 + 15 t cycles a restart, and give 36,599 cycles, 407 over.
+restarts at t = 7 without the budget.
 
 ======================================  ======================  =====  =  ========
 scene                                   restarts                units  r  interval
@@ -632,8 +642,8 @@ result pins. A channel of 4 um along the south edge is kept for the clock trunk 
 under the macros for hold buffers. When lane fences are made, each lane and the spine get a column as
 wide as the unit's synthesized area divided by the fence height and by a common density of 0.60 to 0.80,
 with 3 um between columns. In the synthesis a lane is 904 um2 and the spine 4,382 um2, of which the
-weight table with its LANES read ports is the largest part. They would fill 0.81 of their fences, so no
-fences are made, and the placement is guided by the macros and pins alone.
+weight table is the largest part. They would fill 0.81 of their fences, so no fences are made, and the
+placement is guided by the macros and pins alone.
 
 Without fences the placer does not keep the planned order. In the layout of run r10
 (runs/layout_units.png, drawn by scripts/layout_pictures.py) the lanes fill the west and centre of the
