@@ -57,8 +57,9 @@ multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
                                          slice of the basis
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
-weight table        kdoa_weight_table    97 x 18-bit registers, two read ports shared by four lanes each,
-                                         the 16 beam weight pairs of the solve
+weight table        kdoa_weight_table    97 x 18-bit registers, one read port for the projection and
+                                         one for the register ring, the 16 beam weight pairs of the
+                                         solve
 reduction           kdoa_reduction       adder tree over the lanes' partial sums
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
 broadcast           kdoa_broadcast       register stages from the spine to all lanes
@@ -335,7 +336,7 @@ budget for each phase.
 =============  ==============================================================  ==============  ========
 phase          work                                                            budget          schedule
 =============  ==============================================================  ==============  ========
-start          bank taken, port phases of the first beam formed                fill            11
+start          bank taken, family phases of the first beam formed              fill            11
 projection     16 x 16 x 192 complex products, lanes 4j to 4j + 3 take one     24,576 + fill   24,576
                channel family, partial sums meet in the reduction
 covariance     projection drain, then 136 entries of 32 real products, lane    784 + 72        810
@@ -351,23 +352,29 @@ detection      steady-state interval between results                           2
 In the projection each group of four cycles takes eight channels of one snapshot. The channels a,
 95 - a, a + 96 and 191 - a (a = 0 to 47) form a family. With phi = phi(m, a) their phases are phi,
 -phi - 192 m, phi + 192 m and -phi, which read the same table entry. Group g takes the families 2g and
-2g + 1, so the weight table has two read ports, and lane 4j + k takes member k of family 2g + j in the
-order above. Each lane gives the port's entry its own sign. The odd members negate S, and for odd m
-members 1 and 2 negate both C and S. At entry 96 the fold of section 3.3 is not symmetric, because a
-written T[96] need not be zero, so there C is negated by the odd members and, for odd m, by members 1
-and 2, and S keeps the port's sign in every lane.
+2g + 1, and lane 4j + k takes member k of family 2g + j in the order above. Each lane gives the entry its
+own sign. The odd members negate S, and for odd m members 1 and 2 negate both C and S. At entry 96 the
+fold of section 3.3 is not symmetric, because a written T[96] need not be zero, so there C is negated by
+the odd members and, for odd m, by members 1 and 2, and S keeps the sign of the read in every lane.
+
+A group thus needs four table reads, C and S of each family, and the table is read once a cycle. The
+lanes use C in the first and third cycle of a group and S in the second and fourth, so the reads are
+held in one register for each of the four and run ahead of the lanes. In the cycles of group h the
+table gives S of family 0 for group h, then S of family 1 and C of families 0 and 1 for group h + 1. S of
+family 1 waits in a staging register until its register is free in the first cycle of group h + 1. The
+reads for group 0 are made in the last three cycles of the start phase.
 
 The members of both families of group g lie in the beats g / 2, 23 - g / 2, 24 + g / 2 and 47 - g / 2
 of the snapshot (integer division). Counted from the first cycle of the projection, the beats of group
 h are read in cycles 4h - 6 to 4h - 3, one a cycle in the order of the members, and reach the lanes two
-cycles later. Each lane takes its sample from the beat of its member into a next-sample register, which moves
-to the operand's sample register when the previous group ends.
+cycles later. Each lane takes its sample from the beat of its member into a next-sample register, which
+moves to the operand's sample register when the previous group ends.
 
-The solve needs the pairs (C(m), S(m)) of the 16 beams in eight lanes at once (section 3.9), which two
-ports cannot give. Channel 96 has the phase m, so the weight table keeps the weight and sign of its lane
-(lane 2) from group 0 of snapshot 0 of each beam, and the solve reads the 16 pairs from there. A weight
-write cannot fall between a projection and its solve, because it is done only while the datapath is
-idle.
+The solve needs the pairs (C(m), S(m)) of the 16 beams in eight lanes at once (section 3.9), which one
+read port cannot give. Channel 96 has the phase m, so the weight table keeps the weight and sign of its
+lane (lane 2) from group 0 of snapshot 0 of each beam, and the solve reads the 16 pairs from there. A
+weight write cannot fall between a projection and its solve, because it is done only while the datapath
+is idle.
 
 The requirement bounds the steady-state interval between results under back-to-back input at d = 8,
 which must not exceed 196,608 / LANES + 3,424 cycles. The schedule meets it with 374 cycles to spare.
