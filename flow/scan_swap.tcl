@@ -57,6 +57,17 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
+  # A gate whose enable is tied holds flops that only a scan shift can load,
+  # and leaves the inputs that they drive untimed in both modes.
+  set enable_net [[$inst findITerm ENA] getNet]
+  if {$enable_net ne "NULL"} {
+    foreach driver [$enable_net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 104 "clock gate [$inst getName] has a tied enable"
+      }
+    }
+  }
+
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
   if {$net eq $scan_enable} {
