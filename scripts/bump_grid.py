@@ -7,8 +7,9 @@
 usage: bump_grid.py OUTLINE.toml CONFIG.toml [--check]
 
 Each rail has bumps on every second M9 strap of its net, 43.2 um apart across
-the straps and 54 um along them, in as many rows as the die height holds,
-centred on the die, with VDD and VSS interleaved. A bump is a pad about 16 um
+the straps and 54 um along them, with VDD and VSS interleaved. One row of bumps
+runs across the middle of the die, and the others follow at 54 um above and
+below it as far as their feed points stay on the die. A bump is a pad about 16 um
 across over one strap, taken as three feed points 6 um apart along it. The
 strap positions follow the power grid script (M9 pitch 21.6 um, VSS straps
 2.0 um and VDD straps 5.2 um from the core's west edge). With --check the
@@ -35,8 +36,8 @@ def sources(core_width, core_height):
     """{rail: [[layer, x, y], ..]} in die coordinates."""
     core_ux = CORE_MARGIN + core_width
     die_height = core_height + 2 * CORE_MARGIN
-    rows = max(1, math.floor(die_height / ROW_PITCH))
-    centres = [die_height / 2 + ROW_PITCH * (row - (rows - 1) / 2) for row in range(rows)]
+    reach = math.floor((die_height / 2 - max(FEED_OFFSETS)) / ROW_PITCH)
+    centres = [die_height / 2 + ROW_PITCH * row for row in range(-reach, reach + 1)]
     points = {}
     for rail in ("VDD", "VSS"):
         strap = FIRST_BUMP_STRAP[rail]
