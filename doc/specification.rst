@@ -54,7 +54,7 @@ lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accu
                                          detector, two-stage shift and round
 multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
-                                         slice of the basis
+                                         slice of the basis, two read ports
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
 weight table        kdoa_weight_table    97 x 18-bit registers, one read port for each lane
 reduction           kdoa_reduction       adder tree over the lanes' partial sums
