@@ -57,7 +57,7 @@ lane file           kdoa_lane_file       clock-gated lane registers holding Y ro
                                          slice of the basis, two read ports
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
 weight table        kdoa_weight_table    97 x 18-bit registers, one read port for each lane
-reduction           kdoa_reduction       adder tree over the lanes' partial sums
+reduction           kdoa_reduction       carry-save tree over the lanes' partial sums, one carry chain
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
 broadcast           kdoa_broadcast       register stages from the spine to all lanes
 reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
@@ -472,8 +472,8 @@ the data bus and are not counted.
 =====  ==============================================================
 cycle  stage
 =====  ==============================================================
-1      lane partial sums travel to the spine, first tree level
-2      remaining tree levels, 52-bit sum register
+1      partial sums reach the spine, carry-save levels to two words
+2      carry chain, 52-bit sum register
 3      leading-zero count and normalizing shift
 4      round to nearest even, coefficient register at the spine
 5      broadcast to the multiplier input register of all lanes
