@@ -52,7 +52,7 @@ solve sequencer     kdoa_seq_solve       invariance rows, normal equations, elim
                                          substitution, result entries
 lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accumulators, magnitude
                                          detector, two-stage shift and round
-multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
+multiplier          kdoa_multiplier      18 x 18 signed product in one stage, its sign in the next
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
                                          slice of the basis, two read ports
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
