@@ -59,7 +59,8 @@ shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, s
 weight table        kdoa_weight_table    97 x 18-bit registers, one read port for each lane
 reduction           kdoa_reduction       carry-save tree over the lanes' partial sums, one carry chain
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
-broadcast           kdoa_broadcast       register stages from the spine to all lanes
+broadcast           kdoa_broadcast       register stages from the spine to all lanes, the lanes' common
+                                         instruction fields
 reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
 result output       kdoa_result_output   one complete result, m_axis
 ring node           kdoa_ring_node       ring protocol, ring-domain registers, handshake ring half
