@@ -71,6 +71,14 @@ The weight table, reduction, coefficient former, broadcast, reciprocal unit and 
 form the spine at the centre of the lane row. The lane pipeline latencies are collected in the package
 kdoa_core_pkg. Element k of a 16-element vector is held by lane k mod LANES.
 
+Each lane file has two read ports. An instruction that loads a base (w 2^f or b 2^13 before a
+subtraction) reads the base word in cycle LANE_BASE_READ through the port that the instruction then on
+the bus leaves unused, and it takes the slot and shift of the base from its own write slot and round
+shift. This relies on two rules that the sequencers keep: no instruction that reads both ports is
+issued two cycles after a base load, and every base load rounds by its base shift and writes its
+result back to its base slot. The fields that all lanes receive alike travel through one pipeline in
+the broadcast unit, and each lane registers a field once more in the cycle in which it reads it.
+
 3 Number formats and rounding
 =============================
 
