@@ -53,16 +53,17 @@ solve sequencer     kdoa_seq_solve       invariance rows, normal equations, elim
                                          substitution, result entries
 lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accumulators, magnitude
                                          detector, two-stage shift and round
-multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
+multiplier          kdoa_multiplier      18 x 18 signed product in one stage, its sign in the next
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
-                                         slice of the basis
+                                         slice of the basis, two read ports
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
 weight table        kdoa_weight_table    97 x 18-bit registers, one read port for the projection and
                                          one for the register ring, the 16 beam weight pairs of the
                                          solve
-reduction           kdoa_reduction       adder tree over the lanes' partial sums
+reduction           kdoa_reduction       carry-save tree over the lanes' partial sums, one carry chain
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
-broadcast           kdoa_broadcast       register stages from the spine to all lanes
+broadcast           kdoa_broadcast       register stages from the spine to all lanes, the lanes' common
+                                         instruction fields
 reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
 result output       kdoa_result_output   one complete result, m_axis
 ring node           kdoa_ring_node       ring protocol, ring-domain registers, handshake ring half
@@ -72,6 +73,14 @@ configuration       kdoa_config          compute-domain registers, handshake com
 The weight table, reduction, coefficient former, broadcast, reciprocal unit and the three sequencers
 form the spine at the centre of the lane row. The lane pipeline latencies are collected in the package
 kdoa_core_pkg. Element k of a 16-element vector is held by lane k mod LANES.
+
+Each lane file has two read ports. An instruction that loads a base (w 2^f or b 2^13 before a
+subtraction) reads the base word in cycle LANE_BASE_READ through the port that the instruction then on
+the bus leaves unused, and it takes the slot and shift of the base from its own write slot and round
+shift. This relies on two rules that the sequencers keep: no instruction that reads both ports is
+issued two cycles after a base load, and every base load rounds by its base shift and writes its
+result back to its base slot. The fields that all lanes receive alike travel through one pipeline in
+the broadcast unit, and each lane registers a field once more in the cycle in which it reads it.
 
 3 Number formats and rounding
 =============================
@@ -489,8 +498,8 @@ the data bus and are not counted.
 =====  ==============================================================
 cycle  stage
 =====  ==============================================================
-1      lane partial sums travel to the spine, first tree level
-2      remaining tree levels, 52-bit sum register
+1      partial sums reach the spine, carry-save levels to two words
+2      carry chain, 52-bit sum register
 3      leading-zero count and normalizing shift
 4      round to nearest even, coefficient register at the spine
 5      broadcast to the multiplier input register of all lanes
