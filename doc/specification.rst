@@ -20,7 +20,7 @@ angles.
 
 All phases share one row of LANES multiply-accumulate lanes (LANES = 8, and only 6, 8 or 12 are
 accepted, because only these divisors of 192 keep the projection at 196,608 / LANES cycles). Two
-snapshot banks let the next detection arrive while the current one is projected, and the result output
+snapshot banks let the next detection arrive while the current one is projected, and the basis macro
 holds one complete result while the lanes start the next detection. Under back-to-back input at d = 8
 and LANES = 8 the results leave at intervals of at most 28,000 cycles, about 35,700 detections per
 second. Configuration and status travel on a daisy-chained register ring in the ring clock domain. The
@@ -49,7 +49,7 @@ main sequencer      kdoa_sequencer       projection and covariance, then hands t
                                          sequencers
 Lanczos sequencer   kdoa_seq_lanczos     basis with reorthogonalization and restarts
 solve sequencer     kdoa_seq_solve       invariance rows, normal equations, elimination, back
-                                         substitution, result entries
+                                         substitution, result words
 lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accumulators, magnitude
                                          detector, two-stage shift and round
 multiplier          kdoa_multiplier      18 x 18 signed multiplier in two stages
@@ -61,7 +61,7 @@ reduction           kdoa_reduction       adder tree over the lanes' partial sums
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
 broadcast           kdoa_broadcast       register stages from the spine to all lanes
 reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
-result output       kdoa_result_output   one complete result, m_axis
+result output       kdoa_result_output   m_axis, beats read from the result words in the basis macro
 ring node           kdoa_ring_node       ring protocol, ring-domain registers, handshake ring half
 configuration       kdoa_config          compute-domain registers, handshake compute half
 ==================  ===================  ==============================================================
@@ -582,16 +582,22 @@ snapshot bank A, B  fakeram_256x128,   256 x 128   one detection of 768 beats   
 beamspace Y         fakeram7_256x34    256 x 34    16 beams x 16 snapshots,          covariance
                                                    {17-bit Yi, 17-bit Yr}
 covariance R        fakeram7_256x34    256 x 34    R, 18 bits a word                 basis products
-Lanczos basis       fakeram7_128x64    128 x 64    8 vectors x 16 elements, 18 bits  kept as a record
+Lanczos basis       fakeram7_128x64    128 x 64    8 vectors x 16 elements, 18 bits  ring, result
+                                                   two a word, then 22 result words  output
 ==================  =================  ==========  ================================  ===============
 
 The covariance writes each entry of R into the R macro and, transposed, into words of the Y macro that
 it has already read, so the matrix-vector products read two entries of R a cycle and no copy phase is
 needed. The lane files hold the basis as well, because the reorthogonalization needs LANES elements a
-cycle, and the basis macro keeps a record of it at word 16 t + k. Beat b of a snapshot bank is held in
-macro b div 256 of the bank at word b mod 256. The banks are taken in the order A, B, A, B, and the core
-releases a bank as soon as its projection has read it. The SRAM Liberty views are typical only, and
-timing figures on SRAM paths are estimates.
+cycle, and the basis macro keeps a record of it, with elements 2j and 2j + 1 of vector t in bits 17:0
+and 35:18 of word 8 t + j. Words 64 to 85 hold the result words of the last solve, three entries of Psi
+each in the layout of a result beat (interface document, section 4.3). The result output reads them
+while the next detection runs and takes the macro in any cycle that the Lanczos phase and the ring leave
+free, so a long wait on m_axis can meet the next basis record and a beat then waits a cycle. The solve
+writes the next result words only once the last beat of the previous result is in the output register.
+Beat b of a snapshot bank is held in macro b div 256 of the bank at word b mod 256. The banks are taken
+in the order A, B, A, B, and the core releases a bank as soon as its projection has read it. The SRAM
+Liberty views are typical only, and timing figures on SRAM paths are estimates.
 
 9 Floorplan
 ===========
@@ -690,7 +696,7 @@ first global placement, each clk chain in one sixteenth of the core width. No ch
 stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,
 and scan_in and scan_out are listed as inserted.
 
-The lane files, the weight table and the result buffer load rarely and sit behind clock gates, the
+The lane files and the weight table load rarely and sit behind clock gates, the
 library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate. The gate's test enable is scan_en, which lets
 gated registers shift, and its enable is ORed with the domain's reset, which lets a synchronous reset
 reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
