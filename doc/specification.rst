@@ -358,7 +358,8 @@ exactly for any d and any basis trace of the reference model, restarts and zero 
 the packet is complete in its bank by the time the previous result is committed. Back-to-back input
 meets that condition except after two header-only results in a row, because the packet then enters its
 bank only once the first of them is committed. The interval before a header-only result is the previous
-result's number of beats plus 2.
+result's number of beats plus 2. A BASIS_DATA read that the ring makes while the previous result drains
+adds one cycle to it (section 8).
 
 The testbench's workload run (test=workload) measured the figures below, at 6 and 12 lanes with the
 parameter's default changed in a copy of the top. The measured interval equals the schedule's count at
