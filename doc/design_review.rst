@@ -36,8 +36,8 @@ O4   minor     LANES of 7, 9, 10 or 11 does not divide   LANES is 6, 8 or 12, ch
                192, so the projection no longer scales   elaboration.                              core, cycle schedule at
                as 196,608 / LANES.                                                                 6, 8 and 12 lanes
 O5   minor     The coarse beam, order, ID and peak stay  The sequencer latches them when the       bench run test=orders (a
-               with the bank, which is refilled before   projection starts, and the result output  different beam and order
-               the detection ends.                       keeps its own copy of the header.         in each detection)
+               with the bank, which is refilled before   projection starts, and holds the header   different beam and order
+               the detection ends.                       until the next result is committed.       in each detection)
 L1   serious   With ring_rst_n released and rst_n low,   Each reset is synchronized into the       bench runs
                a ring write is held, the next is         other domain, the ring node refuses and   test=compute_reset and
                dropped, and the first is written after   counts compute-domain accesses during     test=ring_reset

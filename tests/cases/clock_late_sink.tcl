@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 foreach inst [$block getInsts] {
-  if {[string match {u_result_output.header*} [$inst getName]]} {
+  if {[string match {u_result_output.detections*} [$inst getName]]} {
     set flop $inst
     break
   }
