@@ -266,7 +266,7 @@ Any other address answers status 3 and reads 0. The register fields behave as fo
 - A weight write is done only while CONTROL.HOLD and STATUS.IDLE are both set in the cycle in which the
   compute half performs it, and a detection uses the table as it is when the detection starts. A write
   keeps bits 17:0 of the data.
-- The basis macro keeps the record of the last basis: word 16 t + k holds element k of basis vector t
+- The basis record holds the last basis: record word 16 t + k holds element k of basis vector t
   (t = 0 to d - 1) of the last detection that reached the Lanczos phase, as an 18-bit two's complement
   value, and the zero vectors t >= r of a short basis read 0. Words of vectors t >= d read 0. A packet
   with a framing or TUSER error does not reach the Lanczos phase and leaves the record as it was. After
