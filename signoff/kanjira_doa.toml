@@ -96,42 +96,39 @@ reason   = "ring reset, taken into the compute domain by u_reset_ctrl.u_ring_rst
 # by scripts/bump_grid.py from the fixed outline (make outline).
 [power]
 sources.VDD = [
-  ["M9", 7.36, 23.7], ["M9", 7.36, 29.7], ["M9", 7.36, 35.7],
-  ["M9", 50.56, 23.7], ["M9", 50.56, 29.7], ["M9", 50.56, 35.7],
-  ["M9", 93.76, 23.7], ["M9", 93.76, 29.7], ["M9", 93.76, 35.7],
-  ["M9", 136.96, 23.7], ["M9", 136.96, 29.7], ["M9", 136.96, 35.7],
-  ["M9", 180.16, 23.7], ["M9", 180.16, 29.7], ["M9", 180.16, 35.7],
-  ["M9", 223.36, 23.7], ["M9", 223.36, 29.7], ["M9", 223.36, 35.7],
-  ["M9", 7.36, 77.7], ["M9", 7.36, 83.7], ["M9", 7.36, 89.7],
-  ["M9", 50.56, 77.7], ["M9", 50.56, 83.7], ["M9", 50.56, 89.7],
-  ["M9", 93.76, 77.7], ["M9", 93.76, 83.7], ["M9", 93.76, 89.7],
-  ["M9", 136.96, 77.7], ["M9", 136.96, 83.7], ["M9", 136.96, 89.7],
-  ["M9", 180.16, 77.7], ["M9", 180.16, 83.7], ["M9", 180.16, 89.7],
-  ["M9", 223.36, 77.7], ["M9", 223.36, 83.7], ["M9", 223.36, 89.7],
-  ["M9", 7.36, 131.7], ["M9", 7.36, 137.7], ["M9", 7.36, 143.7],
-  ["M9", 50.56, 131.7], ["M9", 50.56, 137.7], ["M9", 50.56, 143.7],
-  ["M9", 93.76, 131.7], ["M9", 93.76, 137.7], ["M9", 93.76, 143.7],
-  ["M9", 136.96, 131.7], ["M9", 136.96, 137.7], ["M9", 136.96, 143.7],
-  ["M9", 180.16, 131.7], ["M9", 180.16, 137.7], ["M9", 180.16, 143.7],
-  ["M9", 223.36, 131.7], ["M9", 223.36, 137.7], ["M9", 223.36, 143.7],
+  ["M9", 7.36, 19.38], ["M9", 7.36, 25.38], ["M9", 7.36, 31.38],
+  ["M9", 50.56, 19.38], ["M9", 50.56, 25.38], ["M9", 50.56, 31.38],
+  ["M9", 93.76, 19.38], ["M9", 93.76, 25.38], ["M9", 93.76, 31.38],
+  ["M9", 136.96, 19.38], ["M9", 136.96, 25.38], ["M9", 136.96, 31.38],
+  ["M9", 180.16, 19.38], ["M9", 180.16, 25.38], ["M9", 180.16, 31.38],
+  ["M9", 223.36, 19.38], ["M9", 223.36, 25.38], ["M9", 223.36, 31.38],
+  ["M9", 7.36, 73.38], ["M9", 7.36, 79.38], ["M9", 7.36, 85.38],
+  ["M9", 50.56, 73.38], ["M9", 50.56, 79.38], ["M9", 50.56, 85.38],
+  ["M9", 93.76, 73.38], ["M9", 93.76, 79.38], ["M9", 93.76, 85.38],
+  ["M9", 136.96, 73.38], ["M9", 136.96, 79.38], ["M9", 136.96, 85.38],
+  ["M9", 180.16, 73.38], ["M9", 180.16, 79.38], ["M9", 180.16, 85.38],
+  ["M9", 223.36, 73.38], ["M9", 223.36, 79.38], ["M9", 223.36, 85.38],
+  ["M9", 7.36, 127.38], ["M9", 7.36, 133.38], ["M9", 7.36, 139.38],
+  ["M9", 50.56, 127.38], ["M9", 50.56, 133.38], ["M9", 50.56, 139.38],
+  ["M9", 93.76, 127.38], ["M9", 93.76, 133.38], ["M9", 93.76, 139.38],
+  ["M9", 136.96, 127.38], ["M9", 136.96, 133.38], ["M9", 136.96, 139.38],
+  ["M9", 180.16, 127.38], ["M9", 180.16, 133.38], ["M9", 180.16, 139.38],
+  ["M9", 223.36, 127.38], ["M9", 223.36, 133.38], ["M9", 223.36, 139.38],
 ]
 sources.VSS = [
-  ["M9", 25.76, 23.7], ["M9", 25.76, 29.7], ["M9", 25.76, 35.7],
-  ["M9", 68.96, 23.7], ["M9", 68.96, 29.7], ["M9", 68.96, 35.7],
-  ["M9", 112.16, 23.7], ["M9", 112.16, 29.7], ["M9", 112.16, 35.7],
-  ["M9", 155.36, 23.7], ["M9", 155.36, 29.7], ["M9", 155.36, 35.7],
-  ["M9", 198.56, 23.7], ["M9", 198.56, 29.7], ["M9", 198.56, 35.7],
-  ["M9", 241.76, 23.7], ["M9", 241.76, 29.7], ["M9", 241.76, 35.7],
-  ["M9", 25.76, 77.7], ["M9", 25.76, 83.7], ["M9", 25.76, 89.7],
-  ["M9", 68.96, 77.7], ["M9", 68.96, 83.7], ["M9", 68.96, 89.7],
-  ["M9", 112.16, 77.7], ["M9", 112.16, 83.7], ["M9", 112.16, 89.7],
-  ["M9", 155.36, 77.7], ["M9", 155.36, 83.7], ["M9", 155.36, 89.7],
-  ["M9", 198.56, 77.7], ["M9", 198.56, 83.7], ["M9", 198.56, 89.7],
-  ["M9", 241.76, 77.7], ["M9", 241.76, 83.7], ["M9", 241.76, 89.7],
-  ["M9", 25.76, 131.7], ["M9", 25.76, 137.7], ["M9", 25.76, 143.7],
-  ["M9", 68.96, 131.7], ["M9", 68.96, 137.7], ["M9", 68.96, 143.7],
-  ["M9", 112.16, 131.7], ["M9", 112.16, 137.7], ["M9", 112.16, 143.7],
-  ["M9", 155.36, 131.7], ["M9", 155.36, 137.7], ["M9", 155.36, 143.7],
-  ["M9", 198.56, 131.7], ["M9", 198.56, 137.7], ["M9", 198.56, 143.7],
-  ["M9", 241.76, 131.7], ["M9", 241.76, 137.7], ["M9", 241.76, 143.7],
+  ["M9", 25.76, 19.38], ["M9", 25.76, 25.38], ["M9", 25.76, 31.38],
+  ["M9", 68.96, 19.38], ["M9", 68.96, 25.38], ["M9", 68.96, 31.38],
+  ["M9", 112.16, 19.38], ["M9", 112.16, 25.38], ["M9", 112.16, 31.38],
+  ["M9", 155.36, 19.38], ["M9", 155.36, 25.38], ["M9", 155.36, 31.38],
+  ["M9", 198.56, 19.38], ["M9", 198.56, 25.38], ["M9", 198.56, 31.38],
+  ["M9", 25.76, 73.38], ["M9", 25.76, 79.38], ["M9", 25.76, 85.38],
+  ["M9", 68.96, 73.38], ["M9", 68.96, 79.38], ["M9", 68.96, 85.38],
+  ["M9", 112.16, 73.38], ["M9", 112.16, 79.38], ["M9", 112.16, 85.38],
+  ["M9", 155.36, 73.38], ["M9", 155.36, 79.38], ["M9", 155.36, 85.38],
+  ["M9", 198.56, 73.38], ["M9", 198.56, 79.38], ["M9", 198.56, 85.38],
+  ["M9", 25.76, 127.38], ["M9", 25.76, 133.38], ["M9", 25.76, 139.38],
+  ["M9", 68.96, 127.38], ["M9", 68.96, 133.38], ["M9", 68.96, 139.38],
+  ["M9", 112.16, 127.38], ["M9", 112.16, 133.38], ["M9", 112.16, 139.38],
+  ["M9", 155.36, 127.38], ["M9", 155.36, 133.38], ["M9", 155.36, 139.38],
+  ["M9", 198.56, 127.38], ["M9", 198.56, 133.38], ["M9", 198.56, 139.38],
 ]
