@@ -63,10 +63,32 @@ proc time_routed {stage} {
   return $counts
 }
 
+# Input ports are timed against the clock's mean arrival, which the sign-off
+# command finds on its own extraction. Its reference register differed from
+# this one's by 14 ps on the release layout, and an input that passed here by
+# 5 ps missed hold there by 8. Inputs below this margin get a buffer.
+set port_hold_margin 15.0
+
+proc short_port_inputs {margin} {
+  set pins {}
+  foreach corner {slow typical fast} {
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner $corner \
+                        -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_full_name [$path_end pin]]
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 set counts [time_routed before]
+set short_inputs [short_port_inputs $port_hold_margin]
+puts "eco: [llength $short_inputs] input endpoints with hold under $port_hold_margin ps"
 set edits  [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
 
-if {[dict get $counts setup] + [dict get $counts hold] == 0 && !$edits} {
+if {[dict get $counts setup] + [dict get $counts hold] == 0 && [llength $short_inputs] == 0 && !$edits} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   file mtime $::env(ECO_OUT) [clock seconds]
   puts "eco: no violating endpoint and no edits, database passed on unchanged"
@@ -113,6 +135,18 @@ global_route -start_incremental
 
 if {$edits} {
   source $::env(ECO_EDITS)
+}
+
+# Input margin, a buffer at a time until every input endpoint holds it
+for {set round 0} {$round < 4 && [llength $short_inputs] > 0} {incr round} {
+  foreach pin $short_inputs {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -buffer_name eco_port_hold -net_name eco_port_hold
+  }
+  set short_inputs [short_port_inputs $port_hold_margin]
+}
+if {[llength $short_inputs] > 0} {
+  puts "eco: [llength $short_inputs] input endpoints still under the margin: [lrange $short_inputs 0 4]"
 }
 
 # Timing repair
