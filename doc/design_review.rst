@@ -32,9 +32,10 @@ O3   minor     The covariance mapping took the wrong     Lane j holds beam row j
                instead of R(i, j).                       past.                                     test=orders and
                                                                                                    test=signals, Psi and
                                                                                                    e_R bit for bit
-O4   minor     LANES of 7, 9, 10 or 11 does not divide   LANES is 6, 8 or 12, checked at           elaboration check in the
-               192, so the projection no longer scales   elaboration.                              core, cycle schedule at
-               as 196,608 / LANES.                                                                 6, 8 and 12 lanes
+O4   minor     LANES of 7, 9, 10 or 11 does not divide   LANES was 6, 8 or 12, checked at          elaboration check in the
+               192, so the projection no longer scales   elaboration. Run r01 chose 8, and since   top and the core
+               as 196,608 / LANES.                       release 1.1 the shared weight reads
+                                                         accept LANES = 8 alone (section 4, A1).
 O5   minor     The coarse beam, order, ID and peak stay  The sequencer latches them when the       bench run test=orders (a
                with the bank, which is refilled before   projection starts, and holds the header   different beam and order
                the detection ends.                       until the next result is committed.       in each detection)
@@ -61,12 +62,14 @@ L4   minor     A synchronous reset cannot reach          The clock-gate wrapper 
 L5   minor     Registering every input would register    Clocks and scan_en are not registered,    scan shift simulation
                scan_en, which breaks the first shift     and scan_en drives a buffer tree.         through every chain
                and the capture edge.
-B1   serious   With 25 um lane columns the spine gets    Not fixed as planned. Fenced lane and     floorplan check, runs r04
-               about 1,720 um2 for about 2,230 um2 of    spine columns cost 52 to 93 ps of setup   and r05 (utilization and
-               logic, and the result output has no       slack in placement trials, and at the     setup slack)
+B1   serious   With 25 um lane columns the spine gets    Not fixed as planned. Fenced lane and     floorplan check, runs r04,
+               about 1,720 um2 for about 2,230 um2 of    spine columns cost 52 to 93 ps of setup   r05 and r12 (utilization
+               logic, and the result output has no       slack in placement trials, and at the     and setup slack)
                room.                                     built size (spine 4,382 um2) they would
                                                          need 81% density, so the flow places
-                                                         the south band without fences.
+                                                         the south band without fences. Tried
+                                                         again for release 1.1 at 79% density,
+                                                         they cost 109 ps (run r12).
 B2   serious   The lane-count rule could pick 7, 9, 10   As O4.                                    as O4
                or 11 lanes, each adding 559 to 819
                projection cycles.
@@ -156,7 +159,72 @@ ECO stage between routing and     the stage had never run                       
 finish
 ================================  ============================================  ==========================================
 
-4 Checked and held
+4 Review of the area changes
+============================
+
+Release 1.1 changed the architecture to save area: the projection shares each weight table read among
+four lanes, the result words are held in the basis macro, the lane file has two read ports and the
+lanes' common fields come through one pipeline, and synthesis infers clock gates. These changes were
+reviewed as the plan was, from the requirements and the changed sections alone, working cases through
+the bench, the reference model and scratch simulations, and reporting only faults that a failing case
+shows. The review found A1 to A3.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+A1   minor     A top with LANES = 12 or 6 no longer      LANES = 8 was chosen in run r01, which    elaboration check in the
+               elaborates, while the README, finding O4  the requirement's 6 to 12 admits. The     top and the core
+               and the case generator still gave the     README, O4 and the specification now
+               old range.                                say that 8 is the only value accepted.
+A2   minor     The documents and run records still       Run r13 signed off release 1.1, and the   runs r12, r13 and r14
+               described release 1.0, so no figure of    README, the specification, the
+               the README belonged to the design.        integration notes and this review give
+                                                         its figures.
+A3   minor     The coefficient former with total         Not fixed. No port shows the flag: the    listed in the README,
+               -262,145, scale -1 and f_min = f_max = 0  elimination clamps q_k, the basis's       section 4
+               returns -131,072 correctly but flags      roundings are not reported and the back
+               saturation, which the specification's     substitution passes its input through.
+               former does not. The lane had the same
+               flag fixed in commit 5df938c.
+===  ========  ========================================  ========================================  ========================
+
+The review found the following sound. The sign rule of the shared weight reads, with its special case
+at table entry 96, was bit-exact against the model for uploaded tables with T[96] = 20,000 at ten
+coarse beams (beams below 0 and above 191 included), and for random full-range tables at d = 8, 5 and 2;
+a table whose T[96] disagreed with the rule failed on 149 beats. The result words in the basis macro lost,
+duplicated or corrupted no beat in 219 runs that held the first result for 25,000 to 27,700 cycles at
+ready rates of 100%, 30% and 7%, nor with BASIS_DATA reads streaming the record during a drain, nor in
+the stalls run at seeds 1 and 3 to 11. Forty detections with restarts at t = 0 to 6 and d = 1 to 8 were
+bit-exact with the two-port lane file. Not reviewed: the layout, resets at chosen cycles of the new
+drain beyond the bench's compute_reset run, and lane round shifts of 49 or more.
+
+5 Changes of release 1.1
+========================
+
+The changes of release 1.1 are listed below with the test that covers each. Run r12 gives the cells
+that each saved.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+clock gates inferred by           each enabled flop held its value through a    equivalence in sign-off, scan shift
+synthesis, joined to scan_en      multiplexer and an inverter                   through every chain (runs r13, r14)
+one projection read of the        eight 97-way read ports were 8,000 cells      bench runs test=workload, test=weights
+weight table for all lanes                                                      (T[96] = -37), test=orders
+result words in the basis macro   a buffer of 1,188 flops                       bench runs test=workload, test=stalls,
+                                                                                test=ring
+two lane file read ports,         three 34-way read ports and per-lane          every bench run; the base read's port
+shared lane pipeline fields       copies of common fields                       rule by a simulation check
+lane saturation flag when         the flag was raised for an exact word         equivalence of the lane's shift and
+rounding reaches the smallest                                                   round with the former's (commit 5df938c);
+word                                                                            no bench run reaches the case
+scan chains grouped by clock      shift hold took 7,649 buffers                 scan shift through every chain (r13)
+gate
+change round holds input ports    sign-off's input reference differed by        sign-off hold at every corner (r13)
+to 15 ps                          14 ps
+================================  ============================================  ==========================================
+
+6 Checked and held
 ==================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at

@@ -632,22 +632,28 @@ Liberty views are typical only, and timing figures on SRAM paths are estimates.
 The core area is derived from the synthesized standard-cell area A_cells and the 9,538 um2 of macros at
 a starting utilization of 53%, with a width 1.5 times the height. The height is rounded to the 0.27 um
 cell rows and the width to the 0.054 um sites, and the die adds a margin of 2.16 um on each side.
-flow/floorplan.py derives the outline and places the macros and pins from it.
 
 ::
 
     A_core = (A_cells + 9,538 um2) / 0.53
     H      = sqrt(A_core / 1.5),   W = 1.5 H
 
-The outlines for the plan's estimate and for the synthesis of the complete RTL (``make synth`` in run
-r10, 92,536 standard cells and the nine macros) are listed below.
+The outline is derived once, from the release netlist, by ``make outline`` (flow/floorplan.py --derive),
+which writes the core size and the span of every pin row to flow/outline.toml. That file is committed,
+and the floorplan reads it as fixed numbers and derives only the macro places from it, so the block's
+LEF stays put when a later synthesis moves the cell area. The outlines for the plan's estimate, for
+release 1.0 and for release 1.1 are listed below.
 
 ====================  ==========  ===============  ==========  ==========
 case                  A_cells     core W x H       north band  south band
 ====================  ==========  ===============  ==========  ==========
 plan estimate         8,500 um2   226.0 x 150.7    178.0 um    62.6 um
-synthesis, r10        13,009 um2  252.7 x 168.5    178.0 um    80.2 um
+release 1.0, r10      13,009 um2  252.7 x 168.5    178.0 um    80.2 um
+release 1.1, fixed    9,409 um2   231.7 x 154.4    178.0 um    67.0 um
 ====================  ==========  ===============  ==========  ==========
+
+The outline of release 1.1 comes from the synthesis of commit d3c3c44 (57,252 standard cells). The die
+is 235.98 x 158.76 um (37,464 um2).
 
 All macros have their pins on the west edge on M4, which only a horizontal wire can reach. Every macro
 therefore stands upright (R0, or MY to face east). The six snapshot macros are 16.7 x 84 um, and two of
@@ -662,19 +668,20 @@ the basis macro stands over Y facing the same channel. The row is 6 x 16.7 + 3 x
 The south band below the macros holds the datapath in the order of the data flow from west to east:
 LANES / 2 lanes, the spine, the other LANES / 2 lanes, and the result output at the east end next to the
 result pins. A channel of 4 um along the south edge is kept for the clock trunk and a strip of 6 um
-under the macros for hold buffers. When lane fences are made, each lane and the spine get a column as
-wide as the unit's synthesized area divided by the fence height and by a common density of 0.60 to 0.80,
-with 3 um between columns. In the synthesis a lane is 904 um2 and the spine 4,382 um2, of which the
-weight table is the largest part. They would fill 0.81 of their fences, so no fences are made, and the
-placement is guided by the macros and pins alone.
+under the macros for hold buffers. When lane fences are made (``make FLOORPLAN_REGIONS=lanes`` or
+``all``), each lane and the spine with the configuration unit get a column as wide as the unit's
+synthesized area divided by the fence height and by a common density of 0.60 to 0.80, with 3 um between
+columns. For release 1.1 they fill 0.79 of their columns, and at placement they cost 109 ps of setup
+slack against a placement without them (run r12), because the spine's broadcast fields and base reads
+and the lanes' magnitudes cross the gaps between the columns. No fences are made, and the placement is
+guided by the macros and pins alone.
 
-Without fences the placer does not keep the planned order. In the layout of run r10
-(runs/layout_units.png, drawn by scripts/layout_pictures.py) the lanes fill the west and centre of the
-south band and the west edge below the snapshot macros, the sequencers and the reciprocal unit stand east
-of them with the reduction and coefficient former near the lanes, and the weight table forms a column
-along the east edge. The result output is placed in the south-east corner next to the result pins, the
-ring node in the north-east corner below the ring pins, and the snapshot input at the west pins in the
-north-west corner.
+In the layout of release 1.1 (runs/layout_units.png, drawn by scripts/layout_pictures.py from run r13)
+the lanes stand in a row across the south band and up the west edge, with the weight table's projection
+read, the sequencers, the reduction and the coefficient former between them. The weight table's
+registers form a column along the east edge beside the configuration unit, which reads them for the
+ring. The result output is placed at the east edge next to the result pins, the ring node in the
+north-east corner below the ring pins, and the snapshot input at the west pins in the north-west corner.
 
 The pins are listed below by edge.
 
@@ -716,18 +723,23 @@ the routed database, and its figure is recorded with the run.
 ==================
 
 All flops are on scan chains. The 17 chains stay within one clock domain each and need no lockup latch.
-Chains 0 to 15 share the flops of the clk domain, 1,059 or 1,060 each at the 17,097 flops of run r10,
-and chain 16 holds the 145 flops of the ring_clk domain. Plain flops are swapped for the scan
-flops of the same drive and Vt after the floorplan, and the chains are stitched by location after the
-first global placement, each clk chain in one sixteenth of the core width. No chain ends on the first
+Chains 0 to 15 share the flops of the clk domain, 953 or 954 each at the 15,395 flops of run r13, and
+chain 16 holds the 145 flops of the ring_clk domain. Plain flops are swapped for the scan flops of the
+same drive and Vt after the floorplan, and the chains are stitched by location after the first global
+placement, each clk chain in one sixteenth of the core width. Within a chain the flops behind one clock
+gate follow each other, so that a hop between branches of the clock tree, which costs a hold buffer in
+shift, occurs about once for each gate rather than at nearly every flop. No chain ends on the first
 stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,
 and scan_in and scan_out are listed as inserted.
 
-The lane files and the weight table load rarely and sit behind clock gates, the
-library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate. The gate's test enable is scan_en, which lets
-gated registers shift, and its enable is ORed with the domain's reset, which lets a synchronous reset
-reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
-at 100 MHz and both resets are held inactive.
+The lane files and the weight table sit behind the library's ICG
+(ICGx1_ASAP7_75t_R) in kdoa_clock_gate, and synthesis adds the same gate for every other enable of 12
+bits or more (1,155 gates in run r13). The gate's test enable is scan_en, which lets gated registers
+shift: synthesis ties it low on the gates that it adds, and the scan swap joins each of them to scan_en
+and stops on a gate whose enable is tied, whose flops could only be loaded by a shift. The enable of
+kdoa_clock_gate is ORed with the domain's reset, which lets a synchronous reset reach gated registers.
+scan_en is not registered and drives a buffer tree. In shift mode both clocks run at 100 MHz and both
+resets are held inactive.
 
 12 Derivations
 ==============
@@ -780,11 +792,11 @@ M7     12.5        0.147      0.249  100
 
 The plan puts the farthest lane about 100 um from the spine, so the coefficient broadcast spans about
 one segment and takes 27 ps (1.2 FO4) on M6 or 36 ps on M4, well inside its cycle (stage 5 of section
-4). At the synthesized outline of section 9 the outermost lane would reach about 115 um from the centre,
-41 ps on M4. The plan puts the farthest clock sink about 350 um from the clock pin, and a trunk on M6 of
-that length takes about 93 ps (4.2 FO4), which leaves about 257 ps of the 350 ps insertion budget for
-the tree below the trunk tap. At the synthesized outline the farthest sink, in the north-east corner, is
-W + H = 420 um away, 111 ps on M6, which leaves 239 ps.
+4). At the fixed outline of release 1.1 (section 9) the outermost lane can reach about 112 um from the
+centre, 40 ps on M4. The plan puts the farthest clock sink about 350 um from the clock pin, and a trunk
+on M6 of that length takes about 93 ps (4.2 FO4), which leaves about 257 ps of the 350 ps insertion
+budget for the tree below the trunk tap. At the fixed outline the farthest sink, in the north-east
+corner, is W + H = 386 um away, 102 ps on M6, which leaves 248 ps.
 
 12.3 Flat timing
 ----------------
