@@ -10,7 +10,8 @@ macros, a 1.0 GHz compute clock that enters at the south-west corner and a 250 M
 enters on the north edge. Snapshots arrive on the west edge, results leave on the east edge, the
 register ring passes along the north edge, and the clock, compute reset, scan enable and scan pins stand
 on the south edge. Signals use M1 to M7, and the supply pins are M9 straps over the whole core. Every
-functional input is registered and every output leaves a register (interface document, section 1).
+functional input is registered and every output leaves a register (interface document, section 1). The
+block holds eight multiply-accumulate lanes, the only lane count that its RTL accepts.
 
 ``make views`` writes the hand-off views into build/views. They are listed below.
 
@@ -37,12 +38,13 @@ build/checks/views. It holds the LEF pins to the RTL's ports, on the edges and l
 specification, and each Liberty view to the port timing that the routed database gives at that corner
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
-check then proves the netlist equal to the RTL with scan_en at 0. It joined the flow at commit 42d301d
-and passed on a rebuild of the layout of run r10, whose figures it gave unchanged.
+check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
+checks of ``make signoff`` and passed in run r13.
 
-Each figure below names the run that made it, and runs/ holds the record of each run. All figures are
-those of run r10 (commit 3f153ff). The figures of the timing views were read from the views that commit
-42d301d writes, built on a rebuild of the same layout.
+Each figure below names the run that made it. All figures are those of run r13, the sign-off of release
+1.1 from a clean clone of commit 0c61f23, and the timing views are those that run r13 built. Run r13
+ended in SIGNOFF FAIL on one check, the sign-off's comparison of the netlist with the RTL (section 8),
+and passed every other check of the sign-off command that applies and every own check.
 
 2 Outline and pins
 ==================
@@ -50,16 +52,17 @@ those of run r10 (commit 3f153ff). The figures of the timing views were read fro
 2.1 Outline
 -----------
 
-The outline is derived from the synthesized cell area (specification, section 9), so it can move by a
-fraction of a micron from one synthesis to the next and is fixed by the release run. The origin is the
-south-west corner of the die, and the core is inset by 2.16 um on each side. The outline is listed
-below.
+The outline is derived once from the synthesized cell area (specification, section 9) by ``make
+outline``, which writes the core size and the span of every pin row to flow/outline.toml. The floorplan
+reads that file as fixed numbers, so the outline and the pin rows stay put when a later synthesis moves
+the cell area. The origin is the south-west corner of the die, and the core is inset by 2.16 um on each
+side. The outline of release 1.1 is listed below as the LEF of run r13 gives it.
 
 =====  ===================  ===================  ==========
 item   width um             height um            run
 =====  ===================  ===================  ==========
-die    257.040              172.800              r10
-core   252.720              168.480              r10
+die    235.980              158.760              r13
+core   231.660              154.440              r13
 =====  ===================  ===================  ==========
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so the SoC routes nothing across the
@@ -70,22 +73,23 @@ block and reaches it only at its pins.
 
 Each signal pin is a rectangle at the die edge, 0.024 um wide along the edge and 0.084 um deep. Along
 each edge the pins follow the order of their names, with the bits of a bus in ascending order, from
-south to north or from west to east, so s_axis_tdata[0] is the southernmost west pin. The pins are
-listed below by edge, with their centres in run r10. The LEF gives each one exactly.
+south to north or from west to east, so s_axis_tdata[0] is the southernmost west pin. Each group of
+pins stands within the row that flow/outline.toml gives it. The pins are listed below by edge, with
+their centres in run r13. The LEF gives each one exactly.
 
 =====  =====  ====  ===========================================  ===================  ==========
 edge   layer  pins  ports                                        centres um           mean pitch
 =====  =====  ====  ===========================================  ===================  ==========
-west   M4     159   s_axis_tdata, s_axis_tlast, s_axis_tready,   y 86.652 to 170.364  0.530 um
+west   M4     159   s_axis_tdata, s_axis_tlast, s_axis_tready,   y 71.532 to 156.348  0.537 um
                     s_axis_tuser, s_axis_tvalid
-east   M4     67    m_axis_tdata, m_axis_tlast, m_axis_tready,   y 2.796 to 83.628    1.225 um
+east   M4     67    m_axis_tdata, m_axis_tlast, m_axis_tready,   y 2.652 to 68.604    0.999 um
                     m_axis_tvalid
-north  M5     20    ring_clk, ring_in_data, ring_in_frame,       x 224.796 to         1.544 um
-                    ring_out_data, ring_out_frame, ring_rst_n    254.124
+north  M5     20    ring_clk, ring_in_data, ring_in_frame,       x 213.996 to         1.016 um
+                    ring_out_data, ring_out_frame, ring_rst_n    233.292
 south  M5     3     clk, rst_n, scan_en                          x 2.652, 3.660,      1.008 um
                                                                  4.668
-south  M5     34    scan_in and scan_out of each chain           x 11.292 to          section 7.2
-                                                                 254.124
+south  M5     34    scan_in and scan_out of each chain           x 10.668 to          section 7.2
+                                                                 233.052
 =====  =====  ====  ===========================================  ===================  ==========
 
 3 Power
@@ -95,60 +99,62 @@ south  M5     34    scan_in and scan_out of each chain           x 11.292 to    
 ------------------------
 
 The block has one supply, VDD at 0.7 V, and its ground VSS, with no power domains or switches. Its
-supply pins are 12 vertical M9 straps of each net, which run the core height from y = 2.151 to 170.649
-um (run r10). Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6
+supply pins are 11 vertical M9 straps of each net, which run the core height from y = 2.151 to 156.609
+um (run r13). Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6
 straps, and M5 reaches the cell rails and the SRAMs' M4 supply pins (specification, section 10). The M8
-and M9 straps of run r10 are listed below by their centre lines (n = 0, 1, 2 and so on).
+and M9 straps of run r13 are listed below by their centre lines (n = 0, 1, 2 and so on).
 
 =====  ==========  ========  ========  ========================  ========================
 layer  direction   width um  pitch um  VSS straps                VDD straps
 =====  ==========  ========  ========  ========================  ========================
-M8     horizontal  1.6       21.6      8, y = 4.16 + 21.6 n um   8, y = 7.36 + 21.6 n um
-M9     vertical    1.6       21.6      12, x = 4.16 + 21.6 n um  12, x = 7.36 + 21.6 n um
+M8     horizontal  1.6       21.6      8, y = 4.16 + 21.6 n um   7, y = 7.36 + 21.6 n um
+M9     vertical    1.6       21.6      11, x = 4.16 + 21.6 n um  11, x = 7.36 + 21.6 n um
 =====  ==========  ========  ========  ========================  ========================
 
-The grid is drawn by flow/pdn.tcl from the core origin, so the strap positions do not move with the
-outline.
+The grid is drawn by flow/pdn.tcl from the core origin of the fixed outline, so the straps stand where
+the table puts them in every build of release 1.1.
 
 3.2 Feed points
 ---------------
 
 The IR drop figure assumes that the SoC feeds each rail through bumps on a regular grid over the whole
 die, with VDD and VSS interleaved. Every second M9 strap of each net carries bumps, 43.2 um apart across
-the straps and 54 um along them, with the rows centred on the die. Each bump is a pad about 16 um across
-over one strap and is modelled as three feed points 6 um apart along it. This pattern is the project's
-assumption and not the SoC's bump plan. It is listed below in die coordinates, as the [power] sources of
-signoff/kanjira_doa.toml give it.
+the straps and 54 um along them. One row of bumps runs across the middle of the die, and further rows
+follow 54 um above and below it as long as their feed points stay on the die. Each bump is a pad about
+16 um across over one strap and is modelled as three feed points 6 um apart along it. This pattern is
+the project's assumption and not the SoC's bump plan. scripts/bump_grid.py writes it from the fixed
+outline (``make outline``) as the [power] sources of signoff/kanjira_doa.toml, 99 feed points in all,
+and it is listed below in die coordinates.
 
-====  ======================  ==============================  ============
-rail  bump columns, x um      bump rows, y um                 feed points
-====  ======================  ==============================  ============
-VDD   7.36 + 43.2 n, n < 6    32.4, 86.4 and 140.4, each +-6  54
-VSS   25.76 + 43.2 n, n < 6   32.4, 86.4 and 140.4, each +-6  54
-====  ======================  ==============================  ============
+====  ======================  =================================  =====  ============
+rail  bump columns, x um      bump rows, y um                    bumps  feed points
+====  ======================  =================================  =====  ============
+VDD   7.36 + 43.2 n, n < 6    25.38, 79.38 and 133.38, each +-6  18     54
+VSS   25.76 + 43.2 n, n < 5   25.38, 79.38 and 133.38, each +-6  15     45
+====  ======================  =================================  =====  ============
 
 3.3 Drop and budget
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (62.84 mW at TT, run r10). The SRAMs draw the specification's
+points, at the power of the workload run (54.57 mW at TT, run r13). The SRAMs draw the specification's
 1.2 mW for each snapshot macro and 0.8 mW for each other macro. The drop of each rail is listed below
 against the specification's limit of 3%, which is 21 mV at 0.7 V.
 
 ====  ==============  ===========================  ==============  =====
 rail  drop            worst point, um              left of the 3%  run
 ====  ==============  ===========================  ==============  =====
-VDD   2.04%, 14.3 mV  basis macro, (118.1, 144.7)  0.96%, 6.7 mV   r10
-VSS   1.94%, 13.6 mV  R macro, (122.0, 107.2)      1.06%, 7.4 mV   r10
+VDD   2.32%, 16.2 mV  basis macro, (107.6, 129.6)  0.68%, 4.8 mV   r13
+VSS   1.97%, 13.8 mV  Y macro, (132.4, 92.1)       1.03%, 7.2 mV   r13
 ====  ==============  ===========================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.04% on VDD and 1.94% on
-VSS, and the 3% given to it leaves 0.96 and 1.06 points that the SoC can count toward its own level.
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.32% on VDD and 1.97% on
+VSS, and the 3% given to it leaves 0.68 and 1.03 points that the SoC can count toward its own level.
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 90 mA, or about 5 mA a bump when its 18 bumps share it evenly
-(run r10).
+workload's power each rail carries about 78 mA (run r13). Shared evenly, that is about 4.3 mA for each
+of the 18 VDD bumps and 5.2 mA for each of the 15 VSS bumps.
 
 4 Clocks
 ========
@@ -157,12 +163,12 @@ workload's power each rail carries about 90 mA, or about 5 mA a bump when its 18
 ---------------
 
 The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block
-(x = 2.652 um on the south edge, run r10). Two BUFx16f buffers carry it east along a
-4 um channel at the south edge to the centre of the spine, where the tree begins. The nine SRAM clock
-pins hang on leaves of the register tree, so they are balanced with the flops and count in the skew. The
-ring clock ring_clk enters on M5 on the north edge (x = 224.796 um) next to the ring node and clocks
-only the 145 flops of the ring domain. The Liberty views give an input capacitance of 2.76 fF on clk and
-4.73 fF on ring_clk at SS (run r10).
+(x = 2.652 um on the south edge, run r13). Two BUFx16f buffers carry it east along a 4 um channel at
+the south edge to the middle of the core, where the tree begins. The nine SRAM clock pins hang on leaves
+of the register tree, so they are balanced with the flops and count in the skew. The ring clock
+ring_clk enters on M5 on the north edge (x = 213.996 um) next to the ring node and clocks only the 145
+flops of the ring domain. The Liberty views give an input capacitance of 2.77 fF on clk and 10.82 fF on
+ring_clk at SS (run r13).
 
 4.2 Insertion delay
 -------------------
@@ -175,13 +181,14 @@ block's registers that the sign-off run refers the port budgets to.
 ======  =============  ================  ==============  =======  ===============  =====
 corner  conditions     earliest sink ps  latest sink ps  skew ps  mean arrival ps  run
 ======  =============  ================  ==============  =======  ===============  =====
-SS      0.63 V, 100 C  282.5             321.5           39.0     304.1            r10
-TT      0.70 V, 25 C   215.3             248.1           32.8     233.4            r10
-FF      0.77 V, 0 C    174.7             206.0           31.3     192.6            r10
+SS      0.63 V, 100 C  284.5             343.4           58.9     320.0            r13
+TT      0.70 V, 25 C   220.2             256.9           36.7     243.0            r13
+FF      0.77 V, 0 C    177.9             213.4           35.5     198.6            r13
 ======  =============  ================  ==============  =======  ===============  =====
 
-The latest sink is the clock pin of a snapshot SRAM at every corner. The mean arrival of ring_clk at its
-registers is 66.4 ps at SS, 50.1 ps at TT and 40.8 ps at FF (run r10).
+The latest sink is a register of the main sequencer at SS, a lane accumulator at TT and the clock pin of
+a snapshot SRAM at FF. The mean arrival of ring_clk at its registers is 106.4 ps at SS, 76.9 ps at TT and
+60.3 ps at FF (run r13).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -194,16 +201,18 @@ for the latest.
 ========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
 ========  ======  ===========  ===========  =====
-clk       SS      274.8        329.7        r10
-clk       TT      210.0        253.2        r10
-clk       FF      170.8        210.1        r10
-ring_clk  SS      51.0         61.7         r10
-ring_clk  TT      39.3         45.5         r10
-ring_clk  FF      33.0         37.3         r10
+clk       SS      276.8        351.0        r13
+clk       TT      214.9        262.3        r13
+clk       FF      173.9        218.5        r13
+ring_clk  SS      77.8         95.9         r13
+ring_clk  TT      57.3         67.9         r13
+ring_clk  FF      45.6         53.4         r13
 ========  ======  ===========  ===========  =====
 
-Without the balance, the hold arcs of the s_axis inputs (up to 218 ps at SS and 144 ps at FF, section
-5.2) would have to be met by delay on the SoC's side of each input.
+The latest arc of clk at SS is that of the falling edge. The specification's limits apply to the
+figures of ``make clock-report`` in the first table, not to these arcs. Without the balance, the hold
+arcs of the s_axis inputs (up to 276 ps at SS and 166 ps at FF, section 5.2) would have to be met by
+delay on the SoC's side of each input.
 
 5 Port budgets and timing views
 ===============================
@@ -236,6 +245,18 @@ scan_en has no budget, because each mode holds it constant by case analysis. Pat
 ring_clk inside the block are bounded to 1 ns and have no hold check, because the two clocks are
 asynchronous.
 
+The change round on the routed database times setup at SS and hold at SS, TT and FF, and it gives every
+input port at least 15 ps of hold slack at each corner. The margin is kept because the sign-off command
+picks its own register at the mean clock arrival as the reference of the input budgets, and its clock
+can arrive some picoseconds away from the round's. In run r13 the round buffered 4 inputs for it.
+
+The budgets bound the timing within one cycle, not the cycle in which a result beat leaves. The result
+words are held in the basis macro, which the ring's BASIS_DATA reads and the Lanczos phase of the next
+detection also use (specification, sections 4 and 8). A BASIS_DATA read while a result drains, or a
+stall on m_axis_tready long enough to meet the next basis record, delays the remaining beats of that
+result by one cycle for each such collision. m_axis_tvalid is then low for that cycle between two beats
+of the packet. No beat is lost or reordered.
+
 5.2 Timing views
 ----------------
 
@@ -248,26 +269,26 @@ the views therefore checks each whole path, and the budgets of section 5.1 state
 SoC may take. The views are written without a driving cell on the ports, so that the SoC's own drivers
 count. No port arc passes through an SRAM, because every port is registered.
 
-The clock reaches the block's registers 175 to 322 ps after the clk pin (section 4.2), so at the pin the
+The clock reaches the block's registers 178 to 343 ps after the clk pin (section 4.2), so at the pin the
 compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late. With
-the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r10
+the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r13
 are listed below for each corner, the larger of rise and fall at a transition of 0 ps at both pins.
 
 ===============  =============================================  ======  ========  =======
 interface        inputs                                         corner  setup ps  hold ps
 ===============  =============================================  ======  ========  =======
-snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      104.6     217.5
-                 s_axis_tuser                                   TT      60.3      169.9
-                                                                FF      40.9      143.7
-result stream    m_axis_tready                                  SS      71.4      195.3
-                                                                TT      38.8      156.0
-                                                                FF      25.1      132.1
-compute reset    rst_n                                          SS      -105.9    198.4
-                                                                TT      -92.1     160.0
-                                                                FF      -83.1     137.1
-register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      48.8      1.5
-                                                                TT      30.2      7.4
-                                                                FF      20.8      11.3
+snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      24.5      275.8
+                 s_axis_tuser                                   TT      1.0       207.0
+                                                                FF      -10.6     166.3
+result stream    m_axis_tready                                  SS      20.8      222.1
+                                                                TT      8.7       178.1
+                                                                FF      4.0       151.4
+compute reset    rst_n                                          SS      -113.3    201.5
+                                                                TT      -94.6     163.4
+                                                                FF      -83.0     140.4
+register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      25.7      22.2
+                                                                TT      14.8      23.1
+                                                                FF      9.8       22.4
 ===============  =============================================  ======  ========  =======
 
 The clock-to-output arcs of the same views are listed below, at a transition of 0 ps at the clock pin
@@ -277,15 +298,15 @@ smaller on the early arc.
 ===============  =============================================  ======  =========  ===========
 interface        outputs                                        corner  latest ps  earliest ps
 ===============  =============================================  ======  =========  ===========
-snapshot stream  s_axis_tready                                  SS      478.3      450.8
-                                                                TT      353.6      337.0
-                                                                FF      281.9      270.0
-result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      490.1      389.0
-                                                                TT      359.5      292.7
-                                                                FF      284.7      236.1
-register ring    ring_out_data, ring_out_frame                  SS      186.1      163.8
-                                                                TT      131.9      118.7
-                                                                FF      101.4      92.7
+snapshot stream  s_axis_tready                                  SS      434.8      406.2
+                                                                TT      324.1      306.5
+                                                                FF      261.0      248.8
+result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      476.4      400.7
+                                                                TT      350.7      302.0
+                                                                FF      278.9      244.5
+register ring    ring_out_data, ring_out_frame                  SS      205.7      190.3
+                                                                TT      146.2      137.7
+                                                                FF      112.0      107.0
 ===============  =============================================  ======  =========  ===========
 
 kanjira_doa_func.sdc and kanjira_doa_shift.sdc of the views hold the constraints of each mode as the
@@ -320,7 +341,7 @@ step  action
       repeats them, or reads STATUS until it gets status 0.
 ====  ====================================================================================
 
-The four-state check (``make xcheck``, run r10) follows this sequence, with both resets low from the
+The four-state check (``make xcheck``, run r13) follows this sequence, with both resets low from the
 start and ring_rst_n released before rst_n, and finds no unknown control output. The 24-cycle stretch
 turns even one low sample of rst_n into a compute reset of at least 24 ns, which the ring domain's
 two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
@@ -338,10 +359,12 @@ section 8).
 7.1 Test modes
 --------------
 
-All 17,097 flops are scan flops on 17 chains (run r10), each chain within one clock domain and without
+All 15,395 flops are scan flops on 17 chains (run r13), each chain within one clock domain and without
 lockup latches. scan_en drives the select of every scan flop and the test enable of every clock gate,
-so gated registers shift. It is not registered and must be held low in operation. The settings of each
-mode are listed below with the timing that the sign-off run checked.
+so gated registers shift. Besides the gates of the lane files and the weight table, synthesis infers a
+clock gate for every other enable of 12 bits or more (1,155 gates in run r13), and the scan swap joins
+the test enable of each of them to scan_en. scan_en is not registered and must be held low in
+operation. The settings of each mode are listed below with the timing that the sign-off run checked.
 
 =================  ==============================  ==============================================
 setting            shift                           capture and operation
@@ -351,8 +374,8 @@ clk                100 MHz                         up to 1.0 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +552 ps at    mode func, setup +82.5 ps at SS, hold +12.0 ps
-                   SS, hold as mode func (r10)     at FF (r10)
+signed off as      mode shift, setup +672 ps at    mode func, setup +43.0 ps at SS, hold +12.0 ps
+                   SS, hold as mode func (r13)     at FF (r13)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -364,31 +387,33 @@ delivers it inverted.
 
 The chains are stitched by location after the first global placement (specification, section 11). Chains
 0 to 15 take the clk flops in sixteen groups, ordered from west to east, whose counts differ by one flop
-at most, and chain 16 takes the flops of the ring domain. Each clk chain starts and ends at the south
-end of its group, above its scan_in and scan_out pins, and the pins of chain 16 stand at the south-east
-corner. The chains are listed below as ``make scan-shift`` traced them and shifted through them in run
-r10, where every pattern bit arrived. The pin positions are those of run r10.
+at most, and chain 16 takes the flops of the ring domain. Within a chain the flops behind one clock gate
+follow each other, so that shift needs a hold buffer about once a gate rather than at nearly every flop.
+Each clk chain starts and ends at the south end of its group, above its scan_in and scan_out pins, and
+the pins of chain 16 stand at the south-east corner. The chains are listed below as ``make scan-shift``
+traced them and shifted through them in run r13, where every pattern bit arrived. The pin positions are
+those of run r13.
 
 =====  ========  =====  ==========  ============  =============
 chain  clock     flops  scan_out    scan_in x um  scan_out x um
 =====  ========  =====  ==========  ============  =============
-0      clk       1,059  inverted    11.292        11.820
-1      clk       1,060  as entered  25.596        26.124
-2      clk       1,059  inverted    41.388        41.916
-3      clk       1,060  as entered  57.180        57.708
-4      clk       1,059  inverted    72.972        73.500
-5      clk       1,060  as entered  88.764        89.292
-6      clk       1,059  inverted    104.556       105.084
-7      clk       1,060  as entered  120.396       120.876
-8      clk       1,059  inverted    136.188       136.668
-9      clk       1,060  as entered  151.980       152.460
-10     clk       1,059  inverted    167.772       168.252
-11     clk       1,060  as entered  183.564       184.044
-12     clk       1,059  inverted    199.356       199.836
-13     clk       1,060  as entered  215.148       215.628
-14     clk       1,059  inverted    230.940       231.420
-15     clk       1,060  as entered  246.732       247.212
-16     ring_clk  145    inverted    253.644       254.124
+0      clk       953    inverted    10.668        11.148
+1      clk       953    inverted    23.628        24.108
+2      clk       953    inverted    38.124        38.604
+3      clk       953    inverted    52.572        53.100
+4      clk       953    inverted    67.068        67.548
+5      clk       953    inverted    81.564        82.044
+6      clk       953    inverted    96.012        96.540
+7      clk       954    as entered  110.508       110.988
+8      clk       953    inverted    124.956       125.484
+9      clk       953    inverted    139.452       139.980
+10     clk       953    inverted    153.948       154.428
+11     clk       953    inverted    168.396       168.924
+12     clk       953    inverted    182.892       183.372
+13     clk       953    inverted    197.388       197.868
+14     clk       953    inverted    211.836       212.364
+15     clk       954    as entered  226.332       226.812
+16     ring_clk  145    inverted    232.572       233.052
 =====  ========  =====  ==========  ============  =============
 
 The chain order is held only in the netlist. scripts/scan_shift.py traces it from each scan_out back
@@ -405,9 +430,9 @@ item                   rests on
 SRAM timing            typical-only SRAM views, used at every corner with a 10% derate, so internal
                        paths through the SRAMs are estimates
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
-                       the power (62.84 mW, r10) and the drop of section 3.3 are estimates
+                       the power (54.57 mW, r13) and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r10)
+switching activity     the workload run without cell delays, which leaves out glitch power (r13)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -416,17 +441,22 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r10)
-DRC                    the deck ran on 94 of the die's 468 windows, and 45,776 markers in 14 rules
-                       that stock blocks break too were not judged (r10)
+                       and LVS took them as their LEF pins (r13)
+DRC                    the deck ran on 77 of the die's 384 windows, and 38,881 markers in 13 rules
+                       that stock blocks break too were not judged (r13)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r10)
+                       deck, and no device was extracted (r13)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
-equivalence            with scan_en at 0 only. In the sign-off run 447 of 52,329 compare points rest
-                       on 20,000 random cycles (r10), and the view check proves the hand-off
-                       netlist equal to the RTL in full
-clock crossings        searched in mode func only (r10)
+equivalence            with scan_en at 0 only. The sign-off's comparison of the netlist with the
+                       RTL failed in run r13. It found the next states of 40 of the 15,395
+                       registers different from the RTL (the weight table's negate and
+                       beam_negate flags), left 360 registers undecided, and found 6 registers
+                       of the solve sequencer in the RTL without a partner in the netlist. The
+                       cause is not known. The view check proved the hand-off netlist equal to
+                       the RTL from reset, and every bench run passed on the synthesized and the
+                       final netlist (r13), but release 1.1 is not signed off
+clock crossings        searched in mode func only (r13)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
