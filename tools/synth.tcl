@@ -82,8 +82,8 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Enables of 12 bits or more become clock gates in place of a hold
 # multiplexer at every flop. Their test enables are tied low here and joined
 # to scan_en by the layout's scan swap.
-unset_dont_use ICGx1_ASAP7_75t_R
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 12
+unset_dont_use ICGx3_ASAP7_75t_R
+set_clock_gating -cells ICGx3_ASAP7_75t_R -min_bits 12
 
 # ============================================================================
 # Synthesis
