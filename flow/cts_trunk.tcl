@@ -64,5 +64,5 @@ foreach buffer $trunk {
 # branches behind clock gates are balanced against the rest. The skew bound
 # leaves room under the limit of 80 ps for routing.
 set ::clock_tap_net $tap_net
-set ::env(CTS_ARGS) [list -max_skew 60 -sink_clustering_enable -repair_clock_nets]
+set ::env(CTS_ARGS) [list -max_skew 60 -sink_clustering_enable -repair_clock_nets -max_slew 30]
 puts "clock trunk: [llength $trunk] buffers to $tap_net"
