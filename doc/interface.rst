@@ -105,7 +105,11 @@ beats            2   3   4   7   10  13  18  23
 ===============  ==  ==  ==  ==  ==  ==  ==  ==
 
 The stream follows the AXI4-Stream rules. m_axis_tvalid, once high, stays high until the beat is
-accepted, and tdata and tlast are stable while it waits. tvalid never waits for tready.
+accepted, and tdata and tlast are stable while it waits. tvalid never waits for tready. With tready
+held high the beats of a packet follow each other in consecutive cycles. The result words are read
+from the basis macro (specification, section 8), so a BASIS_DATA read during a packet, or a wait on
+tready long enough to meet the next detection's basis record, can hold tvalid low for one cycle
+between two beats of the packet.
 
 4.2 Header beat
 ---------------
