@@ -176,10 +176,10 @@ A1   minor     A top with LANES = 12 or 6 no longer      LANES = 8 was chosen in
                elaborates, while the README, finding O4  the requirement's 6 to 12 admits. The     top and the core
                and the case generator still gave the     README, O4 and the specification now
                old range.                                say that 8 is the only value accepted.
-A2   minor     The documents and run records still       Run r13 signed off release 1.1, and the   runs r12, r13 and r14
-               described release 1.0, so no figure of    README, the specification, the
+A2   minor     The documents and run records still       Runs r14 and r15 signed off release 1.1,  runs r12 to r15
+               described release 1.0, so no figure of    and the README, the specification, the
                the README belonged to the design.        integration notes and this review give
-                                                         its figures.
+                                                         their figures.
 A3   minor     The coefficient former with total         Not fixed. No port shows the flag: the    listed in the README,
                -262,145, scale -1 and f_min = f_max = 0  elimination clamps q_k, the basis's       section 4
                returns -131,072 correctly but flags      roundings are not reported and the back
@@ -208,7 +208,7 @@ that each saved.
 change                            reason                                        covered by
 ================================  ============================================  ==========================================
 clock gates inferred by           each enabled flop held its value through a    equivalence in sign-off, scan shift
-synthesis, joined to scan_en      multiplexer and an inverter                   through every chain (runs r13, r14)
+synthesis, joined to scan_en      multiplexer and an inverter                   through every chain (runs r14, r15)
 one projection read of the        eight 97-way read ports were 8,000 cells      bench runs test=workload, test=weights
 weight table for all lanes                                                      (T[96] = -37), test=orders
 result words in the basis macro   a buffer of 1,188 flops                       bench runs test=workload, test=stalls,
@@ -218,10 +218,12 @@ shared lane pipeline fields       copies of common fields                       
 lane saturation flag when         the flag was raised for an exact word         equivalence of the lane's shift and
 rounding reaches the smallest                                                   round with the former's (commit 5df938c);
 word                                                                            no bench run reaches the case
-scan chains grouped by clock      shift hold took 7,649 buffers                 scan shift through every chain (r13)
+scan chains grouped by clock      shift hold took 7,649 buffers                 scan shift through every chain (r15)
 gate
-change round holds input ports    sign-off's input reference differed by        sign-off hold at every corner (r13)
+change round holds input ports    sign-off's input reference differed by        sign-off hold at every corner (r15)
 to 15 ps                          14 ps
+gates inferred as ICGx3, clock    insertion delay 360.2 ps at SS (run r14)      clock report at SS, TT and FF (r15)
+tree aimed at 30 ps slew
 ================================  ============================================  ==========================================
 
 6 Checked and held

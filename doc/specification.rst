@@ -676,7 +676,7 @@ slack against a placement without them (run r12), because the spine's broadcast 
 and the lanes' magnitudes cross the gaps between the columns. No fences are made, and the placement is
 guided by the macros and pins alone.
 
-In the layout of release 1.1 (runs/layout_units.png, drawn by scripts/layout_pictures.py from run r13)
+In the layout of release 1.1 (runs/layout_units.png, drawn by scripts/layout_pictures.py from run r15)
 the lanes stand in a row across the south band and up the west edge, with the weight table's projection
 read, the sequencers, the reduction and the coefficient former between them. The weight table's
 registers form a column along the east edge beside the configuration unit, which reads them for the
@@ -723,7 +723,7 @@ the routed database, and its figure is recorded with the run.
 ==================
 
 All flops are on scan chains. The 17 chains stay within one clock domain each and need no lockup latch.
-Chains 0 to 15 share the flops of the clk domain, 953 or 954 each at the 15,395 flops of run r13, and
+Chains 0 to 15 share the flops of the clk domain, 953 or 954 each at the 15,395 flops of run r15, and
 chain 16 holds the 145 flops of the ring_clk domain. Plain flops are swapped for the scan flops of the
 same drive and Vt after the floorplan, and the chains are stitched by location after the first global
 placement, each clk chain in one sixteenth of the core width. Within a chain the flops behind one clock
@@ -732,14 +732,14 @@ shift, occurs about once for each gate rather than at nearly every flop. No chai
 stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,
 and scan_in and scan_out are listed as inserted.
 
-The lane files and the weight table sit behind the library's ICG
-(ICGx1_ASAP7_75t_R) in kdoa_clock_gate, and synthesis adds the same gate for every other enable of 12
-bits or more (1,155 gates in run r13). The gate's test enable is scan_en, which lets gated registers
-shift: synthesis ties it low on the gates that it adds, and the scan swap joins each of them to scan_en
-and stops on a gate whose enable is tied, whose flops could only be loaded by a shift. The enable of
-kdoa_clock_gate is ORed with the domain's reset, which lets a synchronous reset reach gated registers.
-scan_en is not registered and drives a buffer tree. In shift mode both clocks run at 100 MHz and both
-resets are held inactive.
+The lane files and the weight table sit behind the library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate,
+and synthesis adds a gate for every other enable of 12 bits or more, as ICGx3_ASAP7_75t_R, which drives
+its flops without a buffer behind it (1,060 gates in run r15). The gate's test enable is scan_en, which
+lets gated registers shift: synthesis ties it low on the gates that it adds, and the scan swap joins
+each of them to scan_en and stops on a gate whose enable is tied, whose flops could only be loaded by a
+shift. The enable of kdoa_clock_gate is ORed with the domain's reset, which lets a synchronous reset
+reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
+at 100 MHz and both resets are held inactive.
 
 12 Derivations
 ==============

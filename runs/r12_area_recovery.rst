@@ -38,8 +38,9 @@ total                 92,536     72,541       65,719     60,301     57,252
 ====================  =========  ===========  =========  =========  =========
 
 The steps are the commits cef2227 (clock gates), 0277b84 (weight table), 2520376 (lanes) and d3c3c44
-(control units). Commit 0c61f23 then rewrote two lines of the solve sequencer (section 5), and the
-synthesis of run r13 counts that RTL.
+(control units). Commit 0c61f23 then rewrote two lines of the solve sequencer (section 5), commit
+22a8f81 the weight table's sign registers (run r13), and commit 1512f5b infers the gates as ICGx3 (run
+r14); the synthesis of the release, run r15, counts 57,338 cells.
 
 - Clock gates. Every enabled flop held its value through an AO32 multiplexer and an inverter at its
   output, so a flop cost about three cells. Synthesis now turns each enable of 12 bits or more into a
@@ -61,24 +62,19 @@ synthesis of run r13 counts that RTL.
 ========================
 
 The layout adds a scan multiplexer to every flop (the scan flop is one cell), a clock tree, timing
-repair and hold buffers. Release 1.0 against the first layout with clock gates and the final layout of
-this job are listed below, in placed cells.
+repair and hold buffers. Release 1.0 against the first layout with clock gates and the released layout
+of this job (run r15) are listed below, in cells of the layout (taps and fill left out).
 
 ====================  ==============  ================  ===============
-item                  1.0 (r10)       clock gates, r12  1.1 (r13)
+item                  1.0 (r10)       clock gates, r12  1.1 (r15)
 ====================  ==============  ================  ===============
-synthesized cells     92,536          72,541            (r13)
-flops                 17,097          17,097            (r13)
-hold buffers          3,983           4,252             (r13)
-timing repair         6,407           6,675             (r13)
-clock tree            683             1,838             (r13)
-placed cells          103,953         86,967            (r13)
+synthesized cells     92,536          72,541            57,338
+flops                 17,097          17,097            15,395
+hold buffers          3,983           4,252             4,135
+timing repair         6,407           6,675             5,006
+clock tree            683             1,838             1,890
+placed cells          103,953         86,967            69,761
 ====================  ==============  ================  ===============
-
-At placement, before the clock tree, the worst setup slack at SS was -42.0 ps for the netlist with
-clock gates (commit cef2227, in an outline derived from it) and -2.1 ps for the trial merge of the three
-RTL branches in its own outline (section 3), so no change cost placed slack. Placement of each
-intermediate step in an outline of its own stopped at the tied-enable check of section 4.
 
 The first layout with clock gates stitched the scan chains by location alone. Neighbours in a chain
 then sat on different gates or on the free clock, and shift hold took 7,649 buffers on scan inputs

@@ -22,6 +22,13 @@ r09    19d02ba     GDS, slack (no ECO)     +93.6       0           -6.9        0
 r09    3f153ff     GDS, ECO, slack         +82.5       0           +12.0       0         0      15,381
 r10    3f153ff     full sign-off, record   +82.5       0           +12.0       0         0      15,381
 r11    5817c16     release 1.0, PASS       +82.5       0           +12.0       0         0      15,381
+r12    cef2227     synthesis to partial    +43.9       0           +7.6        0         0      14,093
+                   sign-off (area job)
+r13    0c61f23     full sign-off, FAIL     +43.0       0           +12.0       0         0      11,678
+                   (rtl)
+r14    be87f44     full sign-off, record   +54.4       0           +10.8       0         0      11,625
+                   (clock report FAIL)
+r15    70e0984     release 1.1             R15SETUP    0           R15HOLD     0         0      R15AREA
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -40,8 +47,17 @@ r11    5817c16     release 1.0, PASS       +82.5       0           +12.0       0
   (runs/signoff.csv); r10/signoff.log and r10/checks.log.
 - r11_release.rst: release 1.0 from a clean clone with the release bars, SIGNOFF PASS;
   r11/signoff.log, r11/checks.log and r11/lane_report.txt.
-- layout_routed.png and layout_units.png: the final layout of run r10, drawn by
-  scripts/layout_pictures.py (``make pictures``) from a rebuild of the same layout. The first shows
+- r12_area_recovery.rst: the area recovery of release 1.1, its cells by unit after each change, the
+  fence trial, and the checks that found the tied clock gates, the input hold reference and the mutant
+  runs' reading of the RTL.
+- r13_first_signoff_1_1.rst: the first whole sign-off of the smaller design, failed by the RTL check on
+  the weight table's sign registers; r13/signoff.log and r13/checks.log.
+- r14_record.rst: the sign-off with --record of the fixed design (runs/signoff.csv), SIGNOFF PASS, with
+  the clock report over its limit; r14/signoff.log and r14/checks.log.
+- r15_release.rst: release 1.1 from a clean clone with the release bars; r15/signoff.log and
+  r15/checks.log.
+- layout_routed.png and layout_units.png: the final layout of run r15 (release 1.1), drawn by
+  scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows
   the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
   cells by unit, so that the path from the snapshot input through the lanes and the spine to the
   result output can be followed.
