@@ -39,12 +39,12 @@ specification, and each Liberty view to the port timing that the routed database
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
-checks of ``make signoff`` and passed in run r13.
+checks of ``make signoff`` and passed in run r15.
 
-Each figure below names the run that made it. All figures are those of run r13, the sign-off of release
-1.1 from a clean clone of commit 0c61f23, and the timing views are those that run r13 built. Run r13
-ended in SIGNOFF FAIL on one check, the sign-off's comparison of the netlist with the RTL (section 8),
-and passed every other check of the sign-off command that applies and every own check.
+Each figure below names the run that made it. All figures are those of run r15, the sign-off of release
+1.1 from a clean clone of commit 70e0984, and the timing views are those that run r15 built. Run r15
+passed all 29 checks of the sign-off command that apply (SIGNOFF PASS) and all six own checks, so
+release 1.1 is signed off by run r15.
 
 2 Outline and pins
 ==================
@@ -56,13 +56,13 @@ The outline is derived once from the synthesized cell area (specification, secti
 outline``, which writes the core size and the span of every pin row to flow/outline.toml. The floorplan
 reads that file as fixed numbers, so the outline and the pin rows stay put when a later synthesis moves
 the cell area. The origin is the south-west corner of the die, and the core is inset by 2.16 um on each
-side. The outline of release 1.1 is listed below as the LEF of run r13 gives it.
+side. The outline of release 1.1 is listed below as the LEF of run r15 gives it.
 
 =====  ===================  ===================  ==========
 item   width um             height um            run
 =====  ===================  ===================  ==========
-die    235.980              158.760              r13
-core   231.660              154.440              r13
+die    235.980              158.760              r15
+core   231.660              154.440              r15
 =====  ===================  ===================  ==========
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so the SoC routes nothing across the
@@ -75,7 +75,7 @@ Each signal pin is a rectangle at the die edge, 0.024 um wide along the edge and
 each edge the pins follow the order of their names, with the bits of a bus in ascending order, from
 south to north or from west to east, so s_axis_tdata[0] is the southernmost west pin. Each group of
 pins stands within the row that flow/outline.toml gives it. The pins are listed below by edge, with
-their centres in run r13. The LEF gives each one exactly.
+their centres in run r15. The LEF gives each one exactly.
 
 =====  =====  ====  ===========================================  ===================  ==========
 edge   layer  pins  ports                                        centres um           mean pitch
@@ -100,9 +100,9 @@ south  M5     34    scan_in and scan_out of each chain           x 10.668 to    
 
 The block has one supply, VDD at 0.7 V, and its ground VSS, with no power domains or switches. Its
 supply pins are 11 vertical M9 straps of each net, which run the core height from y = 2.151 to 156.609
-um (run r13). Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6
+um (run r15). Horizontal M8 straps lie beneath them at the same pitch, M7 straps join M8 to the M6
 straps, and M5 reaches the cell rails and the SRAMs' M4 supply pins (specification, section 10). The M8
-and M9 straps of run r13 are listed below by their centre lines (n = 0, 1, 2 and so on).
+and M9 straps of run r15 are listed below by their centre lines (n = 0, 1, 2 and so on).
 
 =====  ==========  ========  ========  ========================  ========================
 layer  direction   width um  pitch um  VSS straps                VDD straps
@@ -137,23 +137,23 @@ VSS   25.76 + 43.2 n, n < 5   25.38, 79.38 and 133.38, each +-6  15     45
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (54.57 mW at TT, run r13). The SRAMs draw the specification's
+points, at the power of the workload run (54.08 mW at TT, run r15). The SRAMs draw the specification's
 1.2 mW for each snapshot macro and 0.8 mW for each other macro. The drop of each rail is listed below
 against the specification's limit of 3%, which is 21 mV at 0.7 V.
 
 ====  ==============  ===========================  ==============  =====
 rail  drop            worst point, um              left of the 3%  run
 ====  ==============  ===========================  ==============  =====
-VDD   2.32%, 16.2 mV  basis macro, (107.6, 129.6)  0.68%, 4.8 mV   r13
-VSS   1.97%, 13.8 mV  Y macro, (132.4, 92.1)       1.03%, 7.2 mV   r13
+VDD   2.32%, 16.3 mV  basis macro, (107.6, 129.6)  0.68%, 4.7 mV   r15
+VSS   1.96%, 13.7 mV  Y macro, (132.4, 92.1)       1.04%, 7.3 mV   r15
 ====  ==============  ===========================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.32% on VDD and 1.97% on
-VSS, and the 3% given to it leaves 0.68 and 1.03 points that the SoC can count toward its own level.
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.32% on VDD and 1.96% on
+VSS, and the 3% given to it leaves 0.68 and 1.04 points that the SoC can count toward its own level.
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 78 mA (run r13). Shared evenly, that is about 4.3 mA for each
+workload's power each rail carries about 77 mA (run r15). Shared evenly, that is about 4.3 mA for each
 of the 18 VDD bumps and 5.2 mA for each of the 15 VSS bumps.
 
 4 Clocks
@@ -163,12 +163,12 @@ of the 18 VDD bumps and 5.2 mA for each of the 15 VSS bumps.
 ---------------
 
 The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block
-(x = 2.652 um on the south edge, run r13). Two BUFx16f buffers carry it east along a 4 um channel at
+(x = 2.652 um on the south edge, run r15). Two BUFx16f buffers carry it east along a 4 um channel at
 the south edge to the middle of the core, where the tree begins. The nine SRAM clock pins hang on leaves
 of the register tree, so they are balanced with the flops and count in the skew. The ring clock
 ring_clk enters on M5 on the north edge (x = 213.996 um) next to the ring node and clocks only the 145
-flops of the ring domain. The Liberty views give an input capacitance of 2.77 fF on clk and 10.82 fF on
-ring_clk at SS (run r13).
+flops of the ring domain. The Liberty views give an input capacitance of 2.71 fF on clk and 4.38 fF on
+ring_clk at SS (run r15).
 
 4.2 Insertion delay
 -------------------
@@ -181,14 +181,13 @@ block's registers that the sign-off run refers the port budgets to.
 ======  =============  ================  ==============  =======  ===============  =====
 corner  conditions     earliest sink ps  latest sink ps  skew ps  mean arrival ps  run
 ======  =============  ================  ==============  =======  ===============  =====
-SS      0.63 V, 100 C  284.5             343.4           58.9     320.0            r13
-TT      0.70 V, 25 C   220.2             256.9           36.7     243.0            r13
-FF      0.77 V, 0 C    177.9             213.4           35.5     198.6            r13
+SS      0.63 V, 100 C  272.3             344.0           71.7     309.7            r15
+TT      0.70 V, 25 C   205.3             257.1           51.8     233.7            r15
+FF      0.77 V, 0 C    166.7             207.4           40.7     190.1            r15
 ======  =============  ================  ==============  =======  ===============  =====
 
-The latest sink is a register of the main sequencer at SS, a lane accumulator at TT and the clock pin of
-a snapshot SRAM at FF. The mean arrival of ring_clk at its registers is 106.4 ps at SS, 76.9 ps at TT and
-60.3 ps at FF (run r13).
+The latest sink is the same register of the result output (held_data[2]) at every corner. The mean
+arrival of ring_clk at its registers is 96.3 ps at SS, 70.4 ps at TT and 55.5 ps at FF (run r15).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -201,17 +200,17 @@ for the latest.
 ========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
 ========  ======  ===========  ===========  =====
-clk       SS      276.8        351.0        r13
-clk       TT      214.9        262.3        r13
-clk       FF      173.9        218.5        r13
-ring_clk  SS      77.8         95.9         r13
-ring_clk  TT      57.3         67.9         r13
-ring_clk  FF      45.6         53.4         r13
+clk       SS      264.6        348.9        r15
+clk       TT      200.1        260.9        r15
+clk       FF      162.8        212.6        r15
+ring_clk  SS      79.6         95.6         r15
+ring_clk  TT      59.4         67.8         r15
+ring_clk  FF      47.8         53.0         r15
 ========  ======  ===========  ===========  =====
 
 The latest arc of clk at SS is that of the falling edge. The specification's limits apply to the
 figures of ``make clock-report`` in the first table, not to these arcs. Without the balance, the hold
-arcs of the s_axis inputs (up to 276 ps at SS and 166 ps at FF, section 5.2) would have to be met by
+arcs of the s_axis inputs (up to 246 ps at SS and 147 ps at FF, section 5.2) would have to be met by
 delay on the SoC's side of each input.
 
 5 Port budgets and timing views
@@ -248,7 +247,7 @@ asynchronous.
 The change round on the routed database times setup at SS and hold at SS, TT and FF, and it gives every
 input port at least 15 ps of hold slack at each corner. The margin is kept because the sign-off command
 picks its own register at the mean clock arrival as the reference of the input budgets, and its clock
-can arrive some picoseconds away from the round's. In run r13 the round buffered 4 inputs for it.
+can arrive some picoseconds away from the round's. In run r15 the round buffered one input for it.
 
 The budgets bound the timing within one cycle, not the cycle in which a result beat leaves. The result
 words are held in the basis macro, which the ring's BASIS_DATA reads and the Lanczos phase of the next
@@ -269,44 +268,45 @@ the views therefore checks each whole path, and the budgets of section 5.1 state
 SoC may take. The views are written without a driving cell on the ports, so that the SoC's own drivers
 count. No port arc passes through an SRAM, because every port is registered.
 
-The clock reaches the block's registers 178 to 343 ps after the clk pin (section 4.2), so at the pin the
+The clock reaches the block's registers 167 to 344 ps after the clk pin (section 4.2), so at the pin the
 compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late. With
-the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r13
+the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r15
 are listed below for each corner, the larger of rise and fall at a transition of 0 ps at both pins.
 
 ===============  =============================================  ======  ========  =======
 interface        inputs                                         corner  setup ps  hold ps
 ===============  =============================================  ======  ========  =======
-snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      24.5      275.8
-                 s_axis_tuser                                   TT      1.0       207.0
-                                                                FF      -10.6     166.3
-result stream    m_axis_tready                                  SS      20.8      222.1
-                                                                TT      8.7       178.1
-                                                                FF      4.0       151.4
-compute reset    rst_n                                          SS      -113.3    201.5
-                                                                TT      -94.6     163.4
-                                                                FF      -83.0     140.4
-register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      25.7      22.2
-                                                                TT      14.8      23.1
-                                                                FF      9.8       22.4
+snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      27.9      245.8
+                 s_axis_tuser                                   TT      5.3       178.8
+                                                                FF      -6.1      147.3
+result stream    m_axis_tready                                  SS      99.1      205.3
+                                                                TT      60.4      159.3
+                                                                FF      37.4      135.9
+compute reset    rst_n                                          SS      -57.4     157.7
+                                                                TT      -52.1     124.1
+                                                                FF      -48.8     105.7
+register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      27.2      26.1
+                                                                TT      15.4      25.4
+                                                                FF      9.9       23.3
 ===============  =============================================  ======  ========  =======
 
 The clock-to-output arcs of the same views are listed below, at a transition of 0 ps at the clock pin
-and a load of 10 fF. The latest is the larger of rise and fall on the late arc, and the earliest the
-smaller on the early arc.
+and a load of 10 fF beyond the pin's own capacitance, where each table starts. Some result pins have up
+to 18.8 fF of their own capacitance in the views (m_axis_tdata[10]), more than the load itself. The
+latest is the larger of rise and fall on the late arc, and the earliest the smaller on the early arc.
 
 ===============  =============================================  ======  =========  ===========
 interface        outputs                                        corner  latest ps  earliest ps
 ===============  =============================================  ======  =========  ===========
-snapshot stream  s_axis_tready                                  SS      434.8      406.2
-                                                                TT      324.1      306.5
-                                                                FF      261.0      248.8
-result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      476.4      400.7
-                                                                TT      350.7      302.0
-                                                                FF      278.9      244.5
-register ring    ring_out_data, ring_out_frame                  SS      205.7      190.3
-                                                                TT      146.2      137.7
-                                                                FF      112.0      107.0
+snapshot stream  s_axis_tready                                  SS      459.8      425.1
+                                                                TT      335.8      317.6
+                                                                FF      266.4      254.4
+result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      567.6      398.0
+                                                                TT      421.6      294.7
+                                                                FF      342.8      234.4
+register ring    ring_out_data, ring_out_frame                  SS      219.3      195.3
+                                                                TT      154.8      140.5
+                                                                FF      117.9      108.7
 ===============  =============================================  ======  =========  ===========
 
 kanjira_doa_func.sdc and kanjira_doa_shift.sdc of the views hold the constraints of each mode as the
@@ -341,7 +341,7 @@ step  action
       repeats them, or reads STATUS until it gets status 0.
 ====  ====================================================================================
 
-The four-state check (``make xcheck``, run r13) follows this sequence, with both resets low from the
+The four-state check (``make xcheck``, run r15) follows this sequence, with both resets low from the
 start and ring_rst_n released before rst_n, and finds no unknown control output. The 24-cycle stretch
 turns even one low sample of rst_n into a compute reset of at least 24 ns, which the ring domain's
 two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
@@ -359,10 +359,10 @@ section 8).
 7.1 Test modes
 --------------
 
-All 15,395 flops are scan flops on 17 chains (run r13), each chain within one clock domain and without
+All 15,395 flops are scan flops on 17 chains (run r15), each chain within one clock domain and without
 lockup latches. scan_en drives the select of every scan flop and the test enable of every clock gate,
 so gated registers shift. Besides the gates of the lane files and the weight table, synthesis infers a
-clock gate for every other enable of 12 bits or more (1,155 gates in run r13), and the scan swap joins
+clock gate for every other enable of 12 bits or more (1,060 gates in run r15), and the scan swap joins
 the test enable of each of them to scan_en. scan_en is not registered and must be held low in
 operation. The settings of each mode are listed below with the timing that the sign-off run checked.
 
@@ -374,8 +374,8 @@ clk                100 MHz                         up to 1.0 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +672 ps at    mode func, setup +43.0 ps at SS, hold +12.0 ps
-                   SS, hold as mode func (r13)     at FF (r13)
+signed off as      mode shift, setup +535 ps at    mode func, setup +39.0 ps at SS, hold +7.3 ps
+                   SS, hold as mode func (r15)     at FF (r15)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -391,8 +391,8 @@ at most, and chain 16 takes the flops of the ring domain. Within a chain the flo
 follow each other, so that shift needs a hold buffer about once a gate rather than at nearly every flop.
 Each clk chain starts and ends at the south end of its group, above its scan_in and scan_out pins, and
 the pins of chain 16 stand at the south-east corner. The chains are listed below as ``make scan-shift``
-traced them and shifted through them in run r13, where every pattern bit arrived. The pin positions are
-those of run r13.
+traced them and shifted through them in run r15, where every pattern bit arrived. The pin positions are
+those of run r15.
 
 =====  ========  =====  ==========  ============  =============
 chain  clock     flops  scan_out    scan_in x um  scan_out x um
@@ -430,9 +430,9 @@ item                   rests on
 SRAM timing            typical-only SRAM views, used at every corner with a 10% derate, so internal
                        paths through the SRAMs are estimates
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
-                       the power (54.57 mW, r13) and the drop of section 3.3 are estimates
+                       the power (54.08 mW, r15) and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r13)
+switching activity     the workload run without cell delays, which leaves out glitch power (r15)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -441,22 +441,21 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r13)
-DRC                    the deck ran on 77 of the die's 384 windows, and 38,881 markers in 13 rules
-                       that stock blocks break too were not judged (r13)
+                       and LVS took them as their LEF pins (r15)
+DRC                    the deck ran on 77 of the die's 384 windows, and 38,337 markers in 14 rules
+                       that stock blocks break too were not judged (r15)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r13)
+                       deck, and no device was extracted (r15)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
 equivalence            with scan_en at 0 only. The sign-off's comparison of the netlist with the
-                       RTL failed in run r13. It found the next states of 40 of the 15,395
-                       registers different from the RTL (the weight table's negate and
-                       beam_negate flags), left 360 registers undecided, and found 6 registers
-                       of the solve sequencer in the RTL without a partner in the netlist. The
-                       cause is not known. The view check proved the hand-off netlist equal to
-                       the RTL from reset, and every bench run passed on the synthesized and the
-                       final netlist (r13), but release 1.1 is not signed off
-clock crossings        searched in mode func only (r13)
+                       RTL passed in run r15. It proved the next states of 15,073 of the 15,395
+                       registers, and the other 322 showed no difference in 64 random runs of
+                       20,000 cycles, so they rest on simulation rather than proof. The view
+                       check proved the hand-off netlist equal to the RTL from reset (r15).
+                       Release 1.1 is signed off by run r15, which gave SIGNOFF PASS and passed
+                       all six own checks
+clock crossings        searched in mode func only (r15)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
