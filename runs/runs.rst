@@ -28,7 +28,7 @@ r13    0c61f23     full sign-off, FAIL     +43.0       0           +12.0       0
                    (rtl)
 r14    be87f44     full sign-off, record   +54.4       0           +10.8       0         0      11,625
                    (clock report FAIL)
-r15    70e0984     release 1.1             R15SETUP    0           R15HOLD     0         0      R15AREA
+r15    70e0984     release 1.1, PASS       +39.0       0           +7.3        0         0      11,653
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
