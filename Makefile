@@ -169,6 +169,23 @@ pictures: final
 	python3 scripts/layout_pictures.py $(RESULTS)/6_final.def \
 	  --routed runs/layout_routed.png --units runs/layout_units.png
 
+# Clock latency of every sink at SS, and the clock tree for the run records
+CLOCK_DIR   = $(BUILD)/clock
+CLOCK_LABEL = $(TOP)
+
+.PHONY: clock-breakdown clock-pictures
+
+clock-breakdown: final
+	mkdir -p $(CLOCK_DIR)/SS
+	$(CHECK_LAYOUT) CHECK_CORNER=SS CHECK_OUT=$(CLOCK_DIR)/SS \
+	  $(call LAYOUT_SCRIPT,scripts/clock_breakdown.tcl) > $(CLOCK_DIR)/SS/clock_breakdown.log 2>&1 || \
+	  { tail -n 20 $(CLOCK_DIR)/SS/clock_breakdown.log; exit 1; }
+	grep '^clock breakdown:' $(CLOCK_DIR)/SS/clock_breakdown.log
+
+clock-pictures: clock-breakdown
+	python3 scripts/clock_pictures.py $(FINAL_DEF) --tree runs/clock_tree.png \
+	  --latency $(CLOCK_DIR)/SS/sinks.csv runs/clock_latency.png --corner SS --label '$(CLOCK_LABEL)'
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -309,7 +326,7 @@ ci-floorplan:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR)
+	  $(ECO_TEST_DIR) $(CLOCK_DIR)
 
 # ============================================================================
 # Own checks

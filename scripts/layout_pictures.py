@@ -126,6 +126,31 @@ def macro_label(name):
     return memory[1][0].upper() if memory else name
 
 
+def draw_macro(cell, box, name, macro_layer, text_layer):
+    """Outline one SRAM macro with its short name in the middle."""
+    cell.shapes(macro_layer).insert(box)
+    centre = box.center()
+    text = db.Text(macro_label(name), db.Trans(centre.x, centre.y))
+    text.halign = db.Text.HAlignCenter
+    text.valign = db.Text.VAlignCenter
+    cell.shapes(text_layer).insert(text)
+
+
+def draw_legend(cell, die, entries, text_layer):
+    """Swatches with their labels in a column beside the east edge of the die.
+
+    Returns the swatch size and the left edge of the column."""
+    swatch = die.height() // 30
+    x = die.right + swatch * 2
+    for row, (label, layer) in enumerate(entries):
+        y = die.top - (row + 1) * swatch * 2
+        cell.shapes(layer).insert(db.Box(x, y, x + swatch, y + swatch))
+        text = db.Text(label, db.Trans(x + swatch * 3 // 2, y + swatch // 2))
+        text.valign = db.Text.VAlignCenter
+        cell.shapes(text_layer).insert(text)
+    return swatch, x
+
+
 def draw_units(layout, path, width):
     units = db.Layout()
     units.dbu = layout.dbu
@@ -143,28 +168,15 @@ def draw_units(layout, path, width):
         cell = instance.cell.name
         if name is None or PHYSICAL.match(cell):
             continue
-        box = instance.bbox()
         if cell in MACROS:
-            top.shapes(macro_layer).insert(box)
-            centre = box.center()
-            text = db.Text(macro_label(name), db.Trans(centre.x, centre.y))
-            text.halign = db.Text.HAlignCenter
-            text.valign = db.Text.VAlignCenter
-            top.shapes(text_layer).insert(text)
+            draw_macro(top, instance.bbox(), name, macro_layer, text_layer)
         else:
-            top.shapes(layers[unit_of(name)]).insert(box)
+            top.shapes(layers[unit_of(name)]).insert(instance.bbox())
 
     # Legend beside the east edge
     entries = [(label, layers[index]) for index, (label, _, _) in enumerate(UNITS)]
     entries.append(("SRAM: S0 to S5 snapshots, Y, R, B basis", macro_layer))
-    swatch = die.height() // 30
-    x = die.right + swatch * 2
-    for row, (label, layer) in enumerate(entries):
-        y = die.top - (row + 1) * swatch * 2
-        top.shapes(layer).insert(db.Box(x, y, x + swatch, y + swatch))
-        text = db.Text(label, db.Trans(x + swatch * 3 // 2, y + swatch // 2))
-        text.valign = db.Text.VAlignCenter
-        top.shapes(text_layer).insert(text)
+    swatch, x = draw_legend(top, die, entries, text_layer)
 
     view = new_view(units, {"background-color": "#ffffff", "text-color": "#000000"})
     for index, (_, colour, _) in enumerate(UNITS):
