@@ -71,6 +71,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Data into the SRAMs missed hold at the fast corner by 1 ps (run r04), and
 # their typical-only views take a 10% derate, so hold is repaired with margin.
 export HOLD_SLACK_MARGIN   = 15
+
+# Setup is repaired to a margin as well, so that the slack at SS does not
+# depend on how much the unrepaired paths happen to leave. Release 1.1 had
+# 39 ps by sign-off (run r15), where the repair itself aimed at zero.
+export SETUP_SLACK_MARGIN  = 40
 export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/cts_trunk.tcl
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/cts_post.tcl
 

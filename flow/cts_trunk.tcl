@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# cts_trunk.tcl : clock trunk from the south-west pin to the spine
+# cts_trunk.tcl : clock gates, trunk and tree settings
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -9,6 +10,22 @@ set core [$block getCoreArea]
 # The platform estimates clock wires at about 51 ohm/um, while the tree runs
 # on M5 and above (19 ohm/um on M5), which overstated insertion delay.
 set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Clock gates in low Vt
+# ============================================================================
+# Three of four registers sit behind a clock gate, so the gate is a stage of
+# the latest clock paths. Synthesis and the RTL wrapper give the regular-Vt
+# cell; its low-Vt twin has the same footprint and pins and is about 10 ps
+# faster at SS (run r17).
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "clock gates: $swapped swapped to low Vt"
 
 # ============================================================================
 # SRAM clock pins
@@ -29,23 +46,46 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Trunk
 # ============================================================================
-# Buffers stand in the channel along the south edge, at most 130 um apart,
-# from the clock pin to the centre of the spine. Every sink of clk hangs
-# below the last one, where tree synthesis starts. A BUFx16f drives 130 um of
-# clock wire well within the slew limit, and at 60 um spacing the two extra
-# stages put the SRAM clock pins 35 ps over the insertion limit (run r04).
+# The trunk runs from the clock pin in the south-west corner east along the
+# channel at the south edge, then north, and ends at the centroid of the
+# registers, where tree synthesis starts. Ending there rather than at the
+# middle of the south edge saves the tree a level on its way north (run r17).
+# A BUFx16f at the pin drives the whole 170 um of double-width wire to the
+# tap buffer within the slew aim, 3.6 ps earlier at SS than with a third
+# buffer halfway (run r17). At 60 um spacing the extra stages put the SRAM
+# clock pins 35 ps over the insertion limit (run r04).
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr registers
+  }
+}
+set tap_x [expr {$sum_x / $registers / $dbu}]
+set tap_y [expr {$sum_y / $registers / $dbu}]
+
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start_x [expr {max([$pin_box xMin], [$core xMin]) / double($dbu) + 1.0}]
-set tap_x   [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set trunk_y [expr {[$core yMin] / double($dbu) + 1.35}]
-set stages  [expr {int(ceil(($tap_x - $start_x) / 130.0))}]
+set east    [expr {$tap_x - $start_x}]
+set length  [expr {$east + $tap_y - $trunk_y}]
+set stages  [expr {int(ceil($length / 170.0))}]
 
 set net_name [[[$block findBTerm clk] getNet] getName]
 set trunk {}
 for {set stage 0} {$stage <= $stages} {incr stage} {
-  set x [expr {$start_x + ($tap_x - $start_x) * $stage / $stages}]
+  set distance [expr {$length * $stage / $stages}]
+  if {$distance <= $east} {
+    set location [list [expr {$start_x + $distance}] $trunk_y]
+  } else {
+    set location [list $tap_x [expr {$trunk_y + $distance - $east}]]
+  }
   set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $net_name \
-                -location [list $x $trunk_y] -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+                -location $location -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
   set inst [$block findInst [get_full_name $buffer]]
   set net_name [[[$inst findITerm Y] getNet] getName]
   lappend trunk $buffer
@@ -57,12 +97,22 @@ foreach buffer $trunk {
   set_dont_touch $buffer
 }
 
+# Double width and spacing on the trunk, which carries every clock edge
+# across half the core, so that its wire delay and coupling stay low.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach buffer $trunk {
+  set inst [$block findInst [get_full_name $buffer]]
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+}
+assign_ndr -ndr clock_trunk -net $tap_net
+
 # ============================================================================
 # Tree synthesis settings
 # ============================================================================
 # The tree is built from the clock sources through the kept trunk, so that
 # branches behind clock gates are balanced against the rest. The skew bound
-# leaves room under the limit of 80 ps for routing.
+# leaves room under the limit of 80 ps for routing, and the upper half of the
+# tree's levels gets the tree builder's own non-default rule.
 set ::clock_tap_net $tap_net
-set ::env(CTS_ARGS) [list -max_skew 60 -sink_clustering_enable -repair_clock_nets -max_slew 30]
-puts "clock trunk: [llength $trunk] buffers to $tap_net"
+set ::env(CTS_ARGS) [list -max_skew 60 -sink_clustering_enable -repair_clock_nets -max_slew 30 -apply_ndr half]
+puts [format "clock trunk: %d buffers to %s at (%.1f, %.1f) um" [llength $trunk] $tap_net $tap_x $tap_y]
