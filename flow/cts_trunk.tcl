@@ -50,10 +50,10 @@ foreach inst [$block getInsts] {
 # channel at the south edge, then north, and ends at the centroid of the
 # registers, where tree synthesis starts. Ending there rather than at the
 # middle of the south edge saves the tree a level on its way north (run r17).
-# A BUFx16f at the pin drives the whole 170 um of double-width wire to the
-# tap buffer within the slew aim, 3.6 ps earlier at SS than with a third
-# buffer halfway (run r17). At 60 um spacing the extra stages put the SRAM
-# clock pins 35 ps over the insertion limit (run r04).
+# Kept BUFx16f stand at most 130 um apart on it. With 170 um the tree builder
+# put a buffer of its own halfway, whose size then varied from run to run
+# (run r17), and at 60 um spacing the extra stages put the SRAM clock pins
+# 35 ps over the insertion limit (run r04).
 set sum_x 0.0
 set sum_y 0.0
 set registers 0
@@ -73,7 +73,7 @@ set start_x [expr {max([$pin_box xMin], [$core xMin]) / double($dbu) + 1.0}]
 set trunk_y [expr {[$core yMin] / double($dbu) + 1.35}]
 set east    [expr {$tap_x - $start_x}]
 set length  [expr {$east + $tap_y - $trunk_y}]
-set stages  [expr {int(ceil($length / 170.0))}]
+set stages  [expr {int(ceil($length / 130.0))}]
 
 set net_name [[[$block findBTerm clk] getNet] getName]
 set trunk {}
