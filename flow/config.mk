@@ -58,8 +58,11 @@ export MACRO_ROWS_HALO_Y   = 2.16
 # ============================================================================
 # Placement
 # ============================================================================
+# The chains are stitched after global placement, and the spare cells are
+# added in the next step, so that no spare flop joins a chain.
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/spares.tcl
 
 # ============================================================================
 # Clock tree
