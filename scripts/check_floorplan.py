@@ -44,7 +44,7 @@ TURNED = {"W", "E", "FW", "FE"}
 
 # Cells that layout adds after the floorplan
 ADDED_CELL = re.compile(r"^(input|output|rebuffer|split|wire|max_cap|max_length|hold|place|"
-                        r"clkbuf|clkload|scan_out_buffer)\d*")
+                        r"clkbuf|clkload|scan_out_buffer|spare_)\d*")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
 
@@ -384,7 +384,8 @@ def check_chains(design, directions, check):
         return root
 
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"])]
+    # Spare flops stay off the chains until a fix takes them into use.
+    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and not n.startswith("spare_")]
     domain = {flop: clock_port(net_of.get((flop, "CLK"))) for flop in flops}
 
     def successors(net, current):

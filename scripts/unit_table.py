@@ -8,7 +8,8 @@ usage: unit_table.py LABEL=DESIGN [LABEL=DESIGN ..] --lef FILE [--lef FILE ..]
 
 DESIGN is a flat Verilog netlist or a DEF. The lanes are summed into one row
 and also shown as a mean. Cells that the layout adds under no unit's name
-(clock tree, timing repair, hold buffers, ties) are grouped by their kind.
+(clock tree, timing repair, hold buffers, ties, spare cells) are grouped by
+their kind.
 """
 
 import argparse
@@ -54,7 +55,8 @@ def unit_of(name):
         layout_kinds = {"clkbuf": "clock tree", "clkload": "clock tree", "cts": "clock tree",
                         "hold": "hold buffers", "rebuffer": "timing repair", "split": "timing repair",
                         "gate": "timing repair", "wire": "timing repair", "input": "port buffers",
-                        "output": "port buffers", "eco": "ECO buffers", "tie": "ties"}
+                        "output": "port buffers", "eco": "ECO buffers", "tie": "ties",
+                        "spare": "spare cells"}
         if kind and kind[0] in layout_kinds:
             return layout_kinds[kind[0]]
         return "(top)"
