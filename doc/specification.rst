@@ -8,7 +8,10 @@ Kanjira-DOA specification
 Kanjira-DOA estimates the directions of arrival of the targets in one radar detection by beamspace
 ESPRIT. It is the angle-of-arrival solver of the 4D imaging radar SoC and is hardened as one flat ASAP7
 block with a 1.0 GHz compute clock, a 250 MHz configuration ring clock and nine SRAM macros. The plan
-sizes it at about 50,000 placed standard cells, and section 9 gives the figures of its synthesis.
+sizes it at about 57,000 synthesized standard cells at LANES = 8, of which the eight lanes take about
+33,000, most of them flops, and the layout adds about 11,000 cells of clock tree, repair buffers and
+spare cells. The first estimate of about 50,000 placed cells was corrected after release 1.1 had shown
+what 8 lanes need. Section 9 gives the figures of the synthesis.
 
 For each flagged detection the detection stage sends 16 snapshots of 192 virtual channels on a 128-bit
 AXI4-Stream, together with the detection ID, the coarse beam index c and the model order d (1 to 8). The
@@ -595,6 +598,17 @@ and 80 ps skew, the SRAM clock pins included. The port budgets are 400 ps on the
 the m_axis ports and 1.6 ns on the ring ports, each way. Each accumulator loop completes its add and
 saturation in one cycle, with no multicycle path.
 
+The clock tree of clk is one tree, built by tree synthesis from the clock pin through a kept trunk, so
+that the branches behind the clock gates are balanced against the rest. The trunk runs east along the
+channel at the south edge and then north, and ends at the centroid of the registers, about (117, 55) um
+in the lane band. Its BUFx16f stand at most 130 um apart and its wires take double width and spacing.
+Three of four registers sit behind a clock gate, so every gate is swapped to the low-Vt twin of its
+cell before the tree is built. The tree aims at a slew of 30 ps at the register pins and a skew of
+60 ps. The nine SRAM clock pins are taken off before the tree and each is driven by a buffer of its own
+beside the nearest leaf buffer, fed from that leaf's input, so that it arrives with the registers. The
+structures that were tried and the reasons for this one are in run r17. The tree builder makes 9 to
+11 stages from the pin at about 30 ps each at SS, which sets the insertion delay near 330 ps.
+
 8 Memories
 ==========
 
@@ -683,6 +697,16 @@ registers form a column along the east edge beside the configuration unit, which
 ring. The result output is placed at the east edge next to the result pins, the ring node in the
 north-east corner below the ring pins, and the snapshot input at the west pins in the north-west corner.
 
+The layout holds 713 spare cells for fixes in the metal layers, about 1% of the placed cells, in 23
+clusters of 31. One cluster stands beside each of the nine control units (the three sequencers, the
+coefficient former, the result output, the configuration unit, the snapshot input, the reset control
+and the ring node), and 14 are spread over the remaining rows, clear of the SRAM halos and of the strip
+kept for hold buffers below the SRAM band. Each cluster holds the gates that the control units use
+most, two flops and its tie cells. The spares are added after the first global placement, once the
+chains are stitched, with every input tied. The gates and ties are kept from repair, and the flops are
+left to the tree builder, which clocks them from clk. The integration notes list the mix and the
+cluster positions.
+
 The pins are listed below by edge.
 
 =====  =====  ==============================================================
@@ -722,7 +746,8 @@ the routed database, and its figure is recorded with the run.
 11 Design for test
 ==================
 
-All flops are on scan chains. The 17 chains stay within one clock domain each and need no lockup latch.
+All flops of the design are on scan chains, and only the 46 spare flops of section 9 are not. The 17
+chains stay within one clock domain each and need no lockup latch.
 Chains 0 to 15 share the flops of the clk domain, 953 or 954 each at the 15,395 flops of run r15, and
 chain 16 holds the 145 flops of the ring_clk domain. Plain flops are swapped for the scan flops of the
 same drive and Vt after the floorplan, and the chains are stitched by location after the first global
@@ -733,8 +758,9 @@ stage of a synchronizer. Because the chains exist only in the layout, scan_out i
 and scan_in and scan_out are listed as inserted.
 
 The lane files and the weight table sit behind the library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate,
-and synthesis adds a gate for every other enable of 12 bits or more, as ICGx3_ASAP7_75t_R, which drives
-its flops without a buffer behind it (1,060 gates in run r15). The gate's test enable is scan_en, which
+and synthesis adds a gate for every other enable of 12 bits or more, as ICGx3_ASAP7_75t_R (1,060
+gates in run r15). The layout swaps every gate for the low-Vt twin of its cell before the clock tree
+is built (section 7), and the tree builder puts a buffer behind most gates. The gate's test enable is scan_en, which
 lets gated registers shift: synthesis ties it low on the gates that it adds, and the scan swap joins
 each of them to scan_en and stops on a gate whose enable is tied, whose flops could only be loaded by a
 shift. The enable of kdoa_clock_gate is ORed with the domain's reset, which lets a synchronous reset
