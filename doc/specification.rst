@@ -600,8 +600,8 @@ saturation in one cycle, with no multicycle path.
 
 The clock tree of clk is one tree, built by tree synthesis from the clock pin through a kept trunk, so
 that the branches behind the clock gates are balanced against the rest. The trunk runs east along the
-channel at the south edge and then north, and ends at the centroid of the registers, about (117, 55) um
-in the lane band. Its BUFx16f stand at most 130 um apart and its wires take double width and spacing.
+south edge and then north, and ends at the centroid of the registers, about (117, 55) um
+in the lane band. Its BUFx16f stand at most 130 um apart and its wires take double spacing.
 Three of four registers sit behind a clock gate, so every gate is swapped to the low-Vt twin of its
 cell before the tree is built. The tree aims at a slew of 30 ps at the register pins and a skew of
 60 ps. The nine SRAM clock pins are taken off before the tree and each is driven by a buffer of its own
@@ -681,11 +681,11 @@ the basis macro stands over Y facing the same channel. The row is 6 x 16.7 + 3 x
 
 The south band below the macros holds the datapath in the order of the data flow from west to east:
 LANES / 2 lanes, the spine, the other LANES / 2 lanes, and the result output at the east end next to the
-result pins. A channel of 4 um along the south edge is kept for the clock trunk and a strip of 6 um
-under the macros for hold buffers. When lane fences are made (``make FLOORPLAN_REGIONS=lanes`` or
+result pins. A strip of 6 um under the macros is kept for hold buffers. When lane fences are made (``make FLOORPLAN_REGIONS=lanes`` or
 ``all``), each lane and the spine with the configuration unit get a column as wide as the unit's
 synthesized area divided by the fence height and by a common density of 0.60 to 0.80, with 3 um between
-columns. For release 1.1 they fill 0.79 of their columns, and at placement they cost 109 ps of setup
+columns, and they start 4 um above the south edge to leave a channel for the clock trunk. For release
+1.1 they fill 0.79 of their columns, and at placement they cost 109 ps of setup
 slack against a placement without them (run r12), because the spine's broadcast fields and base reads
 and the lanes' magnitudes cross the gaps between the columns. No fences are made, and the placement is
 guided by the macros and pins alone.
@@ -703,9 +703,9 @@ coefficient former, the result output, the configuration unit, the snapshot inpu
 and the ring node), and 14 are spread over the remaining rows, clear of the SRAM halos and of the strip
 kept for hold buffers below the SRAM band. Each cluster holds the gates that the control units use
 most, two flops and its tie cells. The spares are added after the first global placement, once the
-chains are stitched, with every input tied. The gates and ties are kept from repair, and the flops are
-left to the tree builder, which clocks them from clk. The integration notes list the mix and the
-cluster positions.
+chains are stitched, with every input tied. The gates and ties are kept from repair. The flops are
+left to the tree builder and take the clock of the unit beside them, ring_clk in the cluster beside the
+ring node and clk in every other. The integration notes list the mix and the cluster positions.
 
 The pins are listed below by edge.
 

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # Trunk
 # ============================================================================
 # The trunk runs from the clock pin in the south-west corner east along the
-# channel at the south edge, then north, and ends at the centroid of the
+# south edge, then north, and ends at the centroid of the
 # registers, where tree synthesis starts. Ending there rather than at the
 # middle of the south edge saves the tree a level on its way north (run r17).
 # Kept BUFx16f stand at most 130 um apart on it. With 170 um the tree builder
@@ -97,9 +97,11 @@ foreach buffer $trunk {
   set_dont_touch $buffer
 }
 
-# Double width and spacing on the trunk, which carries every clock edge
-# across half the core, so that its wire delay and coupling stay low.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on the trunk, which carries every clock edge across half the
+# core, so that its coupling stays low. The router keeps no wider wire on M2
+# to M7, whose cuts would have to be as wide, and wrote a double-width rule's
+# wires as default-width taper (run r19).
+create_ndr -name clock_trunk -spacing *2
 foreach buffer $trunk {
   set inst [$block findInst [get_full_name $buffer]]
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]

@@ -384,8 +384,18 @@ def check_chains(design, directions, check):
         return root
 
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    # Spare flops stay off the chains until a fix takes them into use.
-    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and not n.startswith("spare_")]
+    # A spare flop stays off the chains only while it is unused: its D on a
+    # tie cell and its output open. A fix that takes one into use has to put
+    # it on a chain, or this check counts it as a flop without scan.
+    def unused_spare(name):
+        d_net = net_of.get((name, "D"))
+        q_net = net_of.get((name, "QN"))
+        tied = d_net is not None and any(components.get(inst, {}).get("master", "").startswith("TIE")
+                                         for inst, pin in nets[d_net] if inst != name)
+        open_output = q_net is None or all(inst == name for inst, pin in nets[q_net])
+        return name.startswith("spare_") and tied and open_output
+
+    plain = [n for n, c in components.items() if re.match(r"^DFF", c["master"]) and not unused_spare(n)]
     domain = {flop: clock_port(net_of.get((flop, "CLK"))) for flop in flops}
 
     def successors(net, current):
