@@ -359,12 +359,13 @@ section 8).
 7.1 Test modes
 --------------
 
-All 15,395 flops are scan flops on 17 chains (run r15), each chain within one clock domain and without
-lockup latches. scan_en drives the select of every scan flop and the test enable of every clock gate,
-so gated registers shift. Besides the gates of the lane files and the weight table, synthesis infers a
-clock gate for every other enable of 12 bits or more (1,060 gates in run r15), and the scan swap joins
-the test enable of each of them to scan_en. scan_en is not registered and must be held low in
-operation. The settings of each mode are listed below with the timing that the sign-off run checked.
+All 15,395 flops of the design are scan flops on 17 chains (run r15), each chain within one clock
+domain and without lockup latches. The 46 spare flops of section 8 are on no chain. scan_en drives the
+select of every scan flop and the test enable of every clock gate, so gated registers shift. Besides
+the gates of the lane files and the weight table, synthesis infers a clock gate for every other enable
+of 12 bits or more (1,060 gates in run r15), and the scan swap joins the test enable of each of them to
+scan_en. scan_en is not registered and must be held low in operation. The settings of each mode are
+listed below with the timing that the sign-off run checked.
 
 =================  ==============================  ==============================================
 setting            shift                           capture and operation
@@ -419,7 +420,119 @@ chain  clock     flops  scan_out    scan_in x um  scan_out x um
 The chain order is held only in the netlist. scripts/scan_shift.py traces it from each scan_out back
 through the SI pins, and no scan description for a pattern generator is delivered.
 
-8 Estimates and unchecked items
+8 Spare cells
+=============
+
+8.1 Count and mix
+-----------------
+
+The layout holds 713 spare cells for metal-only fixes, in 23 clusters of 31 cells, which is 1.0% of its
+69,962 placed cells (run r16 spares trial). flow/spares.tcl adds them after global placement and after
+the scan chains are stitched, so no spare flop joins a chain. Every spare is named
+spare_NN_CELL_K, with NN the cluster from 00 to 22, CELL the cell without its library suffix and K its
+copy within the cluster (spare_05_NAND2x1_2, for example). The mix follows the cells that the control
+units (the three sequencers, the coefficient former, the result output, the configuration, the snapshot
+input, the reset control and the ring node) use most in the synthesized netlist, in the LVT flavour and
+at the smallest size that the flow may use. Inverters and buffers are one size up, because a spare
+usually drives a longer wire than the gate it replaces. The kit's library has no MUX2, so an AO22
+with a spare inverter on the select serves as one, as the AO32 serves as the hold multiplexer of an
+enabled register. The cells of one cluster are listed below.
+
+====================  =======  =====  =============  ===================================
+cell                  cluster  block  inputs tied    use in a fix
+====================  =======  =====  =============  ===================================
+INVx2                 4        92     low            inversion, select of an AO22 mux
+BUFx4                 2        46     low            repeater on a longer fix net
+NAND2x1               3        69     high           gate, or inverter with one input
+NOR2x1                3        69     low            gate, or inverter with one input
+AND2x2, OR2x2         2 each   92     AND2 high,     gate
+                                      OR2 low
+AOI21x1, OAI21x1      2 each   92     low            and-or and or-and terms
+AO22x1                2        46     low            two-input multiplexer with an INVx2
+AO32x1                2        46     low            hold multiplexer of an enabled flop
+XOR2x2, XNOR2x2       1 each   46     low            comparison, parity, counter bit
+DFFHQNx1              2        46     D low          register
+TIEHIx1               1        23     (tie)          holds the NAND2 and AND2 inputs
+TIELOx1               2        46     (tie)          holds every other input
+====================  =======  =====  =============  ===================================
+
+The spares take 76.1 um2, 0.65% of the standard-cell area of 11,729.0 um2 (run r16 spares trial).
+``make unit-table`` counts them as a unit of their own (spare cells).
+
+8.2 Clusters
+------------
+
+One cluster stands beside each control unit, on the row site nearest to the median position of the
+unit's placed cells, and at least 6.48 um from the clusters before it. The other 14 are spread over the
+standard-cell rows: each goes to the site farthest from every cluster placed so far, with the core edge
+counted as a cluster at twice its distance. A site is a footprint of four rows by 4.32 um that lies
+wholly on rows, so the clusters keep off the SRAMs and their halos, and it must clear the soft blockage
+below the SRAM band that is kept for hold buffers. Detailed placement then legalizes each cluster
+within about 1.2 um of its footprint. The lower-left corners of the clusters in the final layout are
+listed below (run r16 spares trial).
+
+=======  ==================  ========  ====================
+cluster  corner x, y um      clock     placed beside
+=======  ==================  ========  ====================
+00       168.26, 53.46       clk       u_core.u_sequencer
+01       159.19, 48.87       clk       u_core.u_seq_lanczos
+02       187.22, 42.93       clk       u_core.u_seq_solve
+03       153.14, 12.69       clk       u_core.u_coefficient
+04       207.09, 60.48       clk       u_result_output
+05       221.99, 111.78      clk       u_config
+06       12.85, 148.50       clk       u_snapshot_input
+07       209.14, 49.41       clk       u_reset_ctrl
+08       226.21, 146.34      ring_clk  u_ring_node
+09       55.62, 53.46        clk       spread
+10       122.53, 116.37      clk       spread
+11       103.57, 29.97       clk       spread
+12       23.81, 23.22        clk       spread
+13       20.57, 66.42        clk       spread
+14       124.79, 59.94       clk       spread
+15       68.96, 21.33        clk       spread
+16       87.64, 59.94        clk       spread
+17       213.52, 18.90       clk       spread
+18       17.12, 96.93        clk       spread
+19       130.57, 31.86       clk       spread
+20       181.39, 16.74       clk       spread
+21       215.51, 85.86       clk       spread
+22       14.69, 122.85       clk       spread
+=======  ==================  ========  ====================
+
+8.3 Ties, protection and clocks
+-------------------------------
+
+Every input of a spare gate is tied within its cluster, and every output is left open. NAND2 and AND2
+inputs are tied high, since a fix most often leaves an unused input of those gates high, and all other
+inputs are tied low. Each tie cell drives at most 32 inputs, which gives each cluster one TIEHIx1 and
+two TIELOx1. The spare gates, the tie cells and the tie nets are dont_touch, so that timing repair and
+buffer removal leave them as they are. The flow reports the 69 tie nets as constant outputs that it
+could not split (RSZ-9918), which is expected.
+
+The spare flops are not dont_touch, because the tree builder stops on a kept sink. Their clock pins join
+clk (ring_clk in cluster 08 beside the ring node), so the tree builder balances them with the
+registers and a fix can use a spare flop without any clock work. Their D input is tied low and QN is
+open. In run r16 spares trial, the 46 spare flops lay 0.3 to 5.2 um from the nearest functional flop.
+
+The layout of run r16 spares trial passed every sign-off group that it ran, with setup +44.5 ps at SS
+and hold +12.3 ps at FF in mode func. Its clock tree came out one level deeper than that of run r15,
+and the insertion delay of clk at SS reached 354.7 ps, over the specification's 350 ps. A trial with
+the spare flops off the tree gave the same depth and 356.1 ps, so the miss follows from the moved
+placement rather than from the spare sinks. It is open in signoff/pending.
+
+8.4 Use in a metal-only fix
+---------------------------
+
+A fix finds its spares by name and takes them from the cluster nearest to the logic it changes. On the
+routed database it takes dont_touch off each spare used, moves the spare's inputs from the tie nets to
+the fix nets and joins its output, all without moving a cell, and routes again only the nets whose pins
+changed (incremental global routing, the wires of each touched net removed, then detailed routing). A
+spare flop takes its D and QN nets in the same way and keeps its clock. An unused input of a spare
+that a fix needs at the other level moves to the other tie net of its cluster. The fix's sign-off
+configuration holds the cells and their placement frozen, and lists the spares that it used as
+exceptions.
+
+9 Estimates and unchecked items
 ===============================
 
 The figures listed below rest on models or assumptions rather than on the block itself.
