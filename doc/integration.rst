@@ -506,8 +506,8 @@ Every input of a spare gate is tied within its cluster, and every output is left
 inputs are tied high, since a fix most often leaves an unused input of those gates high, and all other
 inputs are tied low. Each tie cell drives at most 32 inputs, which gives each cluster one TIEHIx1 and
 two TIELOx1. The spare gates, the tie cells and the tie nets are dont_touch, so that timing repair and
-buffer removal leave them as they are. The flow reports the 69 tie nets as constant outputs that it
-could not split (RSZ-9918), which is expected.
+buffer removal leave them as they are. The resize step warns that it could not split the 69 tie nets,
+which is expected.
 
 The spare flops are not dont_touch, because the tree builder stops on a kept sink. Their clock pins join
 clk (ring_clk in cluster 08 beside the ring node), so the tree builder balances them with the
