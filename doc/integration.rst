@@ -514,11 +514,11 @@ clk (ring_clk in cluster 08 beside the ring node), so the tree builder balances 
 registers and a fix can use a spare flop without any clock work. Their D input is tied low and QN is
 open. In run r16 spares trial, the 46 spare flops lay 0.3 to 5.2 um from the nearest functional flop.
 
-The layout of run r16 spares trial passed every sign-off group that it ran, with setup +44.5 ps at SS
-and hold +12.3 ps at FF in mode func. Its clock tree came out one level deeper than that of run r15,
-and the insertion delay of clk at SS reached 354.7 ps, over the specification's 350 ps. A trial with
-the spare flops off the tree gave the same depth and 356.1 ps, so the miss follows from the moved
-placement rather than from the spare sinks. It is open in signoff/pending.
+The layout of run r16 spares trial, built with the clock tree of release 1.1, passed every sign-off
+group that it ran, with setup +44.5 ps at SS and hold +12.3 ps at FF in mode func. Its clock tree came
+out one level deeper than that of run r15, and the insertion delay of clk at SS reached 354.7 ps, over
+the specification's 350 ps, also with the spare flops off the tree. The clock tree of release 1.2 (run
+r17) was built with the spares in place and meets the limit; section 4 gives its figures.
 
 8.4 Use in a metal-only fix
 ---------------------------

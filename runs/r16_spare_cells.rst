@@ -109,3 +109,12 @@ The gate-level simulation, the sign-off groups corners, parasitics, sdc and exce
 the view check, and ``make checks-test`` as a whole were not run on the layout with spares, nor was a
 full ``make signoff``. The second trial, with the spare flops'
 clocks tied, was judged by its layout logs and clock report alone.
+
+5 What followed
+===============
+
+The insertion delay miss was not listed as pending in the end. The clock tree of release 1.2 (run
+r17), with low-Vt clock gates and the trunk ending at the register centroid, was built on the layout
+with spares and gave 272.9 to 322.9 ps at SS. The floorplan check now passes a spare flop only while
+its D input is on a tie cell and its output is open, so that a fix that takes one into use must put it
+on a chain; it was seen failing on a placed DEF with spare_00_DFFHQNx1_0/QN joined to a sequencer net.
