@@ -226,7 +226,55 @@ gates inferred as ICGx3, clock    insertion delay 360.2 ps at SS (run r14)      
 tree aimed at 30 ps slew
 ================================  ============================================  ==========================================
 
-6 Checked and held
+6 Changes of release 1.2
+========================
+
+Release 1.2 changes only the layout: the clock tree, spare cells and a setup margin in timing repair.
+The RTL and the bench are those of release 1.1. The changes are listed below with the test that covers
+each.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+clock gates swapped to low Vt     three of four registers sit behind a gate,    clock report at SS, TT and FF, sign-off
+before the tree                   the latest stage but one (run r17)            equiv and rtl (runs r19, r20)
+trunk to the register centroid,   the tree began at the middle of the south     clock report, clock breakdown (run r17)
+kept BUFx16f at most 130 um       edge and spent a level on its way north
+apart, double spacing
+setup repaired to a 40 ps margin  setup at SS fell to +7.9 ps with the new      sign-off slack at every corner (r19, r20)
+                                  tree, since repair aimed at zero
+713 spare cells in 23 clusters    a late fix needed a new placement             sign-off of the layout with spares (r16,
+                                                                                r19, r20); metal-only trial (r18)
+================================  ============================================  ==========================================
+
+The changes were reviewed from the requirements, the specification and the scripts, and the review
+worked cases through the routed layout of commit ed1f670. It found the faults listed below, all minor.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+C1   minor     The trunk's rule of double width and      The rule widens only the spacing, which   route log of run r20,
+               spacing was written by the router as      the router keeps (commit f89a645). The    clock report
+               default-width taper on all 357.6 um of    specification no longer names a trunk
+               the four trunk nets, and the 4 um trunk   channel, which exists only with lane
+               channel exists only with lane fences      fences.
+               (3,094 cells stood in it).
+C2   minor     The spare flops of cluster 08 are on      The specification and the integration     document review
+               ring_clk, not clk. A compute-domain fix   notes name the clock of each cluster's
+               that took them would add a crossing.      flops.
+C3   minor     A spare flop taken into use by a fix      The floorplan check passes a spare flop   ci-floorplan, seen
+               would be on no chain, and the floorplan   only while its D is on a tie cell and     failing on a DEF with a
+               check skipped every flop named spare_*.   its output is open.                       used spare flop
+C4   minor     The integration notes still gave the      Sections 4 and 5.2 were rewritten from    integration notes
+               clock figures and views of release 1.1.   the release run.
+===  ========  ========================================  ========================================  ========================
+
+The review also worked through the following and found them sound: the tree and route are the same at
+4 and 8 threads, every scan flop lies within 35.1 um of a spare cluster, no timed path starts or ends
+at a spare flop, the shift mode's hold with the low-Vt gates (+33.6 ps at SS), the 69 tie nets through
+repair, and the SLVT share (20.9%).
+
+7 Checked and held
 ==================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at
