@@ -39,12 +39,14 @@ specification, and each Liberty view to the port timing that the routed database
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
-checks of ``make signoff`` and passed in run r15.
+checks of ``make signoff`` and passed in run r20.
 
-Each figure below names the run that made it. All figures are those of run r15, the sign-off of release
-1.1 from a clean clone of commit 70e0984, and the timing views are those that run r15 built. Run r15
-passed all 29 checks of the sign-off command that apply (SIGNOFF PASS) and all six own checks, so
-release 1.1 is signed off by run r15.
+Each figure below names the run that made it. The figures of release 1.2 are those of run r20,
+``make signoff`` with --record from a clean clone of commit f0f5dd5, and the timing views are those that
+run r20 built. Run r20 passed all 28 checks of the sign-off command that apply (SIGNOFF PASS) and all
+six own checks. Release 1.2 changed the layout alone, so the outline, the pins and the power grid
+(sections 2 and 3.1) are those of release 1.1. They keep the figures of run r15, and the DEF of run r20
+places them at the same positions.
 
 2 Outline and pins
 ==================
@@ -137,38 +139,59 @@ VSS   25.76 + 43.2 n, n < 5   25.38, 79.38 and 133.38, each +-6  15     45
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (54.08 mW at TT, run r15). The SRAMs draw the specification's
+points, at the power of the workload run (53.86 mW at TT, run r20). The SRAMs draw the specification's
 1.2 mW for each snapshot macro and 0.8 mW for each other macro. The drop of each rail is listed below
 against the specification's limit of 3%, which is 21 mV at 0.7 V.
 
 ====  ==============  ===========================  ==============  =====
 rail  drop            worst point, um              left of the 3%  run
 ====  ==============  ===========================  ==============  =====
-VDD   2.32%, 16.3 mV  basis macro, (107.6, 129.6)  0.68%, 4.7 mV   r15
-VSS   1.96%, 13.7 mV  Y macro, (132.4, 92.1)       1.04%, 7.3 mV   r15
+VDD   2.30%, 16.1 mV  basis macro, (107.6, 129.6)  0.70%, 4.9 mV   r20
+VSS   1.93%, 13.5 mV  Y macro, (132.4, 92.1)       1.07%, 7.5 mV   r20
 ====  ==============  ===========================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.32% on VDD and 1.96% on
-VSS, and the 3% given to it leaves 0.68 and 1.04 points that the SoC can count toward its own level.
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.30% on VDD and 1.93% on
+VSS, and the 3% given to it leaves 0.70 and 1.07 points that the SoC can count toward its own level.
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 77 mA (run r15). Shared evenly, that is about 4.3 mA for each
-of the 18 VDD bumps and 5.2 mA for each of the 15 VSS bumps.
+workload's power each rail carries about 77 mA (run r20). Shared evenly, that is about 4.3 mA for each
+of the 18 VDD bumps and 5.1 mA for each of the 15 VSS bumps.
 
 4 Clocks
 ========
 
-4.1 Clock entry
----------------
+4.1 Clock entry and structure
+-----------------------------
 
 The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block
-(x = 2.652 um on the south edge, run r15). Two BUFx16f buffers carry it east along a 4 um channel at
-the south edge to the middle of the core, where the tree begins. The nine SRAM clock pins hang on leaves
-of the register tree, so they are balanced with the flops and count in the skew. The ring clock
-ring_clk enters on M5 on the north edge (x = 213.996 um) next to the ring node and clocks only the 145
-flops of the ring domain. The Liberty views give an input capacitance of 2.71 fF on clk and 4.38 fF on
-ring_clk at SS (run r15).
+(x = 2.652 um on the south edge, run r20). A kept trunk of three BUFx16f buffers carries it east along
+the south edge and then north to the centroid of the registers, where the tree begins. The buffers stand
+at most 130 um apart (specification, section 7), and the trunk's wires take twice the default spacing,
+which keeps the coupling low on the wire that carries every clock edge across half the core. The
+trunk buffers are listed below with their lower-left corners in the DEF of run r20. They stand about
+84 um apart along the trunk, and the last one stands at the centroid of the registers, which the flow
+put at (119.6, 54.8) um in run r20.
+
+===============  ===================  ==============  ================================  =====
+buffer           cell                 corner x, y um  place                             run
+===============  ===================  ==============  ================================  =====
+clk_trunk_09421  BUFx16f_ASAP7_75t_L  3.40, 3.51      beside the clk pin                r20
+clk_trunk_19422  BUFx16f_ASAP7_75t_L  87.26, 3.78     south edge                        r20
+clk_trunk_29423  BUFx16f_ASAP7_75t_L  120.04, 55.35   centroid of the registers         r20
+===============  ===================  ==============  ================================  =====
+
+Tree synthesis builds one tree from the clk pin through the kept trunk, so the branches behind the clock
+gates are balanced against the rest. Every clock gate is swapped for the low-Vt twin of its cell before
+the tree is built (1,069 gates in run r20, 1,060 ICGx3 and 9 ICGx1). The nine SRAM clock pins are taken
+off before the tree, and each is then driven by a buffer of its own beside the nearest leaf buffer, fed
+from that leaf's input, so that the SRAMs are clocked with the registers and count in the skew. The 46
+spare flops of section 8 are sinks of the tree as well. The two of cluster 08 beside the ring node are
+on ring_clk, and the other 44 are on clk.
+
+The ring clock ring_clk enters on M5 on the north edge (x = 213.996 um) next to the ring node and clocks
+only the 145 flops of the ring domain and the two spare flops of cluster 08. The Liberty views give an
+input capacitance of 2.73 fF on clk and 4.40 fF on ring_clk at SS (run r20).
 
 4.2 Insertion delay
 -------------------
@@ -178,16 +201,25 @@ without the OCV derates, as ``make clock-report`` measures it. The specification
 delay to 350 ps and the skew to 80 ps. The figures are listed below, with the mean arrival at the
 block's registers that the sign-off run refers the port budgets to.
 
-======  =============  ================  ==============  =======  ===============  =====
-corner  conditions     earliest sink ps  latest sink ps  skew ps  mean arrival ps  run
-======  =============  ================  ==============  =======  ===============  =====
-SS      0.63 V, 100 C  272.3             344.0           71.7     309.7            r15
-TT      0.70 V, 25 C   205.3             257.1           51.8     233.7            r15
-FF      0.77 V, 0 C    166.7             207.4           40.7     190.1            r15
-======  =============  ================  ==============  =======  ===============  =====
+======  =============  ===========  =========  =======  ===============  ===================================  =====
+corner  conditions     earliest ps  latest ps  skew ps  mean arrival ps  latest sink                          run
+======  =============  ===========  =========  =======  ===============  ===================================  =====
+SS      0.63 V, 100 C  272.9        322.9      50.0     303.2            u_core.g_lane[6].u_lane.next_i[7]    r20
+TT      0.70 V, 25 C   204.3        245.7      41.3     228.9            u_result_output.held_data[13]        r20
+FF      0.77 V, 0 C    164.8        205.4      40.7     186.9            SRAM u_snapshot_banks.g_macro[4]     r20
+======  =============  ===========  =========  =======  ===============  ===================================  =====
 
-The latest sink is the same register of the result output (held_data[2]) at every corner. The mean
-arrival of ring_clk at its registers is 96.3 ps at SS, 70.4 ps at TT and 55.5 ps at FF (run r15).
+The mean arrival of ring_clk at its registers is 99.2 ps at SS, 73.9 ps at TT and 59.4 ps at FF (run
+r20).
+
+``make clock-breakdown`` (scripts/clock_breakdown.tcl) follows the path of every clk sink at SS with the
+routed parasitics and without derates. In run r20 the three trunk stages take 99.5 ps, wires included,
+before the tree begins at the centroid. Below the trunk the tree builder adds 5 to 8 stages, a clock
+gate counted as one, so a sink lies 8 to 11 stages from the pin, and 14,744 of the 15,303 sinks lie 9 or
+10 stages from it. A stage, cell and wire, takes about 30 ps at SS (21 to 53 ps along the earliest and
+latest paths, 32 ps on average along the latest). The SRAM clock pins arrive 305.2 to 320.5 ps after the
+pin and the spare flops 292.6 to 314.1 ps, both within the spread of the registers (288.4 to 322.8 ps by
+the breakdown's late arrival).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -200,17 +232,17 @@ for the latest.
 ========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
 ========  ======  ===========  ===========  =====
-clk       SS      264.6        348.9        r15
-clk       TT      200.1        260.9        r15
-clk       FF      162.8        212.6        r15
-ring_clk  SS      79.6         95.6         r15
-ring_clk  TT      59.4         67.8         r15
-ring_clk  FF      47.8         53.0         r15
+clk       SS      265.2        332.6        r20
+clk       TT      199.1        251.0        r20
+clk       FF      160.8        210.1        r20
+ring_clk  SS      82.8         101.8        r20
+ring_clk  TT      62.6         72.4         r20
+ring_clk  FF      51.1         57.2         r20
 ========  ======  ===========  ===========  =====
 
 The latest arc of clk at SS is that of the falling edge. The specification's limits apply to the
 figures of ``make clock-report`` in the first table, not to these arcs. Without the balance, the hold
-arcs of the s_axis inputs (up to 246 ps at SS and 147 ps at FF, section 5.2) would have to be met by
+arcs of the s_axis inputs (up to 253 ps at SS and 157 ps at FF, section 5.2) would have to be met by
 delay on the SoC's side of each input.
 
 5 Port budgets and timing views
@@ -247,7 +279,8 @@ asynchronous.
 The change round on the routed database times setup at SS and hold at SS, TT and FF, and it gives every
 input port at least 15 ps of hold slack at each corner. The margin is kept because the sign-off command
 picks its own register at the mean clock arrival as the reference of the input budgets, and its clock
-can arrive some picoseconds away from the round's. In run r15 the round buffered one input for it.
+can arrive some picoseconds away from the round's. In run r20 the round added a buffer on seven input
+paths for it.
 
 The budgets bound the timing within one cycle, not the cycle in which a result beat leaves. The result
 words are held in the basis macro, which the ring's BASIS_DATA reads and the Lanczos phase of the next
@@ -268,45 +301,45 @@ the views therefore checks each whole path, and the budgets of section 5.1 state
 SoC may take. The views are written without a driving cell on the ports, so that the SoC's own drivers
 count. No port arc passes through an SRAM, because every port is registered.
 
-The clock reaches the block's registers 167 to 344 ps after the clk pin (section 4.2), so at the pin the
+The clock reaches the block's registers 165 to 323 ps after the clk pin (section 4.2), so at the pin the
 compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late. With
-the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r15
+the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r20
 are listed below for each corner, the larger of rise and fall at a transition of 0 ps at both pins.
 
 ===============  =============================================  ======  ========  =======
 interface        inputs                                         corner  setup ps  hold ps
 ===============  =============================================  ======  ========  =======
-snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      27.9      245.8
-                 s_axis_tuser                                   TT      5.3       178.8
-                                                                FF      -6.1      147.3
-result stream    m_axis_tready                                  SS      99.1      205.3
-                                                                TT      60.4      159.3
-                                                                FF      37.4      135.9
-compute reset    rst_n                                          SS      -57.4     157.7
-                                                                TT      -52.1     124.1
-                                                                FF      -48.8     105.7
-register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      27.2      26.1
-                                                                TT      15.4      25.4
-                                                                FF      9.9       23.3
+snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      50.9      252.6
+                 s_axis_tuser                                   TT      19.4      192.5
+                                                                FF      2.0       156.9
+result stream    m_axis_tready                                  SS      10.1      221.6
+                                                                TT      -1.5      168.9
+                                                                FF      -3.8      138.6
+compute reset    rst_n                                          SS      -116.0    203.4
+                                                                TT      -97.1     161.6
+                                                                FF      -83.4     136.5
+register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      38.3      34.2
+                                                                TT      22.0      31.2
+                                                                FF      15.1      27.3
 ===============  =============================================  ======  ========  =======
 
 The clock-to-output arcs of the same views are listed below, at a transition of 0 ps at the clock pin
-and a load of 10 fF beyond the pin's own capacitance, where each table starts. Some result pins have up
-to 18.8 fF of their own capacitance in the views (m_axis_tdata[10]), more than the load itself. The
-latest is the larger of rise and fall on the late arc, and the earliest the smaller on the early arc.
+and a load of 10 fF beyond the pin's own capacitance, where each table starts. The result pins have up
+to 4.55 fF of their own capacitance in the views of run r20 (m_axis_tdata[7]). The latest is the larger
+of rise and fall on the late arc, and the earliest the smaller on the early arc.
 
 ===============  =============================================  ======  =========  ===========
 interface        outputs                                        corner  latest ps  earliest ps
 ===============  =============================================  ======  =========  ===========
-snapshot stream  s_axis_tready                                  SS      459.8      425.1
-                                                                TT      335.8      317.6
-                                                                FF      266.4      254.4
-result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      567.6      398.0
-                                                                TT      421.6      294.7
-                                                                FF      342.8      234.4
-register ring    ring_out_data, ring_out_frame                  SS      219.3      195.3
-                                                                TT      154.8      140.5
-                                                                FF      117.9      108.7
+snapshot stream  s_axis_tready                                  SS      452.3      419.1
+                                                                TT      328.3      309.3
+                                                                FF      259.1      246.4
+result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      508.6      427.4
+                                                                TT      363.8      313.5
+                                                                FF      282.8      248.1
+register ring    ring_out_data, ring_out_frame                  SS      249.3      220.9
+                                                                TT      173.0      157.2
+                                                                FF      130.4      120.5
 ===============  =============================================  ======  =========  ===========
 
 kanjira_doa_func.sdc and kanjira_doa_shift.sdc of the views hold the constraints of each mode as the
@@ -341,7 +374,7 @@ step  action
       repeats them, or reads STATUS until it gets status 0.
 ====  ====================================================================================
 
-The four-state check (``make xcheck``, run r15) follows this sequence, with both resets low from the
+The four-state check (``make xcheck``, run r20) follows this sequence, with both resets low from the
 start and ring_rst_n released before rst_n, and finds no unknown control output. The 24-cycle stretch
 turns even one low sample of rst_n into a compute reset of at least 24 ns, which the ring domain's
 two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
@@ -359,11 +392,11 @@ section 8).
 7.1 Test modes
 --------------
 
-All 15,395 flops of the design are scan flops on 17 chains (run r15), each chain within one clock
+All 15,395 flops of the design are scan flops on 17 chains (run r20), each chain within one clock
 domain and without lockup latches. The 46 spare flops of section 8 are on no chain. scan_en drives the
 select of every scan flop and the test enable of every clock gate, so gated registers shift. Besides
 the gates of the lane files and the weight table, synthesis infers a clock gate for every other enable
-of 12 bits or more (1,060 gates in run r15), and the scan swap joins the test enable of each of them to
+of 12 bits or more (1,060 gates in run r20), and the scan swap joins the test enable of each of them to
 scan_en. scan_en is not registered and must be held low in operation. The settings of each mode are
 listed below with the timing that the sign-off run checked.
 
@@ -375,8 +408,8 @@ clk                100 MHz                         up to 1.0 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +535 ps at    mode func, setup +39.0 ps at SS, hold +7.3 ps
-                   SS, hold as mode func (r15)     at FF (r15)
+signed off as      mode shift, setup +614 ps at    mode func, setup +67.6 ps at SS, hold +11.5 ps
+                   SS, hold as mode func (r20)     at FF (r20)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -392,8 +425,8 @@ at most, and chain 16 takes the flops of the ring domain. Within a chain the flo
 follow each other, so that shift needs a hold buffer about once a gate rather than at nearly every flop.
 Each clk chain starts and ends at the south end of its group, above its scan_in and scan_out pins, and
 the pins of chain 16 stand at the south-east corner. The chains are listed below as ``make scan-shift``
-traced them and shifted through them in run r15, where every pattern bit arrived. The pin positions are
-those of run r15.
+traced them and shifted through them in run r20, where every pattern bit arrived. The pin positions are
+those of the DEF of run r20, the same as in release 1.1.
 
 =====  ========  =====  ==========  ============  =============
 chain  clock     flops  scan_out    scan_in x um  scan_out x um
@@ -427,16 +460,16 @@ through the SI pins, and no scan description for a pattern generator is delivere
 -----------------
 
 The layout holds 713 spare cells for metal-only fixes, in 23 clusters of 31 cells, which is 1.0% of its
-69,962 placed cells (run r16 spares trial). flow/spares.tcl adds them after global placement and after
-the scan chains are stitched, so no spare flop joins a chain. Every spare is named
-spare_NN_CELL_K, with NN the cluster from 00 to 22, CELL the cell without its library suffix and K its
-copy within the cluster (spare_05_NAND2x1_2, for example). The mix follows the cells that the control
-units (the three sequencers, the coefficient former, the result output, the configuration, the snapshot
-input, the reset control and the ring node) use most in the synthesized netlist, in the LVT flavour and
-at the smallest size that the flow may use. Inverters and buffers are one size up, because a spare
-usually drives a longer wire than the gate it replaces. The kit's library has no MUX2, so an AO22
-with a spare inverter on the select serves as one, as the AO32 serves as the hold multiplexer of an
-enabled register. The cells of one cluster are listed below.
+68,558 placed cells (run r20). flow/spares.tcl adds them after global placement and after the scan
+chains are stitched, so no spare flop joins a chain. Every spare is named spare_NN_CELL_K, with NN the
+cluster from 00 to 22, CELL the cell without its library suffix and K its copy within the cluster
+(spare_05_NAND2x1_2, for example). The mix follows the cells that the control units (the three
+sequencers, the coefficient former, the result output, the configuration, the snapshot input, the reset
+control and the ring node) use most in the synthesized netlist, in the LVT flavour and at the smallest
+size that the flow may use. Inverters and buffers are one size up, because a spare usually drives a
+longer wire than the gate it replaces. The kit's library has no MUX2, so an AO22 with a spare inverter
+on the select serves as one, as the AO32 serves as the hold multiplexer of an enabled register. The
+cells of one cluster are listed below.
 
 ====================  =======  =====  =============  ===================================
 cell                  cluster  block  inputs tied    use in a fix
@@ -456,7 +489,7 @@ TIEHIx1               1        23     (tie)          holds the NAND2 and AND2 in
 TIELOx1               2        46     (tie)          holds every other input
 ====================  =======  =====  =============  ===================================
 
-The spares take 76.1 um2, 0.65% of the standard-cell area of 11,729.0 um2 (run r16 spares trial).
+The spares take 76.1 um2, 0.65% of the standard-cell area of 11,629.3 um2 (run r20).
 ``make unit-table`` counts them as a unit of their own (spare cells).
 
 8.2 Clusters
@@ -468,35 +501,35 @@ standard-cell rows: each goes to the site farthest from every cluster placed so 
 counted as a cluster at twice its distance. A site is a footprint of four rows by 4.32 um that lies
 wholly on rows, so the clusters keep off the SRAMs and their halos, and it must clear the soft blockage
 below the SRAM band that is kept for hold buffers. Detailed placement then legalizes each cluster
-within about 1.2 um of its footprint. The lower-left corners of the clusters in the final layout are
-listed below (run r16 spares trial).
+within about 1.4 um of its footprint (run r20). The lower-left corners of the clusters in the final
+layout are listed below (run r20).
 
 =======  ==================  ========  ====================
 cluster  corner x, y um      clock     placed beside
 =======  ==================  ========  ====================
-00       168.26, 53.46       clk       u_core.u_sequencer
-01       159.19, 48.87       clk       u_core.u_seq_lanczos
-02       187.22, 42.93       clk       u_core.u_seq_solve
-03       153.14, 12.69       clk       u_core.u_coefficient
-04       207.09, 60.48       clk       u_result_output
-05       221.99, 111.78      clk       u_config
-06       12.85, 148.50       clk       u_snapshot_input
-07       209.14, 49.41       clk       u_reset_ctrl
-08       226.21, 146.34      ring_clk  u_ring_node
-09       55.62, 53.46        clk       spread
-10       122.53, 116.37      clk       spread
-11       103.57, 29.97       clk       spread
-12       23.81, 23.22        clk       spread
-13       20.57, 66.42        clk       spread
-14       124.79, 59.94       clk       spread
-15       68.96, 21.33        clk       spread
-16       87.64, 59.94        clk       spread
-17       213.52, 18.90       clk       spread
-18       17.12, 96.93        clk       spread
-19       130.57, 31.86       clk       spread
-20       181.39, 16.74       clk       spread
-21       215.51, 85.86       clk       spread
-22       14.69, 122.85       clk       spread
+00       159.84, 57.78       clk       u_core.u_sequencer
+01       140.08, 55.89       clk       u_core.u_seq_lanczos
+02       168.37, 49.41       clk       u_core.u_seq_solve
+03       129.17, 31.86       clk       u_core.u_coefficient
+04       213.35, 62.37       clk       u_result_output
+05       224.15, 111.78      clk       u_config
+06       16.74, 148.50       clk       u_snapshot_input
+07       8.48, 10.53         clk       u_reset_ctrl
+08       228.53, 148.77      ring_clk  u_ring_node
+09       62.48, 59.94        clk       spread
+10       122.53, 120.15      clk       spread
+11       85.91, 22.95        clk       spread
+12       200.50, 22.95       clk       spread
+13       22.79, 49.41        clk       spread
+14       101.20, 59.94       clk       spread
+15       47.25, 21.60        clk       spread
+16       159.68, 19.17       clk       spread
+17       16.85, 79.65        clk       spread
+18       17.06, 109.89       clk       spread
+19       213.73, 88.02       clk       spread
+20       101.79, 142.56      clk       spread
+21       109.62, 14.58       clk       spread
+22       193.91, 46.71       clk       spread
 =======  ==================  ========  ====================
 
 8.3 Ties, protection and clocks
@@ -512,13 +545,14 @@ which is expected.
 The spare flops are not dont_touch, because the tree builder stops on a kept sink. Their clock pins join
 clk (ring_clk in cluster 08 beside the ring node), so the tree builder balances them with the
 registers and a fix can use a spare flop without any clock work. Their D input is tied low and QN is
-open. In run r16 spares trial, the 46 spare flops lay 0.3 to 5.2 um from the nearest functional flop.
+open. In run r20 the 46 spare flops lie 0.3 to 3.4 um from the nearest functional flop, centre to
+centre.
 
 The layout of run r16 spares trial, built with the clock tree of release 1.1, passed every sign-off
 group that it ran, with setup +44.5 ps at SS and hold +12.3 ps at FF in mode func. Its clock tree came
 out one level deeper than that of run r15, and the insertion delay of clk at SS reached 354.7 ps, over
 the specification's 350 ps, also with the spare flops off the tree. The clock tree of release 1.2 (run
-r17) was built with the spares in place and meets the limit; section 4 gives its figures.
+r17) was built with the spares in place and meets the limit in run r20 (section 4.2).
 
 8.4 Use in a metal-only fix
 ---------------------------
@@ -543,9 +577,9 @@ item                   rests on
 SRAM timing            typical-only SRAM views, used at every corner with a 10% derate, so internal
                        paths through the SRAMs are estimates
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
-                       the power (54.08 mW, r15) and the drop of section 3.3 are estimates
+                       the power (53.86 mW, r20) and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r15)
+switching activity     the workload run without cell delays, which leaves out glitch power (r20)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -554,21 +588,21 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r15)
-DRC                    the deck ran on 77 of the die's 384 windows, and 38,337 markers in 14 rules
-                       that stock blocks break too were not judged (r15)
+                       and LVS took them as their LEF pins (r20)
+DRC                    the deck ran on 77 of the die's 384 windows, and 39,594 markers in 14 rules
+                       that stock blocks break too were not judged (r20)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r15)
+                       deck, and no device was extracted (r20)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
 equivalence            with scan_en at 0 only. The sign-off's comparison of the netlist with the
-                       RTL passed in run r15. It proved the next states of 15,073 of the 15,395
-                       registers, and the other 322 showed no difference in 64 random runs of
+                       RTL passed in run r20. It proved the next states of 15,047 of the 15,395
+                       registers, and the other 348 showed no difference in 64 random runs of
                        20,000 cycles, so they rest on simulation rather than proof. The view
-                       check proved the hand-off netlist equal to the RTL from reset (r15).
-                       Release 1.1 is signed off by run r15, which gave SIGNOFF PASS and passed
-                       all six own checks
-clock crossings        searched in mode func only (r15)
+                       check proved the hand-off netlist equal to the RTL from reset (r20).
+                       Run r20 gave SIGNOFF PASS with the layout of release 1.2 and passed all
+                       six own checks
+clock crossings        searched in mode func only (r20)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
