@@ -600,14 +600,14 @@ saturation in one cycle, with no multicycle path.
 
 The clock tree of clk is one tree, built by tree synthesis from the clock pin through a kept trunk, so
 that the branches behind the clock gates are balanced against the rest. The trunk runs east along the
-south edge and then north, and ends at the centroid of the registers, about (117, 55) um
-in the lane band. Its BUFx16f stand at most 130 um apart and its wires take double spacing.
-Three of four registers sit behind a clock gate, so every gate is swapped to the low-Vt twin of its
-cell before the tree is built. The tree aims at a slew of 30 ps at the register pins and a skew of
-60 ps. The nine SRAM clock pins are taken off before the tree and each is driven by a buffer of its own
-beside the nearest leaf buffer, fed from that leaf's input, so that it arrives with the registers. The
-structures that were tried and the reasons for this one are in run r17. The tree builder makes 9 to
-11 stages from the pin at about 30 ps each at SS, which sets the insertion delay near 330 ps.
+south edge and then north, and ends at the centroid of the registers, about (120, 55) um in the lane
+band. Its BUFx16f stand at most 130 um apart and its wires take double spacing. Three of four registers
+sit behind a clock gate, so every gate is swapped to the low-Vt twin of its cell before the tree is
+built. The tree aims at a slew of 30 ps at the register pins and a skew of 60 ps. The nine SRAM clock
+pins are taken off before the tree and each is driven by a buffer of its own beside the nearest leaf
+buffer, fed from that leaf's input, so that it arrives with the registers. The structures that were
+tried and the reasons for this one are in run r17. The tree builder makes 8 to 11 stages from the pin
+(run r20), about 30 ps each at SS, which sets the insertion delay near 320 ps.
 
 8 Memories
 ==========

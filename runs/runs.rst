@@ -29,6 +29,13 @@ r13    0c61f23     full sign-off, FAIL     +43.0       0           +12.0       0
 r14    be87f44     full sign-off, record   +54.4       0           +10.8       0         0      11,625
                    (clock report FAIL)
 r15    70e0984     release 1.1, PASS       +39.0       0           +7.3        0         0      11,653
+r16    651a9fc     GDS, partial sign-off   +44.5       0           +12.3       0         0      11,729
+                   (spare cells)
+r17    1f6c8b0     tree trials, GDS        (r19)       (r19)       (r19)       0         0      n/a
+r18    5e17202     metal-only trial,       n/a         n/a         n/a         0         0      n/a
+                   frozen group
+r19    ed1f670     full sign-off, record   +97.2       0           +13.8       0         0      11,581
+r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0         0      11,629
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -56,6 +63,16 @@ r15    70e0984     release 1.1, PASS       +39.0       0           +7.3        0
   the clock report over its limit; r14/signoff.log and r14/checks.log.
 - r15_release.rst: release 1.1 from a clean clone with the release bars; r15/signoff.log and
   r15/checks.log.
+- r16_spare_cells.rst: the spare cells, their mix and clusters, and the layout with and without them
+  under the clock tree of release 1.1.
+- r17_clock_structure.rst: the clock latency of release 1.1 by stage and region, the three tree
+  structures tried, and the routed result of the one kept; clock_latency_1_1.png is its latency map.
+- r18_metal_only_trial.rst: a control gate rebuilt from a spare on a copy of the final layout, routed
+  in the metal layers alone, and the frozen group against the unchanged layout.
+- r19_first_signoff_1_2.rst: the first whole sign-off of the 1.2 layout, and the trunk rule that the
+  router wrote as taper; r19/signoff.log and r19/checks.log.
+- r20_record.rst: the sign-off with --record of the 1.2 layout (runs/signoff.csv); r20/signoff.log and
+  r20/checks.log.
 - layout_routed.png and layout_units.png: the final layout of run r15 (release 1.1), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows
   the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
