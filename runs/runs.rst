@@ -73,8 +73,12 @@ r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0
   router wrote as taper; r19/signoff.log and r19/checks.log.
 - r20_record.rst: the sign-off with --record of the 1.2 layout (runs/signoff.csv); r20/signoff.log and
   r20/checks.log.
-- layout_routed.png and layout_units.png: the final layout of run r15 (release 1.1), drawn by
-  scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows
-  the routing on M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed
-  cells by unit, so that the path from the snapshot input through the lanes and the spine to the
-  result output can be followed.
+- layout_routed.png and layout_units.png: the final layout of run r20 (release 1.2), drawn by
+  scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
+  M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
+  so that the path from the snapshot input through the lanes and the spine to the result output can be
+  followed.
+- clock_tree.png and clock_latency.png: the clock tree of run r20 (trunk, upper-level and leaf
+  buffers, clock gates and SRAM clock buffers, with a line from each cell to the cells it drives) and
+  the latency of each of its sinks at SS, drawn by scripts/clock_pictures.py (``make clock-pictures``)
+  from that run's DEF and the clock breakdown of the same layout.
