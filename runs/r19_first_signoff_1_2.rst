@@ -23,12 +23,8 @@ as run r15 (4, 5, 19, 25 and 106). The equivalence and RTL checks passed with th
 their low-Vt twins.
 
 A review of the layout (design review, section 6) then found that the router had written the trunk's
-rule of double width and spacing as default-width taper on all 357.6 um of the four trunk nets:
-
-.. code-block:: text
-
-   [WARNING DRT-9919] 357.6 um of wire of 4 nets could not keep their non-default rule away from pins
-                      and are written as taper.
+rule of double width and spacing as default-width taper on all 357.6 um of the four trunk nets. Its
+log says so in two warnings, quoted in tools/README.rst (section 5).
 
 The router keeps no wider wire on M2 to M7, so commit f89a645 gave the trunk a rule of double spacing
 alone, which it keeps on all but 5 um, and the clock at SS moved from 276.4 to 326.7 ps (skew 50.3 ps)
