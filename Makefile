@@ -159,6 +159,65 @@ eco-test:
 	grep -q '^eco: before hold .* [1-9][0-9]* violating' $(ECO_TEST_DIR)/eco.log
 	grep -q '^eco: database written with the edits, 0 setup and 0 hold' $(ECO_TEST_DIR)/eco.log
 
+# ============================================================================
+# Metal-only change trial
+# ============================================================================
+# One control gate rebuilt from a spare on a copy of the final database of
+# make gds, with only its nets routed again. The finish stage and the GDS merge
+# then run on it as a variant of the flow in a folder of its own. Its own
+# sign-off configuration judges it against the unchanged layout, and the
+# equivalence check proves its netlist equal to the RTL. None of this is part
+# of gds, signoff or ci.
+ECO_TRIAL_DIR     = $(BUILD)/eco_metal
+ECO_TRIAL_VARIANT = metal_only
+ECO_TRIAL_MOVE    =
+ECO_TRIAL_CFG     = signoff/$(TOP)_eco.toml
+ECO_TRIAL_GROUPS  = frozen,equiv,slack,electrical
+ECO_TRIAL_RESULTS = $(ECO_TRIAL_DIR)/results/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
+ECO_TRIAL_LOGS    = $(ECO_TRIAL_DIR)/logs/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
+ECO_TRIAL_MOVED   = metal_only_moved
+
+.PHONY: eco-metal-layout eco-metal-trial eco-metal-equiv eco-metal-trial-moved
+
+eco-metal-layout:
+	rm -rf $(ECO_TRIAL_DIR)/*/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
+	mkdir -p $(ECO_TRIAL_RESULTS) $(ECO_TRIAL_LOGS)
+	cp $(FINAL_ODB) $(ECO_TRIAL_RESULTS)/start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_1_fill.sdc
+	ECO_ODB=$(ECO_TRIAL_RESULTS)/start.odb ECO_SPEF=$(FINAL_SPEF) ECO_OUT=$(ECO_TRIAL_RESULTS)/6_1_fill.odb \
+	  ECO_REPORTS=$(ECO_TRIAL_LOGS) ECO_MOVE_CELL=$(ECO_TRIAL_MOVE) KDOA_SDC=$(SDC) \
+	  $(call LAYOUT_SCRIPT,eco/metal_only.tcl) > $(ECO_TRIAL_LOGS)/6_0_metal_only.log 2>&1 || \
+	  { tail -n 20 $(ECO_TRIAL_LOGS)/6_0_metal_only.log; exit 1; }
+	grep '^metal_only:' $(ECO_TRIAL_LOGS)/6_0_metal_only.log
+	$(FLOW) WORK_HOME=$(CURDIR)/$(ECO_TRIAL_DIR) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
+
+# The sign-off groups that a metal-only change can break, and the project's
+# own equivalence job on the changed netlist. Both run, and either failing
+# fails the trial.
+eco-metal-trial: eco-metal-layout
+	python3 scripts/bump_grid.py flow/outline.toml $(ECO_TRIAL_CFG) --check
+	@failed=0; \
+	signoff run $(ECO_TRIAL_CFG) -j $(THREADS) -D variant=$(ECO_TRIAL_VARIANT) --out $(BUILD)/so_eco \
+	  --only $(ECO_TRIAL_GROUPS) || failed=1; \
+	if $(MAKE) --no-print-directory eco-metal-equiv > $(ECO_TRIAL_DIR)/equiv.log 2>&1; then \
+	  echo "eco-metal-trial: changed netlist proven equal to the RTL with scan_en at 0"; \
+	else \
+	  failed=1; echo "FAIL: changed netlist not proven equal to the RTL, see $(ECO_TRIAL_DIR)/equiv.log"; \
+	fi; \
+	exit $$failed
+
+eco-metal-equiv:
+	$(call EQUIVALENCE,$(ECO_TRIAL_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(RTL),$(ECO_TRIAL_DIR)/equiv)
+
+# Bad case: the same trial with the old gate one site east. The frozen group
+# must fail on it (exit 1, not 2 for a configuration it cannot read).
+eco-metal-trial-moved:
+	$(MAKE) --no-print-directory eco-metal-layout ECO_TRIAL_VARIANT=$(ECO_TRIAL_MOVED) ECO_TRIAL_MOVE=1
+	status=0; signoff run $(ECO_TRIAL_CFG) -j $(THREADS) -D variant=$(ECO_TRIAL_MOVED) --out $(BUILD)/so_eco_moved \
+	  --only frozen || status=$$?; \
+	  echo "frozen group on the moved cell: exit $$status"; \
+	  test $$status -eq 1
+
 final: eco
 	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
 
@@ -326,7 +385,7 @@ ci-floorplan:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR) $(CLOCK_DIR)
+	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved
 
 # ============================================================================
 # Own checks
