@@ -465,3 +465,17 @@ ring_clk skew          not measured, since ``make clock-report`` covers clk only
                        delay of ring_clk rests on the Liberty views and the sign-off run's mean
                        arrival
 =====================  ==========================================================================
+
+9 Spare cells
+=============
+
+The procedure for a fix in the metal layers alone was tried once on a copy of the final database of
+release 1.2 (run r18). ``make eco-metal-trial`` runs eco/metal_only.tcl, which takes the gate of a
+control unit that has a free spare of its function closest to it, moves the gate's pins onto the spare
+and ties the old gate's inputs to the spare's tie net, so that the old gate becomes a spare. Only the
+touched nets are routed again, and no cell is added, moved or resized. The changed layout is written to
+build/eco_metal, and signoff/kanjira_doa_eco.toml judges it against the unchanged final DEF, with the
+base layers, pins, outline and supply layers held. ``make eco-metal-trial-moved`` repeats the trial with
+one cell moved, which the frozen check must refuse. In run r18 the trial passed the frozen, equivalence,
+timing, electrical, routing, LVS and DRC groups, and the bad case failed the frozen group. The trial
+layout is not part of the release.
