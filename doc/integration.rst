@@ -566,6 +566,17 @@ that a fix needs at the other level moves to the other tie net of its cluster. T
 configuration holds the cells and their placement frozen, and lists the spares that it used as
 exceptions.
 
+The procedure was tried once on a copy of the final database of the first 1.2 layout (commit ed1f670,
+run r18). ``make eco-metal-trial`` runs eco/metal_only.tcl, which takes the gate of a control unit that
+has a free spare of its function closest to it, moves the gate's pins onto the spare and ties the old
+gate's inputs to the spare's tie net, so that the old gate becomes a spare. Only the touched nets are
+routed again, and no cell is added, moved or resized. The changed layout is written to build/eco_metal,
+and signoff/kanjira_doa_eco.toml judges it against the unchanged final DEF, with the base layers, pins,
+outline and supply layers held. ``make eco-metal-trial-moved`` repeats the trial with one cell moved,
+which the frozen check must refuse. In run r18 the trial passed the frozen, equivalence, timing,
+electrical, routing, LVS and DRC groups, and the bad case failed the frozen group. The trial layout is
+not part of the release.
+
 9 Estimates and unchecked items
 ===============================
 
@@ -612,17 +623,3 @@ ring_clk skew          not measured, since ``make clock-report`` covers clk only
                        delay of ring_clk rests on the Liberty views and the sign-off run's mean
                        arrival
 =====================  ==========================================================================
-
-9 Spare cells
-=============
-
-The procedure for a fix in the metal layers alone was tried once on a copy of the final database of
-release 1.2 (run r18). ``make eco-metal-trial`` runs eco/metal_only.tcl, which takes the gate of a
-control unit that has a free spare of its function closest to it, moves the gate's pins onto the spare
-and ties the old gate's inputs to the spare's tie net, so that the old gate becomes a spare. Only the
-touched nets are routed again, and no cell is added, moved or resized. The changed layout is written to
-build/eco_metal, and signoff/kanjira_doa_eco.toml judges it against the unchanged final DEF, with the
-base layers, pins, outline and supply layers held. ``make eco-metal-trial-moved`` repeats the trial with
-one cell moved, which the frozen check must refuse. In run r18 the trial passed the frozen, equivalence,
-timing, electrical, routing, LVS and DRC groups, and the bad case failed the frozen group. The trial
-layout is not part of the release.
