@@ -41,12 +41,14 @@ with its SPEF. A Liberty figure may differ from the database's by its rounding t
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
 checks of ``make signoff`` and passed in run r20.
 
-Each figure below names the run that made it. The figures of release 1.2 are those of run r20,
-``make signoff`` with --record from a clean clone of commit f0f5dd5, and the timing views are those that
-run r20 built. Run r20 passed all 28 checks of the sign-off command that apply (SIGNOFF PASS) and all
-six own checks. Release 1.2 changed the layout alone, so the outline, the pins and the power grid
-(sections 2 and 3.1) are those of release 1.1. They keep the figures of run r15, and the DEF of run r20
-places them at the same positions.
+Each figure below names the run that made it. The figures of release 1.2 are those of run r20, ``make
+signoff`` with --record from a clean clone of commit f0f5dd5, and the timing views are those that run
+r20 built. Run r20 passed all 28 checks of the sign-off command that apply (SIGNOFF PASS) and all six
+own checks. The release run r21, from a clean clone of the release commit 290f57e with the release bars,
+passed all 29 and found all 23 recorded figures of run r20 equal, so release 1.2 is signed off by run
+r21 with the same figures. Release 1.2 changed the layout alone, so the outline, the pins and the power
+grid (sections 2 and 3.1) are those of release 1.1. They keep the figures of run r15, and the DEF of run
+r20 places them at the same positions.
 
 2 Outline and pins
 ==================

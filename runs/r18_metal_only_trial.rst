@@ -130,3 +130,14 @@ whole trial (make eco-metal-trial)                   21 min 50 s
 sign-off of the unchanged layout, slack, -j 4        8 min 10 s
 bad case, layout and frozen group                    2 min 45 s
 ===================================================  ===========
+
+6 Again on the release layout
+=============================
+
+After the trunk's rule changed (commit f89a645), ``make eco-metal-trial THREADS=4`` ran again at
+commit ed5f2dc on a build with the same layout as release 1.2 (runs r20 and r21). The script took the
+same gate and spare (u_config._1214_ onto spare_05_OR2x2_1, 1.24 um apart) and routed the same four
+nets again with no wiring fault. The frozen, LVS, equivalence, electrical, slack, routing and DRC groups
+passed, antenna was not applicable, and the project's equivalence job proved the changed netlist equal
+to the RTL with scan_en at 0. Setup at SS stayed at +67.6 ps and hold at FF at +11.5 ps, the figures of
+the unchanged layout. The whole trial took 21 min 50 s.

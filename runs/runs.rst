@@ -36,6 +36,7 @@ r18    5e17202     metal-only trial,       n/a         n/a         n/a         0
                    frozen group
 r19    ed1f670     full sign-off, record   +97.2       0           +13.8       0         0      11,581
 r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0         0      11,629
+r21    290f57e     release 1.2, PASS       +67.6       0           +11.5       0         0      11,629
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -73,6 +74,8 @@ r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0
   router wrote as taper; r19/signoff.log and r19/checks.log.
 - r20_record.rst: the sign-off with --record of the 1.2 layout (runs/signoff.csv); r20/signoff.log and
   r20/checks.log.
+- r21_release.rst: release 1.2 from a clean clone with the release bars, SIGNOFF PASS; r21/signoff.log
+  and r21/checks.log.
 - layout_routed.png and layout_units.png: the final layout of run r20 (release 1.2), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
