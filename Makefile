@@ -160,6 +160,45 @@ eco-test:
 	grep -q '^eco: database written with the edits, 0 setup and 0 hold' $(ECO_TEST_DIR)/eco.log
 
 # ============================================================================
+# Base layout of release 1.2
+# ============================================================================
+# Later releases are changes on the layout of release 1.2, so that layout is
+# built again from its own commit with that tree's own Makefile, and its final
+# DEF and netlist must match the sums in eco/base.sha256. Those sums hold for
+# a build at 8 threads, so the build runs at 8 whatever THREADS is. It is
+# skipped while the pinned files hold those sums, and a file whose content
+# differs brings a clean build from the commit.
+BASE_COMMIT  = 290f57eccb4cb18a4083bcbe1168fa7577b39ea9
+BASE_TREE    = $(BUILD)/base
+BASE_RESULTS = $(BASE_TREE)/$(RESULTS)
+BASE_SUMS    = eco/base.sha256
+BASE_THREADS = 8
+BASE_ODB     = $(BASE_RESULTS)/6_final.odb
+
+.PHONY: base base-check
+
+# The base tree builds without the variables of this call, which could
+# otherwise reach its Makefile and change the layout.
+base:
+	@if $(MAKE) --no-print-directory base-check > /dev/null 2>&1; then \
+	  echo "base: $(BASE_RESULTS) holds the pinned layout of release 1.2"; exit 0; \
+	fi; \
+	git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
+	  { echo "FAIL: commit $(BASE_COMMIT) of release 1.2 is not in this repository"; exit 1; }; \
+	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
+	git archive -o $(BASE_TREE).tar $(BASE_COMMIT) && tar -xf $(BASE_TREE).tar -C $(BASE_TREE) && \
+	rm $(BASE_TREE).tar || exit 1; \
+	echo "base: building release 1.2 in $(BASE_TREE) with $(BASE_THREADS) threads, log $(BASE_TREE)/gds.log"; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+	  $(MAKE) -C $(BASE_TREE) gds THREADS=$(BASE_THREADS) > $(BASE_TREE)/gds.log 2>&1 || \
+	  { tail -n 20 $(BASE_TREE)/gds.log; echo "FAIL: the layout of release 1.2 did not build"; exit 1; }; \
+	$(MAKE) --no-print-directory base-check
+
+base-check:
+	@grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RESULTS) && sha256sum --check --strict -) || \
+	  { echo "FAIL: $(BASE_RESULTS) differs from the release 1.2 layout pinned in $(BASE_SUMS)"; exit 1; }
+
+# ============================================================================
 # Metal-only change trial
 # ============================================================================
 # One control gate rebuilt from a spare on a copy of the final database of
@@ -385,7 +424,7 @@ ci-floorplan:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved
+	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
 # Own checks
