@@ -6,6 +6,7 @@ include tools/tools.mk
 TOP          = kanjira_doa
 SDC          = constraints/$(TOP).sdc
 SIGNOFF_CFG  = signoff/$(TOP).toml
+SIGNOFF_COMMON = signoff/$(TOP).common.toml
 RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -108,7 +109,7 @@ $(FLOW_DIR)/floorplan.mk: $(SYNTH_DIR)/$(TOP).v flow/floorplan.py flow/outline.t
 
 outline: $(SYNTH_DIR)/$(TOP).v
 	python3 flow/floorplan.py --derive --outline flow/outline.toml --area $(SYNTH_DIR)/cell_area.txt
-	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_CFG)
+	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(SDC)
 	mkdir -p $(RESULTS)
@@ -201,12 +202,12 @@ base-check:
 # ============================================================================
 # Metal-only change trial
 # ============================================================================
-# One control gate rebuilt from a spare on a copy of the final database of
-# make gds, with only its nets routed again. The finish stage and the GDS merge
-# then run on it as a variant of the flow in a folder of its own. Its own
-# sign-off configuration judges it against the unchanged layout, and the
-# equivalence check proves its netlist equal to the RTL. None of this is part
-# of gds, signoff or ci.
+# One control gate rebuilt from a spare on a copy of the release 1.2 base,
+# with only its nets routed again. The finish stage and the GDS merge then run
+# on it with the base's own settings, as a variant of the flow in a folder of
+# its own. Its own sign-off configuration judges it against the unchanged base,
+# and the equivalence check proves its netlist equal to the RTL of release
+# 1.2. None of this is part of gds, signoff or ci.
 ECO_TRIAL_DIR     = $(BUILD)/eco_metal
 ECO_TRIAL_VARIANT = metal_only
 ECO_TRIAL_MOVE    =
@@ -215,38 +216,40 @@ ECO_TRIAL_GROUPS  = frozen,equiv,slack,electrical,routing,antenna,lvs,drc
 ECO_TRIAL_RESULTS = $(ECO_TRIAL_DIR)/results/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
 ECO_TRIAL_LOGS    = $(ECO_TRIAL_DIR)/logs/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
 ECO_TRIAL_MOVED   = metal_only_moved
+BASE_RTL          = $(addprefix $(BASE_TREE)/,$(shell python3 -c 'import json, sys; \
+                      print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_TREE)/design.json))
 
 .PHONY: eco-metal-layout eco-metal-trial eco-metal-equiv eco-metal-trial-moved
 
-eco-metal-layout:
+eco-metal-layout: base
 	rm -rf $(ECO_TRIAL_DIR)/*/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
 	mkdir -p $(ECO_TRIAL_RESULTS) $(ECO_TRIAL_LOGS)
-	cp $(FINAL_ODB) $(ECO_TRIAL_RESULTS)/start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_1_fill.sdc
-	ECO_ODB=$(ECO_TRIAL_RESULTS)/start.odb ECO_SPEF=$(FINAL_SPEF) ECO_OUT=$(ECO_TRIAL_RESULTS)/6_1_fill.odb \
-	  ECO_REPORTS=$(ECO_TRIAL_LOGS) ECO_MOVE_CELL=$(ECO_TRIAL_MOVE) KDOA_SDC=$(SDC) \
-	  $(call LAYOUT_SCRIPT,eco/metal_only.tcl) > $(ECO_TRIAL_LOGS)/6_0_metal_only.log 2>&1 || \
+	cp $(BASE_ODB) $(ECO_TRIAL_RESULTS)/start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_1_fill.sdc
+	ECO_ODB=$(ECO_TRIAL_RESULTS)/start.odb ECO_SPEF=$(BASE_RESULTS)/6_final.spef \
+	  ECO_OUT=$(ECO_TRIAL_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_TRIAL_LOGS) ECO_MOVE_CELL=$(ECO_TRIAL_MOVE) \
+	  KDOA_SDC=$(BASE_TREE)/$(SDC) $(call LAYOUT_SCRIPT,eco/metal_only.tcl) > $(ECO_TRIAL_LOGS)/6_0_metal_only.log 2>&1 || \
 	  { tail -n 20 $(ECO_TRIAL_LOGS)/6_0_metal_only.log; exit 1; }
 	grep '^metal_only:' $(ECO_TRIAL_LOGS)/6_0_metal_only.log
-	$(FLOW) WORK_HOME=$(CURDIR)/$(ECO_TRIAL_DIR) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
+	$(FLOW) DESIGN_CONFIG=$(CURDIR)/$(BASE_TREE)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_TRIAL_DIR) \
+	  FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
 
 # The sign-off groups that a metal-only change can break, and the project's
 # own equivalence job on the changed netlist. Both run, and either failing
 # fails the trial.
 eco-metal-trial: eco-metal-layout
-	python3 scripts/bump_grid.py flow/outline.toml $(ECO_TRIAL_CFG) --check
 	@failed=0; \
 	signoff run $(ECO_TRIAL_CFG) -j $(THREADS) -D variant=$(ECO_TRIAL_VARIANT) --out $(BUILD)/so_eco \
 	  --only $(ECO_TRIAL_GROUPS) || failed=1; \
 	if $(MAKE) --no-print-directory eco-metal-equiv > $(ECO_TRIAL_DIR)/equiv.log 2>&1; then \
-	  echo "eco-metal-trial: changed netlist proven equal to the RTL with scan_en at 0"; \
+	  echo "eco-metal-trial: changed netlist proven equal to the RTL of release 1.2 with scan_en at 0"; \
 	else \
-	  failed=1; echo "FAIL: changed netlist not proven equal to the RTL, see $(ECO_TRIAL_DIR)/equiv.log"; \
+	  failed=1; echo "FAIL: changed netlist not proven equal to the RTL of release 1.2, see $(ECO_TRIAL_DIR)/equiv.log"; \
 	fi; \
 	exit $$failed
 
 eco-metal-equiv:
-	$(call EQUIVALENCE,$(ECO_TRIAL_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(RTL),$(ECO_TRIAL_DIR)/equiv)
+	$(call EQUIVALENCE,$(ECO_TRIAL_RESULTS)/6_final.v,$(BASE_TREE)/$(SYNTH_DIR)/stages,$(BASE_RTL),$(ECO_TRIAL_DIR)/equiv)
 
 # Bad case: the same trial with the old gate one site east. The frozen group
 # must fail on it (exit 1, not 2 for a configuration it cannot read).
@@ -342,12 +345,14 @@ view-check:
 # Sign-off
 # ============================================================================
 # The sign-off command, then the project's own checks of the targets that it
-# does not judge; both run, and either one failing fails the target.
+# does not judge; both run, and either one failing fails the target. The
+# frozen group compares the layout with the release 1.2 base, which is built
+# first.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, and
 # --release for a release.
 SIGNOFF_FLAGS =
 
-signoff: views
+signoff: base views
 	@failed=0; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
@@ -420,7 +425,7 @@ ci-early:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
-	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_CFG) --check
+	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
