@@ -96,6 +96,11 @@ south  M5     34    scan_in and scan_out of each chain           x 10.668 to    
                                                                  233.052
 =====  =====  ====  ===========================================  ===================  ==========
 
+Later releases keep the outline, the ports and the pins of release 1.2, with their shapes and their
+order along each edge. The frozen group of the block's sign-off configuration compares them with the
+layout of release 1.2, which ``make base`` builds again from commit 290f57e at 8 threads and holds to
+the sums of its final DEF and netlist in eco/base.sha256.
+
 3 Power
 =======
 
@@ -127,7 +132,8 @@ the straps and 54 um along them. One row of bumps runs across the middle of the 
 follow 54 um above and below it as long as their feed points stay on the die. Each bump is a pad about
 16 um across over one strap and is modelled as three feed points 6 um apart along it. This pattern is
 the project's assumption and not the SoC's bump plan. scripts/bump_grid.py writes it from the fixed
-outline (``make outline``) as the [power] sources of signoff/kanjira_doa.toml, 99 feed points in all,
+outline (``make outline``) as the [power] sources of signoff/kanjira_doa.common.toml, which the
+block's sign-off configuration and that of the metal-only trial both include, 99 feed points in all,
 and it is listed below in die coordinates.
 
 ====  ======================  =================================  =====  ============
@@ -568,16 +574,22 @@ that a fix needs at the other level moves to the other tie net of its cluster. T
 configuration holds the cells and their placement frozen, and lists the spares that it used as
 exceptions.
 
-The procedure was tried once on a copy of the final database of the first 1.2 layout (commit ed1f670,
-run r18). ``make eco-metal-trial`` runs eco/metal_only.tcl, which takes the gate of a control unit that
-has a free spare of its function closest to it, moves the gate's pins onto the spare and ties the old
-gate's inputs to the spare's tie net, so that the old gate becomes a spare. Only the touched nets are
-routed again, and no cell is added, moved or resized. The changed layout is written to build/eco_metal,
-and signoff/kanjira_doa_eco.toml judges it against the unchanged final DEF, with the base layers, pins,
-outline and supply layers held. ``make eco-metal-trial-moved`` repeats the trial with one cell moved,
-which the frozen check must refuse. In run r18 the trial passed the frozen, equivalence, timing,
-electrical, routing, LVS and DRC groups, and the bad case failed the frozen group. The trial layout is
-not part of the release.
+The procedure was first tried on a copy of the final database of the first 1.2 layout (commit ed1f670,
+run r18), and now runs on the base of later releases, the layout of release 1.2 that ``make base``
+builds again from commit 290f57e (run r22). ``make eco-metal-trial`` runs eco/metal_only.tcl, which
+takes the gate of a control unit that has a free spare of its function closest to it, moves the gate's
+pins onto the spare and ties the old gate's inputs to the spare's tie net, so that the old gate becomes
+a spare. Only the touched nets are routed again, and no cell is added, moved or resized. The finish
+stage then runs with the base's own flow settings. The changed layout is written to build/eco_metal,
+and signoff/kanjira_doa_eco.toml judges it against the base DEF, with the base layers, pins, outline
+and supply layers held. That configuration holds only its files and its frozen table, and takes the
+modes, macros, scan, crossings and power from signoff/kanjira_doa.common.toml, as the block's own
+does. Its equivalence job proves the changed netlist equal to the RTL of release 1.2. ``make
+eco-metal-trial-moved`` repeats the trial with one cell moved, which the frozen check must refuse. In
+runs r18 and r22 the trial passed the frozen, equivalence, timing, electrical, routing, LVS and DRC
+groups, and the bad case failed the frozen group. The DRC deck of run r22 ran on 77 of the 384 windows
+and did not reach the tile that holds the spare and the moved pins. The trial layout is not part of
+the release.
 
 9 Estimates and unchecked items
 ===============================

@@ -37,6 +37,8 @@ r18    5e17202     metal-only trial,       n/a         n/a         n/a         0
 r19    ed1f670     full sign-off, record   +97.2       0           +13.8       0         0      11,581
 r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0         0      11,629
 r21    290f57e     release 1.2, PASS       +67.6       0           +11.5       0         0      11,629
+r22    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0         0      n/a
+                   only trial on it
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -76,6 +78,9 @@ r21    290f57e     release 1.2, PASS       +67.6       0           +11.5       0
   r20/checks.log.
 - r21_release.rst: release 1.2 from a clean clone with the release bars, SIGNOFF PASS; r21/signoff.log
   and r21/checks.log.
+- r22_base_rebuild.rst: the release 1.2 base built again from its commit and held to pinned sums, the
+  block's frozen group against it, the metal-only trial on it, and the DRC windows that the trial's
+  changed nets reach.
 - layout_routed.png and layout_units.png: the final layout of run r20 (release 1.2), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
