@@ -239,8 +239,9 @@ def interval(lanes, order, steps):
     The interval runs from the transfer of the previous result's header beat to
     the transfer of this result's header beat, under back-to-back input with
     m_axis_tready held high. It holds when the detection's packet is complete in
-    its bank by the time the previous result is committed, and it is the core's
-    count from taking the bank to committing the result, DETECTION_CYCLES + 2.
+    its bank by the time the previous result is committed (see in_bank), and it
+    is the core's count from taking the bank to committing the result,
+    DETECTION_CYCLES + 2.
     """
     return projection(lanes) + detection(lanes, order, steps)["rest"]
 
@@ -252,6 +253,22 @@ def failed_interval(previous_words):
     and is committed in the next cycle, so its interval does not depend on LANES.
     """
     return previous_words + 2
+
+
+FAULT_RECORDS = 1              # header-only packets held outside the banks
+
+
+def in_bank(faults_before):
+    """Whether back-to-back input completes a good packet in its bank in time.
+
+    faults_before counts the header-only packets directly ahead of it. Those
+    packets and the good one wait while the core works on the packet before
+    them, and every one of them needs a record: the two banks' and the fault
+    record. With more faulty packets than the fault record takes, the packet
+    enters its bank only once the oldest of them that holds a bank is
+    committed, and its interval then includes its input beats.
+    """
+    return faults_before <= 1 + FAULT_RECORDS
 
 
 # ----------------------------------------------------------------------------
