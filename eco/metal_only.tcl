@@ -38,35 +38,7 @@ set block [ord::get_db_block]
 # ============================================================================
 # A free spare is a gate whose output drives nothing and whose inputs all sit
 # on a tie net. Its function is the master's name without drive and flavour.
-proc function_of {master} {
-  regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [$master getName] {}
-}
-
-proc signal_iterms {inst} {
-  lmap iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-      continue
-    }
-    set iterm
-  }
-}
-
-proc is_tie_net {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source [file dirname [info script]]/spare_cells.tcl
 
 set free_spares [dict create]
 foreach inst [$block getInsts] {
