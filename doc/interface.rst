@@ -78,15 +78,16 @@ not released, so a detection that arrives while both banks are full waits and is
 s_axis_tready is also low while the compute domain is in reset. The core releases a bank as soon as its
 projection has read it, so the next detection can arrive while the current one is solved.
 
-A failed packet (section 3.3) needs none of its beats, only its TUSER fields and flags. When edge a
-transfers its last beat and the fault record is free, the fields move to the fault record at edge a + 3
-and the bank is free from that edge, so s_axis_tready can rise at edge a + 4 for a packet that waits for
-that bank. The fault record holds one packet until the core commits its header-only result. A failed
-packet that ends while the record holds another keeps its bank until the core commits its result. With
-back-to-back input, a good packet that follows one or two failed packets in a row is therefore complete
-in its bank when the core comes to it. After three or more in a row it can enter its bank only once the
-second of them is committed, and its interval (specification, section 4) then includes most of its
-input beats. Results always leave in the order of the packets.
+A failed packet (section 3.3) needs none of its beats, only its TUSER fields and flags. Each bank has a
+fault record for one failed packet. When edge a transfers a failed packet's last beat and its bank's
+record is free, the fields move to the record at edge a + 4 and the bank is free from that edge, so
+s_axis_tready can rise at edge a + 5 for a packet that waits for that bank. Otherwise the packet keeps
+its bank until the record is free, and moves then, or until the core commits its result. The record
+holds its packet until the core commits the header-only result. With back-to-back input, a good packet
+that follows up to three failed packets in a row behind a detection in progress is therefore complete
+in its bank when the core comes to it. After four or more in a row it can enter its bank only once the
+first of them is committed, and its interval (specification, section 4) then includes most of its input
+beats. Results always leave in the order of the packets.
 
 3.3 Checks
 ----------
@@ -269,8 +270,8 @@ Any other address answers status 3 and reads 0. The register fields behave as fo
 - CONTROL keeps bit 0 of a write, and its other bits read 0.
 - STATUS.IDLE is high while the core has no detection in progress. Bank A full and bank B full are set
   at edge a + 3 when edge a transfers the packet's last beat, good or failed, and clear when the core
-  releases the bank. For a failed packet in the fault record the bit stands for the record and clears
-  when the core commits its result, unless the bank itself has received a complete packet meanwhile. Result pending is high while a committed result is not yet fully transferred on
+  releases the bank. While a failed packet is in a bank's fault record the bit stands for the record and
+  clears when the core commits its result, unless the bank has received a complete packet meanwhile. Result pending is high while a committed result is not yet fully transferred on
   m_axis.
 - DETECTIONS counts every result packet, header-only ones included, one edge after the transfer of its
   last beat.

@@ -46,7 +46,7 @@ unit                module               function
 top                 kanjira_doa          ports and wiring, LANES check
 reset control       kdoa_reset_ctrl      reset registration, the 24-cycle stretch, cross-domain resets
 snapshot input      kdoa_snapshot_input  accepts beats into the free bank, checks framing and TUSER,
-                                         records the peak sample magnitude, holds the fault record
+                                         records the peak sample magnitude, holds the fault records
 snapshot banks      kdoa_snapshot_banks  two banks of three 256 x 128 macros, ping-pong
 core                kdoa_core            lanes and spine, Y, R and basis macros
 main sequencer      kdoa_sequencer       projection and covariance, then hands the lanes to the phase
@@ -397,10 +397,11 @@ The interval is counted from the transfer of one result's header beat to the tra
 m_axis_tready is held high, and it equals DETECTION_CYCLES + 2. The schedule's interval() gives it
 exactly for any d and any basis trace of the reference model, restarts and zero vectors included, when
 the packet is complete in its bank by the time the previous result is committed. Back-to-back input
-meets that condition after one or two header-only results in a row, because the first of them gives its
-bank up to the fault record (section 5). After three or more in a row the packet enters its bank only
-once the second of them is committed, so its interval also holds most of its 768 input beats. The
-schedule's in_bank() states the condition. The interval before a header-only result is the previous
+meets that condition after up to three header-only results in a row, because a failed packet gives its
+bank up to the bank's fault record (section 5). After four or more in a row behind a good detection the
+packet enters its bank only once the first of them is committed, so its interval also holds most of its
+768 input beats. The schedule's in_bank() states the condition. No finite number of records removes
+the case, because every failed packet waiting behind a detection needs one. The interval before a header-only result is the previous
 result's number of beats plus 2. A BASIS_DATA read that the ring makes while the previous result drains
 adds one cycle to it (section 8).
 
@@ -518,11 +519,12 @@ The snapshot input checks the framing and TUSER of each packet by the rules of t
 section 3.3. A packet with tlast before beat 768 ends there, and one without tlast on beat 768 is
 accepted and discarded up to its tlast. A failed packet's result is the header beat alone, with the
 flags and the TUSER fields of the packet's first beat (interface document, section 4.2), so none of its
-beats is needed. At the packet's end its fields and flags move to the fault record, a register for one
-packet beside the two bank records, and its bank is free for the packet after next. The fault record
-stands in for that bank towards the core, so results keep the order of the packets, and the core
-frees it when it commits the result. A failed packet that ends while the fault record is taken keeps
-its bank until the core commits its result. ERRORS counts framing and TUSER errors separately.
+beats is needed. Each bank has a fault record for one packet. A failed packet that is complete in its
+bank moves to that bank's fault record whenever the record is free, and the bank is then free for the
+packet after next. The fault record stands in for its bank towards the core and always holds the older
+packet of the two, so results keep the order of the packets, and the core frees it when it commits the
+result. A failed packet that ends while its bank's record is taken keeps the bank until the record is
+free or the core commits its result. ERRORS counts framing and TUSER errors separately.
 
 Numerical conditions do not stop a detection. A rejected basis vector restarts from the next column
 while the restart budget lasts, a basis that ends with r < d vectors is padded with zero vectors and
@@ -643,7 +645,7 @@ free, so a long wait on m_axis can meet the next basis record and a beat then wa
 writes the next result words only once the last beat of the previous result is in the output register.
 Beat b of a snapshot bank is held in macro b div 256 of the bank at word b mod 256. The banks are taken
 in the order A, B, A, B, and the core releases a bank as soon as its projection has read it. A failed
-packet's bank is freed at the packet's end when the fault record takes its fields (section 5). The SRAM
+packet's bank is freed when the bank's fault record takes its fields (section 5). The SRAM
 Liberty views are typical only, and timing figures on SRAM paths are estimates.
 
 9 Floorplan

@@ -255,18 +255,18 @@ def failed_interval(previous_words):
     return previous_words + 2
 
 
-FAULT_RECORDS = 1              # header-only packets held outside the banks
+FAULT_RECORDS = 2              # one for each bank
 
 
 def in_bank(faults_before):
     """Whether back-to-back input completes a good packet in its bank in time.
 
-    faults_before counts the header-only packets directly ahead of it. Those
-    packets and the good one wait while the core works on the packet before
-    them, and every one of them needs a record: the two banks' and the fault
-    record. With more faulty packets than the fault record takes, the packet
-    enters its bank only once the oldest of them that holds a bank is
-    committed, and its interval then includes its input beats.
+    faults_before counts the header-only packets directly ahead of it, behind a
+    detection that the core works on. Those packets and the good one wait until
+    that detection is committed, and every one of them needs a record: the two
+    banks' and their fault records. With more, the good packet enters its bank
+    only once the first failed packet is committed, and its interval then
+    includes its input beats.
     """
     return faults_before <= 1 + FAULT_RECORDS
 
