@@ -72,7 +72,8 @@
       "+test=compute_reset",
       "+test=ring_reset",
       "+test=weights",
-      "+test=ring"
+      "+test=ring",
+      "+test=failed_pairs"
     ]
   },
   "spec": "doc/specification.rst",

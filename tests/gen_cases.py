@@ -209,6 +209,9 @@ def build():
                                            users={BEATS - 1: user_field(0x0308, 41, 4)}))
     library.add_input("both", packet(noise_words, user_field(0x0309, 255, 15), 1))
 
+    # good detection that follows three header-only results
+    good(library, "resume_8", 0x0801, 100, 8, scene(801, spread(100, 8, 9000, 30), 30))
+
     # expected outcomes that the cases rely on
     for name in ("short", "long", "single"):
         check_flags(library, name, model.FLAG_FRAMING)
@@ -265,6 +268,12 @@ def runs(library, uploaded):
         "ring": cases("both"),
         "restarts": cases("workload_1", "zero_8", "strong_8", "restart", "workload_2", "budget_8", "alternate_8",
                           "rank_7"),
+
+        # Header-only results in a row, two and then three, each followed by
+        # two good detections. The good detection after each group lands in
+        # bank B the first time and in bank A the second.
+        "failed_pairs": cases("workload_1", "short", "order_0", "workload_2", "workload_3", "tuser_change", "long",
+                              "beam_192", "resume_8", "order_5"),
     }
 
     # A header-only result's interval depends on the length of the result before it.
