@@ -73,7 +73,8 @@
       "+test=ring_reset",
       "+test=weights",
       "+test=ring",
-      "+test=failed_pairs"
+      "+test=failed_pairs",
+      "+test=former"
     ]
   },
   "spec": "doc/specification.rst",

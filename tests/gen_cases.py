@@ -150,6 +150,54 @@ def check_flags(library, name, expected, table=None, table_name="nominal"):
     assert flags == expected, "%s: flags %#x, expected %#x" % (name, flags, expected)
 
 
+def lane_lengths(vector):
+    """Longest element in each lane, lane l holding elements l and l + 8."""
+    return [max(model.bitlen(vector[lane]), model.bitlen(vector[lane + 8])) for lane in range(8)]
+
+
+def column_restarts(result):
+    """(lane lengths of the column, bits left in w) for each column taken at t >= 1."""
+    r = result.trace["r"]
+    vectors = result.trace["basis"]
+    columns = iter(model.COLUMN_ORDER)
+    judged = []
+    for kind, dots, accepted in result.trace["steps"]:
+        if kind != "column":
+            continue
+        column = next(columns)
+        if dots == 0:
+            continue
+        basis = model.Basis()
+        for vector in vectors[:dots]:
+            tilde, scale = model.weight_vector(vector, model.Rounder())
+            basis.vectors.append(vector)
+            basis.tilde.append(tilde)
+            basis.scales.append(scale)
+        source = [r[k][column] for k in range(model.BEAMS)]
+        w, passed, _ = model.reorthogonalize(source, basis, model.Rounder())
+        assert passed == accepted
+        judged.append((lane_lengths(source), model.bitlen(max(abs(v) for v in w))))
+    return judged
+
+
+def beam_totals(samples, coarse_beam, table, beam):
+    """Exact projection sums (real, imaginary) of one beam for each snapshot."""
+    m = coarse_beam - 8 + beam
+    weights = [model.cos_sin(table, m * (2 * n - 191)) for n in range(model.CHANNELS)]
+    return [(sum(i * c + q * s for (i, q), (c, s) in zip(row, weights)),
+             sum(q * c - i * s for (i, q), (c, s) in zip(row, weights))) for row in samples]
+
+
+def set_in_phase_sum(samples, snapshot, residue):
+    """Move I of channel 0 by at most 256 so that the snapshot's I sum to residue modulo 512."""
+    in_phase, quadrature = samples[snapshot][0]
+    step = (residue - sum(i for i, _ in samples[snapshot])) % 512
+    if step > 256:
+        step -= 512
+    assert -32768 <= in_phase + step <= 32767
+    samples[snapshot][0] = (in_phase + step, quadrature)
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -211,6 +259,27 @@ def build():
 
     # good detection that follows three header-only results
     good(library, "resume_8", 0x0801, 100, 8, scene(801, spread(100, 8, 9000, 30), 30))
+
+    # Rounding corner of the coefficient former. Beam 0 (element 3 at c = 5)
+    # has the weight pair (65536, 0) on every channel, so Yr of snapshot 6 is
+    # 2^16 times the sum of its I samples, which is set to 192 modulo 512. A
+    # reflector on an integer beam outside the window makes e_Y = 24, and the
+    # word is then 0.75 above an even one with its lowest one on bit 22, so
+    # only the sticky bit rounds it up. The weak targets keep e_R at 0, so a
+    # change of the word reaches R unrounded.
+    samples = scene(811, [Target(45.0, 31000), Target(6.3, 60), Target(2.4, 40)], 2)
+    set_in_phase_sum(samples, 6, 192)
+    good(library, "round_sticky", 0x0811, 5, 3, samples)
+
+    # One target 4.1 beams above c makes element 12, in lane 4, the longest of
+    # every column of R. After p_0 the product and the columns that follow
+    # are rejected, and one column by less than lane 4's lead over the other
+    # lanes, so that lane's source length decides the restart.
+    good(library, "lane_lead", 0x0821, 40, 2, scene(821, [Target(44.1, 9000)], 20))
+
+    # On the uploaded table beam 0 has the weight 2^17 - 1, so a strong target
+    # there saturates Y words, which the nominal table never does.
+    good(library, "y_saturated", 0x0812, 8, 2, scene(812, [Target(0.0, 14000), Target(5.3, 1200)], 30))
 
     # expected outcomes that the cases rely on
     for name in ("short", "long", "single"):
@@ -274,6 +343,7 @@ def runs(library, uploaded):
         # bank B the first time and in bank A the second.
         "failed_pairs": cases("workload_1", "short", "order_0", "workload_2", "workload_3", "tuser_change", "long",
                               "beam_192", "resume_8", "order_5"),
+        "former": cases("round_sticky", "lane_lead") + [library.entry("y_saturated", uploaded, "uploaded")],
     }
 
     # A header-only result's interval depends on the length of the result before it.
@@ -282,6 +352,28 @@ def runs(library, uploaded):
             if entry[3] == 1:
                 entry[4:] = [schedule.failed_interval(previous[3])] * len(LANE_COUNTS)
     return plan
+
+
+def check_corner_cases(library, uploaded):
+    """The scenes of the former run reach the corners that they were made for."""
+    samples = model.unpack_samples(library.inputs["round_sticky"][1])
+    trace = library.case("round_sticky")[4].trace
+    in_phase = sum(i for i, _ in samples[6])
+    assert (trace["y_exponent"], trace["r_exponent"], in_phase % 512) == (24, 0, 192)
+    assert beam_totals(samples, 5, model.nominal_table(), 3)[6][0] == in_phase << 16
+    assert trace["y_real"][3][6] << 8 == in_phase + 64
+
+    decided = []
+    for lengths, kept in column_restarts(library.case("lane_lead")[4]):
+        others = max(lengths[:4] + lengths[5:])
+        if lengths[4] & 4 and lengths[4] <= 15 and max(1, others - 8, lengths[4] - 12) <= kept < lengths[4] - 8:
+            decided.append(lengths[4])
+    assert decided, "lane_lead: no restart decided by lane 4"
+
+    samples = model.unpack_samples(library.inputs["y_saturated"][1])
+    exponent = library.case("y_saturated", uploaded, "uploaded")[4].trace["y_exponent"]
+    words = [model.shift_round(total, exponent) for pair in beam_totals(samples, 8, uploaded, 0) for total in pair]
+    assert sum(not -(1 << 16) <= word < (1 << 16) for word in words) >= 4
 
 
 def basis_records(library):
@@ -310,6 +402,7 @@ def write(name, lines):
 def main():
     library, nominal, uploaded = build()
     plan = runs(library, uploaded)
+    check_corner_cases(library, uploaded)
 
     # Lines are {tlast, tuser, tdata} for a beat, {tlast, tdata} for a result
     # word, and {first beat, beats, first result word, words, schedule counts
