@@ -72,7 +72,9 @@
       "+test=compute_reset",
       "+test=ring_reset",
       "+test=weights",
-      "+test=ring"
+      "+test=ring",
+      "+test=failed_pairs",
+      "+test=former"
     ]
   },
   "spec": "doc/specification.rst",
