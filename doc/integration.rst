@@ -576,7 +576,7 @@ exceptions.
 
 The procedure was first tried on a copy of the final database of the first 1.2 layout (commit ed1f670,
 run r18), and now runs on the base of later releases, the layout of release 1.2 that ``make base``
-builds again from commit 290f57e (run r22). ``make eco-metal-trial`` runs eco/metal_only.tcl, which
+builds again from commit 290f57e (run r23). ``make eco-metal-trial`` runs eco/metal_only.tcl, which
 takes the gate of a control unit that has a free spare of its function closest to it, moves the gate's
 pins onto the spare and ties the old gate's inputs to the spare's tie net, so that the old gate becomes
 a spare. Only the touched nets are routed again, and no cell is added, moved or resized. The finish
@@ -586,8 +586,8 @@ and supply layers held. That configuration holds only its files and its frozen t
 modes, macros, scan, crossings and power from signoff/kanjira_doa.common.toml, as the block's own
 does. Its equivalence job proves the changed netlist equal to the RTL of release 1.2. ``make
 eco-metal-trial-moved`` repeats the trial with one cell moved, which the frozen check must refuse. In
-runs r18 and r22 the trial passed the frozen, equivalence, timing, electrical, routing, LVS and DRC
-groups, and the bad case failed the frozen group. The DRC deck of run r22 ran on 77 of the 384 windows
+runs r18 and r23 the trial passed the frozen, equivalence, timing, electrical, routing, LVS and DRC
+groups, and the bad case failed the frozen group. The DRC deck of run r23 ran on 77 of the 384 windows
 and did not reach the tile that holds the spare and the moved pins. The trial layout is not part of
 the release.
 

@@ -37,7 +37,10 @@ r18    5e17202     metal-only trial,       n/a         n/a         n/a         0
 r19    ed1f670     full sign-off, record   +97.2       0           +13.8       0         0      11,581
 r20    f0f5dd5     full sign-off, record   +67.6       0           +11.5       0         0      11,629
 r21    290f57e     release 1.2, PASS       +67.6       0           +11.5       0         0      11,629
-r22    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0         0      n/a
+r22    1863167     bench and mutant        n/a         n/a         n/a         n/a       n/a    n/a
+                   groups, bench FAIL
+                   (failed_pairs)
+r23    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0         0      n/a
                    only trial on it
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
@@ -78,7 +81,9 @@ r22    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0
   r20/checks.log.
 - r21_release.rst: release 1.2 from a clean clone with the release bars, SIGNOFF PASS; r21/signoff.log
   and r21/checks.log.
-- r22_base_rebuild.rst: the release 1.2 base built again from its commit and held to pinned sums, the
+- r22_failing_tests.rst: bench runs failed_pairs (fails on the 1.2 RTL, 28,395 cycles against 28,000)
+  and former (kills mutants 4, 5 and 106, 28 of 30 and 20 of 20).
+- r23_base_rebuild.rst: the release 1.2 base built again from its commit and held to pinned sums, the
   block's frozen group against it, the metal-only trial on it, and the DRC windows that the trial's
   changed nets reach.
 - layout_routed.png and layout_units.png: the final layout of run r20 (release 1.2), drawn by

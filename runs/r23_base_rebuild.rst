@@ -1,5 +1,5 @@
 ==========================================================
-Run r22: the release 1.2 base rebuilt, and the trial on it
+Run r23: the release 1.2 base rebuilt, and the trial on it
 ==========================================================
 
 Release 1.3 is a change on the layout of release 1.2, and the RTL will differ from that of commit
