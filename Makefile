@@ -200,6 +200,23 @@ base-check:
 	  { echo "FAIL: $(BASE_RESULTS) differs from the release 1.2 layout pinned in $(BASE_SUMS)"; exit 1; }
 
 # ============================================================================
+# Metal-only attempt
+# ============================================================================
+# The cells that the fixes of release 1.3 need, counted against the free
+# spares of the base. The fixes were made in a new layout because this fails
+# (run r24); it is not part of gds, signoff or ci.
+ATTEMPT_DIR   = $(BUILD)/eco_attempt
+ATTEMPT_REACH = 40
+
+.PHONY: eco-metal-attempt
+
+eco-metal-attempt: base
+	mkdir -p $(ATTEMPT_DIR)
+	ATTEMPT_ODB=$(BASE_ODB) ATTEMPT_CELLS=eco/fix_cells.txt ATTEMPT_REACH=$(ATTEMPT_REACH) \
+	  $(call LAYOUT_SCRIPT,eco/metal_attempt.tcl) > $(ATTEMPT_DIR)/metal_attempt.log 2>&1; \
+	  status=$$?; grep '^metal_attempt:' $(ATTEMPT_DIR)/metal_attempt.log; exit $$status
+
+# ============================================================================
 # Metal-only change trial
 # ============================================================================
 # One control gate rebuilt from a spare on a copy of the release 1.2 base,
@@ -429,7 +446,7 @@ ci-floorplan:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved $(BASE_TREE) $(BASE_TREE).tar
+	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
 # Own checks
