@@ -340,9 +340,12 @@ def runs(library, uploaded):
 
         # Header-only results in a row, two and then three, each followed by
         # two good detections. The good detection after each group lands in
-        # bank B the first time and in bank A the second.
+        # bank B the first time and in bank A the second. From order_5 on the
+        # input is good, failed, good, failed, failed, good, which held both
+        # banks with a single fault record.
         "failed_pairs": cases("workload_1", "short", "order_0", "workload_2", "workload_3", "tuser_change", "long",
-                              "beam_192", "resume_8", "order_5"),
+                              "beam_192", "resume_8", "order_5", "tuser_last", "workload_2", "order_9", "order_0",
+                              "workload_3"),
         "former": cases("round_sticky", "lane_lead") + [library.entry("y_saturated", uploaded, "uploaded")],
     }
 
