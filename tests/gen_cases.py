@@ -342,10 +342,11 @@ def runs(library, uploaded):
         # two good detections. The good detection after each group lands in
         # bank B the first time and in bank A the second. From order_5 on the
         # input is good, failed, good, failed, failed, good, which held both
-        # banks with a single fault record.
+        # banks with a single fault record. The last three cases follow
+        # under HOLD, after the others have drained.
         "failed_pairs": cases("workload_1", "short", "order_0", "workload_2", "workload_3", "tuser_change", "long",
                               "beam_192", "resume_8", "order_5", "tuser_last", "workload_2", "order_9", "order_0",
-                              "workload_3"),
+                              "workload_3", "tuser_change", "single", "order_1"),
         "former": cases("round_sticky", "lane_lead") + [library.entry("y_saturated", uploaded, "uploaded")],
     }
 
