@@ -330,7 +330,8 @@ def runs(library, uploaded):
         "signals": cases("full_scale", "single", "minimum", "tuser_last", "zero", "both", "restart",
                          "reflector"),
         "stalls": cases("stall_1", "stall_2", "single", "both", "short", "single", "workload_2"),
-        "compute_reset": cases("order_2", "single", "workload_1", "workload_2", "order_4", "order_2"),
+        "compute_reset": cases("order_2", "single", "workload_1", "workload_2", "order_4", "order_2", "order_1",
+                               "tuser_change", "single"),
         "ring_reset": cases("workload_3", "order_6"),
         "weights": (cases("workload_2") + [library.entry("upload", uploaded, "uploaded")]
                     + cases("single", "order_1")),
