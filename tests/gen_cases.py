@@ -395,6 +395,105 @@ def basis_records(library):
 
 
 # ----------------------------------------------------------------------------
+# Coefficient former
+# ----------------------------------------------------------------------------
+class NarrowRounder(model.Rounder):
+    """The projection's 17-bit words, which the former gives in its narrow mode."""
+
+    def word(self, value, shift, bits=17):
+        return super().word(value, shift, bits)
+
+
+# (scale, f_min, f_max, narrow) as the sequencers set them: the projection at
+# e_Y of 0 to 24, the Lanczos dot products and norms, the solve's products,
+# elimination and back substitution.
+FORMER_SETTINGS = (
+    [(-exponent, 0, 0, True) for exponent in (0, 1, 9, 16, 17, 23, 24)]
+    + [(scale, 15, 29, False) for scale in (-34, -20, -9, 0, 6)]
+    + [(scale, -64, 0, False) for scale in (0, 2, 17, 30)]
+    + [(-shift, 0, 0, False) for shift in (0, 1, 8, 17, 30)]
+    + [(scale, 0, 29, False) for scale in (-45, -33, -20, -5)]
+    + [(-13, 13, 13, False)]
+)
+TOTAL_BITS = 52
+
+
+def former_vector(total, scale, fraction_min, fraction_max, narrow):
+    rounder = NarrowRounder() if narrow else model.Rounder()
+    mantissa, fraction = model.coefficient(total, scale, fraction_min, fraction_max, rounder)
+    return (total, scale, fraction_min, fraction_max, narrow, mantissa, fraction, model.bitlen(total),
+            rounder.saturated)
+
+
+def former_totals(scale, fraction_min, fraction_max, narrow):
+    """Totals whose words lie at and around the smallest and largest word.
+
+    For every length the quotient is aimed at the ends of the word, and the
+    remainder at the rounding cases: exact, a tie less one, a tie, a tie plus
+    one and the largest. Settings with a range of fractions give many more
+    totals, of which the caller takes a sample.
+    """
+    top = (1 << (16 if narrow else 17)) - 1
+    ends = (top - 1, top, top + 1, -top - 2, -top - 1, -top, 2 * top + 1, -2 * top - 2)
+    totals = set()
+    for length in range(1, TOTAL_BITS):
+        natural = 17 - length - scale
+        shift = -(scale + max(fraction_min, min(fraction_max, natural)))
+        totals.update((1 << (length - 1), (1 << length) - 1, -(1 << (length - 1)), 1 - (1 << length)))
+        for quotient in ends:
+            if shift <= 0:
+                totals.add(quotient >> -shift)
+                continue
+            half = 1 << (shift - 1)
+            for remainder in {0, half - 1, half, half + 1, (1 << shift) - 1}:
+                totals.add(quotient * (1 << shift) + remainder)
+    limit = 1 << (TOTAL_BITS - 1)
+    return sorted(total for total in totals if -limit <= total < limit)
+
+
+def former_vectors():
+    rng = random.Random(1100)
+    vectors = []
+    for setting in FORMER_SETTINGS:
+        totals = former_totals(*setting)
+        if setting[1] != setting[2]:
+            totals = rng.sample(totals, 200)
+        vectors.extend(former_vector(total, *setting) for total in totals)
+        for _ in range(40):
+            length = rng.randint(1, TOTAL_BITS - 1)
+            vectors.append(former_vector(rng.randrange(-(1 << length), 1 << length), *setting))
+        vectors.append(former_vector(0, *setting))
+
+    # Design review finding A3: the word is exactly the smallest, and not saturated.
+    a3 = former_vector(-262145, -1, 0, 0, False)
+    assert a3[5:7] == (-(1 << 17), 0) and not a3[8]
+    vectors.append(a3)
+    vectors = list(dict.fromkeys(vectors))
+    rng.shuffle(vectors)
+    return vectors
+
+
+def check_former_vectors(vectors):
+    """Each end of the narrow and the wide word is reached, exactly and by saturation."""
+    for narrow in (False, True):
+        top = (1 << (16 if narrow else 17)) - 1
+        words = [(vector[5], vector[8]) for vector in vectors if vector[4] == narrow]
+        for word in (top, -top - 1):
+            exact = sum(1 for mantissa, saturated in words if mantissa == word and not saturated)
+            clamped = sum(1 for mantissa, saturated in words if mantissa == word and saturated)
+            assert exact >= 20 and clamped >= 20, (narrow, word, exact, clamped)
+
+
+def former_line(vector):
+    total, scale, fraction_min, fraction_max, narrow, mantissa, fraction, length, saturated = vector
+    word = int(narrow)
+    for value, bits in ((total, TOTAL_BITS), (scale, 8), (fraction_min, 8), (fraction_max, 8), (mantissa, 18),
+                        (fraction, 8), (length, 6), (int(saturated), 1)):
+        word = word << bits | (value & ((1 << bits) - 1))
+    return "%028x" % word
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 def write(name, lines):
@@ -420,6 +519,12 @@ def main():
     for run, entries in plan.items():
         write("run_" + run + ".hex", ["%04x%04x%04x%04x%05x%05x%05x" % tuple(entry) for entry in entries])
 
+    # Lines of the former's unit bench are {narrow, total, scale, f_min,
+    # f_max, mantissa, fraction, length, saturated}.
+    vectors = former_vectors()
+    check_former_vectors(vectors)
+    write("coefficient.hex", [former_line(vector) for vector in vectors])
+
     # summary
     for (name, table_name), (_, beats, _, words, result) in sorted(library.cases.items()):
         header = result.header
@@ -429,7 +534,8 @@ def main():
               % (name, table_name, header["id"], header["beam"], header["order"], header["flags"],
                  header["exchanged"], header["y_exponent"], header["r_exponent"], beats, words, rejected,
                  schedule_counts(result)[LANE_COUNTS.index(8)]))
-    print("%d beats, %d result words" % (len(library.beats), len(library.results)))
+    print("%d beats, %d result words, %d former vectors (%d saturated)"
+          % (len(library.beats), len(library.results), len(vectors), sum(1 for vector in vectors if vector[8])))
 
 
 if __name__ == "__main__":
