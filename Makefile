@@ -61,14 +61,26 @@ $(BUILD)/bench/files.f: design.json
 	printf '%s\n' $(RTL) tb/models/*.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $(BENCH_FILES) > $@
 
-bench: $(BUILD)/bench/files.f
+# The former's unit bench runs last, on the former alone.
+UNIT_BENCH   = kdoa_coefficient_tb
+
+$(BUILD)/bench/unit.f:
+	mkdir -p $(dir $@)
+	printf '%s\n' rtl/kdoa_coefficient.sv tb/$(UNIT_BENCH).sv > $@
+
+bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
 	  { failed=0; while read -r plusargs; do \
 	      echo "== $$plusargs"; \
 	      $(call SIMULATE,$(BENCH_TOP),$<,1,$$plusargs +period_ns=1) > $(BUILD)/bench/run.log 2>&1; \
 	      tail -n 3 $(BUILD)/bench/run.log; \
 	      tail -n 1 $(BUILD)/bench/run.log | grep -q '^BENCH PASS' || failed=1; \
-	    done; exit $$failed; }
+	    done; \
+	    echo "== $(UNIT_BENCH) +seed=1"; \
+	    $(call SIMULATE,$(UNIT_BENCH),$(BUILD)/bench/unit.f,1,+seed=1 +period_ns=1) > $(BUILD)/bench/unit.log 2>&1; \
+	    tail -n 3 $(BUILD)/bench/unit.log; \
+	    tail -n 1 $(BUILD)/bench/unit.log | grep -q '^BENCH PASS' || failed=1; \
+	    exit $$failed; }
 
 # ============================================================================
 # Synthesis

@@ -82,7 +82,8 @@ A failed packet (section 3.3) needs none of its beats, only its TUSER fields and
 fault record for one failed packet. When edge a transfers a failed packet's last beat and its bank's
 record is free, the fields move to the record at edge a + 4 and the bank is free from that edge, so
 s_axis_tready can rise at edge a + 5 for a packet that waits for that bank. Otherwise the packet keeps
-its bank until the record is free, and moves then, or until the core commits its result. The record
+its bank and moves to the record two edges after the core releases the record, which it does at the
+edge that commits the record's header-only result. The record
 holds its packet until the core commits the header-only result. With back-to-back input, a good packet
 that follows up to three failed packets in a row behind a detection in progress is therefore complete
 in its bank when the core comes to it. After four or more in a row it can enter its bank only once the

@@ -21,3 +21,14 @@ gds   = "build/flow/results/asap7/kanjira_doa/base/6_final.gds"
 start  = "build/base/build/flow/results/asap7/kanjira_doa/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout inside the outline and pins of release 1.2, so the block's LEF stays put"
+
+# ============================================================================
+# Unit bench
+# ============================================================================
+# The former's saturation flag is not seen at the ports, so its vectors run
+# on the former alone. The command counts this bench for coverage and
+# mutants, and make bench runs it beside the block's runs.
+[[extra_bench]]
+top      = "kdoa_coefficient_tb"
+files    = ["tb/kdoa_coefficient_tb.sv"]
+plusargs = ["+seed=1"]
