@@ -66,8 +66,9 @@ proc time_routed {stage} {
 # Input ports are timed against the clock's mean arrival, which the sign-off
 # command finds on its own extraction. Its reference register differed from
 # this one's by 14 ps on the release layout, and an input that passed here by
-# 5 ps missed hold there by 8. Inputs below this margin get a buffer.
-set port_hold_margin 15.0
+# 5 ps missed hold there by 8, and one held to 15 ps here read 10.9 ps there
+# (run r25). Inputs below this margin get a buffer.
+set port_hold_margin 20.0
 
 proc short_port_inputs {margin} {
   set pins {}
