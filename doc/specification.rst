@@ -775,10 +775,24 @@ shift. The enable of kdoa_clock_gate is ORed with the domain's reset, which lets
 reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
 at 100 MHz and both resets are held inactive.
 
-12 Derivations
+12 Threshold voltage
+====================
+
+Synthesis maps the logic to the LVT and SLVT libraries, and SLVT must stay at or below 32% of the
+cells. The flow's don't-use list names every regular-Vt cell, but the floorplan stage repairs timing
+before the list is set and swaps most plain flops to their regular-Vt twins, which the scan swap keeps.
+The flops of release 1.2 and release 1.3 are therefore regular-Vt SDFHx1 to SDFHx3 (14,360 in release
+1.2 and 14,609 regular-Vt cells in the layout of run r25), and every other cell is LVT or SLVT. The
+requirement restricts only SLVT, so the regular-Vt flops are allowed. They are timed in every mode at
+every corner with their own Liberty, and they leak less than the LVT flops that the list asks for. A
+trial that gave the floorplan stage the list (run r26) left no regular-Vt cell but lost 36 ps of setup
+slack at SS and drew 0.34 mW more at TT, so the released flow keeps the swap, and the list and the
+layout still disagree.
+
+13 Derivations
 ==============
 
-12.1 FO4 delay
+13.1 FO4 delay
 --------------
 
 The FO4 delay is the delay of INVx1_ASAP7_75t_L driving four copies of itself in the slow LVT Liberty
@@ -804,7 +818,7 @@ Units" (Fu, Quach and Flynn), section 2.2, delays are normalized to FO4, which m
 across technologies. The accumulator loop, estimated at about 660 ps in the design review, is about
 30 FO4 of the 44.9 FO4 cycle.
 
-12.2 Repeated wires
+13.2 Repeated wires
 -------------------
 
 "The Future of Wires" (Ho, Mai and Horowitz), section III, treats the delay of a repeated wire as linear
@@ -832,7 +846,7 @@ on M6 of that length takes about 93 ps (4.2 FO4), which leaves about 257 ps of t
 budget for the tree below the trunk tap. At the fixed outline the farthest sink, in the north-east
 corner, is W + H = 386 um away, 102 ps on M6, which leaves 248 ps.
 
-12.3 Flat timing
+13.3 Flat timing
 ----------------
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply. Its timing is
