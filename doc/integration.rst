@@ -591,6 +591,33 @@ groups, and the bad case failed the frozen group. The DRC deck of run r23 ran on
 and did not reach the tile that holds the spare and the moved pins. The trial layout is not part of
 the release.
 
+8.5 The fixes of release 1.3
+----------------------------
+
+Release 1.3 fixes two faults in the RTL: each bank of the snapshot input has a fault record, so that up
+to three failed packets in a row no longer delay the good packet after them, and the coefficient former
+no longer flags saturation for a word that rounding brings back to the smallest value. The change was
+first counted against the spares of release 1.2 (``make eco-metal-attempt``, run r24). The fault records
+need 62 flops with their scan multiplexers, and the layout has 46 spare flops and 92 spares that can
+serve as a multiplexer, against 182 needed. 106 cells found no free spare of their function and 189
+more stood beyond 40 um, so no cell was rewired. Release 1.3 is a new layout of the fixed RTL with the
+outline, ports and pins of release 1.2, and the block's frozen group holds them against the base
+(``make base``). No spare is used, and all 713 stand as in release 1.2, in the same 23 clusters, with
+their new places in the layout of release 1.3.
+
+8.6 Procedure for the next change
+---------------------------------
+
+A later fix starts from the layout of release 1.3 in the same way. Its cells are first counted by
+function in a list such as eco/fix_cells.txt and checked with eco/metal_attempt.tcl against the free
+spares of the released layout, with ATTEMPT_ODB pointing at it. A fix that needs more than a few flops
+or a wide multiplexer will not fit, because each cluster holds two flops, two AO22 and two AO32. If it
+fits, the fix is made on a copy of the routed database as in section 8.4, and the block's frozen table
+is switched to keep ["base_layers", "pins", "outline"] with layers = ["V7", "M8", "V8", "M9"], which the
+configuration's comment gives. The changed RTL is resynthesized for the equivalence group, and the DRC
+report is read to see which changed nets lay in a window that ran, since the deck runs on a fifth of
+the windows.
+
 9 Estimates and unchecked items
 ===============================
 
