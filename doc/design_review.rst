@@ -180,11 +180,11 @@ A2   minor     The documents and run records still       Runs r14 and r15 signed
                described release 1.0, so no figure of    and the README, the specification, the
                the README belonged to the design.        integration notes and this review give
                                                          their figures.
-A3   minor     The coefficient former with total         Not fixed. No port shows the flag: the    listed in the README,
-               -262,145, scale -1 and f_min = f_max = 0  elimination clamps q_k, the basis's       section 4
-               returns -131,072 correctly but flags      roundings are not reported and the back
-               saturation, which the specification's     substitution passes its input through.
-               former does not. The lane had the same
+A3   minor     The coefficient former with total         Fixed in release 1.3 (commit 67d31e5):    unit bench of the former
+               -262,145, scale -1 and f_min = f_max = 0  the shift stage excludes a quotient one   (kdoa_coefficient_tb),
+               returns -131,072 correctly but flags      below the smallest word that rounds up    which fails on release
+               saturation, which the specification's     to it. No port shows the flag, so a unit  1.2 (run r22)
+               former does not. The lane had the same    bench checks it.
                flag fixed in commit 5df938c.
 ===  ========  ========================================  ========================================  ========================
 
@@ -274,7 +274,65 @@ The review also worked through the following and found them sound: the tree and 
 at a spare flop, the shift mode's hold with the low-Vt gates (+33.6 ps at SS), the 69 tie nets through
 repair, and the SLVT share (20.9%).
 
-7 Checked and held
+7 Changes of release 1.3
+========================
+
+Release 1.3 changes the RTL in two places and lays the block out again in the outline and pins of
+release 1.2. The changes are listed below with the test that covers each.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+a fault record for each bank in   two failed packets in a row held both banks,  bench run failed_pairs, which fails on
+the snapshot input                so the next good packet's interval held its   release 1.2 (28,395 cycles, run r22);
+                                  768 input beats                               compute_reset with a record held
+former's saturation flag          design review A3                              unit bench of the former (run r22)
+new layout, outline and pins of   the fix needs 62 flops and 182 multiplexers,  metal-only attempt (run r24); frozen
+release 1.2                       more than the spares hold                     group against the base (runs r27, r28)
+input hold margin 20 ps           an input held to 15 ps read 10.9 ps at FF     sign-off slack (runs r25, r26)
+================================  ============================================  ==========================================
+
+The change was reviewed from the requirements, the specification and the RTL diff, working cases cycle
+by cycle through the RTL and scratch simulations of the bench. It found the faults listed below.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+D1   serious   With one fault record taken only at a     Each bank has a fault record, and a       failed_pairs, which
+               failed packet's end, good, failed, good,  failed packet complete in its bank moves  sends the sequence
+               failed, failed, good at back-to-back      to it whenever it is free (commit         (27,626 cycles on
+               input still gave 28,395 cycles, since     34d2f52).                                 release 1.3)
+               the record held the first failed packet
+               when the second one ended.
+D2   minor     The documents gave the wrong packet for   The specification, the interface          document review; a
+               four or more failed packets in a row.     document and in_bank() state the limit    trial simulation of
+                                                         of the record per bank: four in a row     four in a row (28,394
+                                                         wait for the first one's commit.          cycles), not a bench run
+D3   minor     No bench run covered the change, STATUS   failed_pairs checks every interval, the   failed_pairs,
+               with a record held or the timing of a     bank bits under HOLD and the first beat   compute_reset
+               freed bank.                               at a + 6; compute_reset resets with a
+                                                         record held.
+D4   minor     The README still described the exception  README section 4 rewritten.              document review
+               of release 1.2.
+D5   minor     The interface document did not say when   It states that the packet moves two       document review
+               a failed packet that waits for its        edges after the core releases the
+               record moves to it.                       record.
+D6   minor     A header-only result that follows one-    Not changed. The core was idle, so the    listed in the README,
+               beat failed packets into an idle core     interval follows the input, as the        section 4
+               can come one cycle later than the         specification's interval rule allows.
+               previous result's beats plus 2, on
+               release 1.2 as well.
+===  ========  ========================================  ========================================  ========================
+
+The review also worked through the following and found them sound: results in the order of the
+packets with failed and good packets mixed (4,100 one-beat failed packets in the ring run included), a
+compute reset while a record is held, a weight write and a hold request meeting a held record, the
+TUSER check of a packet that fills a freed bank, and the former against the reference model on 120,000
+narrow and wide vectors. A bit-level model of the former differs from the reference model for right
+shifts of 53 or more, in release 1.2 as well, but no use of the former reaches them (at most 51 in
+the Lanczos phase and 33 in the solve).
+
+8 Checked and held
 ==================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at
