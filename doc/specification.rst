@@ -402,7 +402,8 @@ bank up to the bank's fault record (section 5). After four or more in a row behi
 packet enters its bank only once the first of them is committed, so its interval also holds most of its
 768 input beats. The schedule's in_bank() states the condition. No finite number of records removes
 the case, because every failed packet waiting behind a detection needs one. The interval before a header-only result is the previous
-result's number of beats plus 2. A BASIS_DATA read that the ring makes while the previous result drains
+result's number of beats plus 2 while packets wait for the core. A failed packet that reaches an idle
+core can take one cycle more, since its result then follows the input. A BASIS_DATA read that the ring makes while the previous result drains
 adds one cycle to it (section 8).
 
 The testbench's workload run (test=workload) measured an interval of 27,626 cycles, equal to the
