@@ -43,7 +43,9 @@ mutants, all and control            26 of 30, 19 of 20      28 of 30, 20 of 20
 ==================================  ======================  ======================
 
 Hold at TT and SS is lower than in release 1.2 by 1.1 and 2.8 ps, and hold at FF and setup at SS are
-higher. None of these paths passes through the fault records or the former: the worst hold path at
-FF now starts at an input port of the snapshot stream, which the change round holds to its margin. The
+higher. None of these paths passes through the fault records or the former. The worst hold paths end
+at a gather register of the main sequencer (FF), at u_snapshot_input.beat_data[2] from the input port
+s_axis_tdata[2] (TT) and at a lane's operand register (SS), and the worst setup path at SS is the
+compute reset into its synchronizer towards the ring domain. The
 clock tree is built by the same script on the new placement, and its latest sink at SS is 8.2 ps later
 than in release 1.2.
