@@ -240,9 +240,9 @@ for the latest.
 ========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
 ========  ======  ===========  ===========  =====
-clk       SS      265.2        332.6        r20
-clk       TT      199.1        251.0        r20
-clk       FF      160.8        210.1        r20
+clk       SS      267.4        339.5        r27
+clk       TT      200.9        259.3        r27
+clk       FF      163.1        216.9        r27
 ring_clk  SS      82.8         101.8        r20
 ring_clk  TT      62.6         72.4         r20
 ring_clk  FF      51.1         57.2         r20

@@ -42,6 +42,14 @@ r22    1863167     bench and mutant        n/a         n/a         n/a         n
                    (failed_pairs)
 r23    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0         0      n/a
                    only trial on it
+r24    714a498     metal-only attempt,     n/a         n/a         n/a         n/a       n/a    n/a
+                   not possible
+r25    1a66102     full sign-off (record   +91.5       0           +10.9       0         0      11,571
+                   FAIL, figures moved)
+r26    7d4cb13     two flow trials, slack  +55.3,      0           +10.2,      0         0      n/a
+                   and power               +91.5                   +14.1
+r27    7d4cb13     full sign-off, record   +91.5       0           +14.1       0         0      11,572
+r28    8b039e0     release 1.3             (r28)       (r28)       (r28)       0         0      11,572
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -86,7 +94,13 @@ r23    7b18208     base rebuilt, metal-    +67.6       0           +11.5       0
 - r23_base_rebuild.rst: the release 1.2 base built again from its commit and held to pinned sums, the
   block's frozen group against it, the metal-only trial on it, and the DRC windows that the trial's
   changed nets reach.
-- layout_routed.png and layout_units.png: the final layout of run r20 (release 1.2), drawn by
+- r24_metal_only_attempt.rst: the fixes of release 1.3 counted against the spares of release 1.2, and
+  why they could not be made in metal alone.
+- r25_first_signoff_1_3.rst: the first whole sign-off of the new layout, and its hold at FF.
+- r26_vt_and_margin_trials.rst: the don't-use list at the floorplan stage and the input hold margin.
+- r27_record.rst: the release 1.3 layout from a clean clone with --record, SIGNOFF PASS; r27/signoff.log
+  and r27/checks.log.
+- layout_routed.png and layout_units.png: the final layout of run r27 (release 1.3), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
   so that the path from the snapshot input through the lanes and the spine to the result output can be
