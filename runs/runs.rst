@@ -49,7 +49,7 @@ r25    1a66102     full sign-off (record   +91.5       0           +10.9       0
 r26    7d4cb13     two flow trials, slack  +55.3,      0           +10.2,      0         0      n/a
                    and power               +91.5                   +14.1
 r27    7d4cb13     full sign-off, record   +91.5       0           +14.1       0         0      11,572
-r28    8b039e0     release 1.3             (r28)       (r28)       (r28)       0         0      11,572
+r28    8b039e0     release 1.3, PASS       +91.5       0           +14.1       0         0      11,572
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -100,6 +100,8 @@ r28    8b039e0     release 1.3             (r28)       (r28)       (r28)       0
 - r26_vt_and_margin_trials.rst: the don't-use list at the floorplan stage and the input hold margin.
 - r27_record.rst: the release 1.3 layout from a clean clone with --record, SIGNOFF PASS; r27/signoff.log
   and r27/checks.log.
+- r28_release.rst: release 1.3 from a clean clone with the release bars, SIGNOFF PASS; r28/signoff.log
+  and r28/checks.log.
 - layout_routed.png and layout_units.png: the final layout of run r27 (release 1.3), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
