@@ -8,11 +8,11 @@ set block [ord::get_db_block]
 # ============================================================================
 # A leaf is a tree buffer whose net reaches register clock pins and whose
 # drivers lead back to the trunk through buffers alone, not through a clock
-# gate. Each SRAM gets a buffer of its own beside the leaf driver nearest to
-# its clock pin, fed from the net that feeds that driver, so that it arrives
-# with the leaf's registers. Hung on the leaf net itself, the 30 to 45 um
-# wires to the snapshot SRAMs slowed the registers' clock edges to 75 ps at
-# the typical corner (limit 60).
+# gate. Each SRAM's clock gate is moved beside the leaf driver nearest to its
+# clock pin and fed from the net that feeds that driver, so that the SRAM
+# clock arrives with the leaf's registers. Hung on the leaf net itself, the
+# 30 to 45 um wires to the snapshot SRAMs slowed the registers' clock edges
+# to 75 ps at the typical corner (limit 60).
 proc behind_trunk {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq $::clock_tap_net} {
@@ -53,11 +53,10 @@ foreach net [$block getNets] {
   }
 }
 
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry name original
+foreach entry $::sram_clock_gates {
+  lassign $entry name gate_name
   set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -79,18 +78,11 @@ foreach entry $::sram_clock_pins {
       set leaf_driver [$iterm getInst]
     }
   }
-  set feed [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
-  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $sram_net
-  [$inst findITerm clk] connect $sram_net
+  [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
   lassign [$leaf_driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr sram_index
-  puts [format "sram clock: %s beside %s, %.1f um away" $name [$best getName] \
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "sram clock: gate of %s beside %s, %.1f um away" $name [$best getName] \
           [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect

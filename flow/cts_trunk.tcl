@@ -28,19 +28,33 @@ foreach inst [$block getInsts] {
 puts "clock gates: $swapped swapped to low Vt"
 
 # ============================================================================
-# SRAM clock pins
+# SRAM clock gates
 # ============================================================================
-# The tree builder would put the nine SRAMs on a tree of their own, clocked
-# well before the registers. Their clock pins are taken off here and hung on
-# the nearest leaf of the register tree in cts_post.tcl, so that they are
-# balanced with the registers and count in the skew.
-set ::sram_clock_pins {}
+# Each SRAM is clocked through a clock gate of its own, in its wrapper. The
+# tree builder would put the nine gates on a tree of their own, clocked well
+# before the registers. Their clock inputs are taken off here and hung on the
+# nearest leaf of the register tree in cts_post.tcl, so that the SRAMs are
+# balanced with the registers and count in the skew. The gate is sized to
+# drive the wire from the leaf to the SRAM clock pin.
+set ::sram_clock_gates {}
+set sram_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+  if {![$inst isBlock]} {
+    continue
   }
+  set gate "NULL"
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 120 "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  $gate swapMaster $sram_gate_master
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend ::sram_clock_gates [list [$inst getName] [$gate getName]]
+  [$gate findITerm CLK] disconnect
 }
 
 # ============================================================================
