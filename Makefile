@@ -25,9 +25,18 @@ CI_DIR       = $(BUILD)/ci
 # ============================================================================
 # Layout flow
 # ============================================================================
+# Threshold-voltage policy: regular Vt for flops and clock gates, LVT and SLVT
+# for the rest. The list's Vt part names every other regular-Vt cell of the
+# kit, found in its abstract, and every stage from the floorplan repair to the
+# change round is given it. Fill, decap and taps take every implant.
+RVT_LEF      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+RVT_ALLOWED  = DFFHQN% SDFH% ICG% FILLER% DECAP% TAPCELL%
+VT_FORBIDDEN = $(filter-out $(RVT_ALLOWED),$(shell sed -n 's/^MACRO \(.*_ASAP7_75t_R\) *$$/\1/p' $(RVT_LEF)))
+
 # The platform overwrites DONT_USE_CELLS in its own file, so the list goes on
-# the command line. DFFHQx4 has no scan twin and the ICGs come from the RTL.
-DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_ASAP7_75t_R
+# the command line. DFFHQx4 has no scan twin, scan flops come from the scan
+# swap and the ICGs from the RTL and synthesis.
+DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* $(VT_FORBIDDEN)
 
 # The flow would synthesize again on every call: its netlist and constraints
 # are taken as up to date, and a new netlist clears the stages behind it.
@@ -454,6 +463,7 @@ ci-early:
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
+	@python3 scripts/vt_mix.py $(CI_DIR)/placed.def --forbid $(VT_FORBIDDEN)
 	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
 
 clean:
@@ -502,7 +512,7 @@ clock-report:
 	  grep -q '^clock_report: PASS' $(CHECKS_DIR)/clock_report.log && test $$status -eq 0
 
 vt-mix:
-	python3 scripts/vt_mix.py $(FINAL_DEF)
+	@python3 scripts/vt_mix.py $(FINAL_DEF) --forbid $(VT_FORBIDDEN)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan \
@@ -513,11 +523,11 @@ xcheck:
 	  --simulate '$(call SIMULATE,xcheck_tb,{files},1,)'
 
 # Bad inputs: a loop with a register inside it and setup 400 ps tighter, one
-# flop clocked through eight extra buffers, a DEF over the SLVT share, a
-# netlist with a broken chain, a mixed chain and a loose flop, RTL with a
-# register that lost its reset, and views with a LEF pin missing and one on
-# the wrong layer, a Liberty pin missing and a setup 5 ps short, and two
-# netlist outputs swapped. Each of the three views must fail on its own. The
+# flop clocked through eight extra buffers, a DEF over the SLVT share, one
+# with a regular-Vt buffer, a netlist with a broken chain, a mixed chain and a
+# loose flop, RTL with a register that lost its reset, and views with a LEF
+# pin missing and one on the wrong layer, a Liberty pin missing and a setup
+# 5 ps short, and two netlist outputs swapped. Each of the three views must fail on its own. The
 # swapped outputs end only at the equivalence job's time-out, so a netlist with
 # an output inverted must end with a difference found.
 checks-test:
@@ -531,6 +541,7 @@ checks-test:
 	! $(MAKE) --no-print-directory clock-report CHECKS_DIR=$(CHECKS_DIR)/test \
 	  FINAL_ODB=$(CHECKS_DIR)/test/clock_late.odb
 	! $(MAKE) --no-print-directory vt-mix FINAL_DEF=tests/cases/vt_mix_bad.def
+	! $(MAKE) --no-print-directory vt-mix FINAL_DEF=tests/cases/vt_policy_bad.def
 	! $(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(CHECKS_DIR)/test FINAL_NETLIST=tests/cases/scan_bad.v
 	! $(MAKE) --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/test XCHECK_PATCH=tests/cases/xcheck_no_reset.patch
 	python3 tests/cases/view_faults.py $(VIEWS_DIR) $(CHECKS_DIR)/test/faulty_views

@@ -49,6 +49,7 @@ export GDS_ALLOW_EMPTY     = fakeram.*
 -include $(PROJECT_DIR)/build/flow/floorplan.mk
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/build/flow/floorplan_place.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # No rows in the SRAM pin channels, or within a halo of the macros.
