@@ -84,12 +84,18 @@ proc short_port_inputs {margin} {
   return $pins
 }
 
+# Hold inside the block is held to a margin at the fast corner, so that late
+# changes find room. Sign-off read the worst such path 0.3 ps below this
+# timing (run r29), and the block's target is 10 ps.
+set hold_margin 12.0
+
 set counts [time_routed before]
 set short_inputs [short_port_inputs $port_hold_margin]
 puts "eco: [llength $short_inputs] input endpoints with hold under $port_hold_margin ps"
+set short_hold [expr {[worst_slack -min -corner fast] < $hold_margin}]
 set edits  [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
 
-if {[dict get $counts setup] + [dict get $counts hold] == 0 && [llength $short_inputs] == 0 && !$edits} {
+if {[dict get $counts setup] + [dict get $counts hold] == 0 && [llength $short_inputs] == 0 && !$short_hold && !$edits} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   file mtime $::env(ECO_OUT) [clock seconds]
   puts "eco: no violating endpoint and no edits, database passed on unchanged"
@@ -151,14 +157,14 @@ if {[llength $short_inputs] > 0} {
 }
 
 # Timing repair
-# Hold is repaired to zero slack, without the margin of the clock-tree stage.
-# The extracted wires and the SRAM derates are already in this timing, and a
-# margin would pad every endpoint under it as well.
+# Hold is repaired to the block's margin rather than the larger one of the
+# clock-tree stage, since the extracted wires and the SRAM derates are already
+# in this timing.
 if {[dict get $counts setup] > 0} {
   repair_timing -setup -setup_margin 0
 }
-if {[dict get $counts hold] > 0} {
-  repair_timing -hold -hold_margin 0
+if {[dict get $counts hold] > 0 || $short_hold} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # New, resized and moved cells
