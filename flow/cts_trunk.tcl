@@ -34,10 +34,9 @@ puts "clock gates: $swapped swapped to low Vt"
 # tree builder would put the nine gates on a tree of their own, clocked well
 # before the registers. Their clock inputs are taken off here and hung on the
 # nearest leaf of the register tree in cts_post.tcl, so that the SRAMs are
-# balanced with the registers and count in the skew. The gate is sized to
-# drive the wire from the leaf to the SRAM clock pin.
+# balanced with the registers and count in the skew.
 set ::sram_clock_gates {}
-set sram_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set sram_gate_master [$db findMaster ICGx2_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
