@@ -85,8 +85,8 @@ proc short_port_inputs {margin} {
 }
 
 # Hold inside the block is held to a margin at the fast corner, so that late
-# changes find room. Sign-off read the worst such path 0.3 ps below this
-# timing (run r29), and the block's target is 10 ps.
+# changes find room. Sign-off read the worst such path about 0.4 ps below
+# this timing (run r30), and the block's target is 10 ps.
 set hold_margin 12.0
 
 set counts [time_routed before]

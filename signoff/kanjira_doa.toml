@@ -20,7 +20,7 @@ gds   = "build/flow/results/asap7/kanjira_doa/base/6_final.gds"
 [frozen]
 start  = "build/base/build/flow/results/asap7/kanjira_doa/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a new layout inside the outline and pins of release 1.2, so the block's LEF stays put"
+reason = "releases 1.3 and 1.4 are new layouts inside the outline and pins of release 1.2, so the block's LEF stays put"
 
 # ============================================================================
 # Unit bench
