@@ -70,10 +70,18 @@ proc time_routed {stage} {
 # (run r25). Inputs below this margin get a buffer.
 set port_hold_margin 20.0
 
-proc short_port_inputs {margin} {
+# SRAM data and address pins are held to a larger margin, since sign-off read
+# a wd_in pin 3.5 ps below this timing (run r31), against 0.4 ps elsewhere.
+set sram_hold_margin 17.0
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+                   -filter "direction == input"]
+
+# Endpoints of the paths given by args with hold slack under the margin at
+# any corner
+proc short_hold_endpoints {margin args} {
   set pins {}
   foreach corner {slow typical fast} {
-    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner $corner \
+    foreach path_end [find_timing_paths {*}$args -path_delay min -corner $corner \
                         -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_full_name [$path_end pin]]
       if {[lsearch -exact $pins $pin] < 0} {
@@ -84,14 +92,19 @@ proc short_port_inputs {margin} {
   return $pins
 }
 
+proc short_inputs {} {
+  return [concat [short_hold_endpoints $::port_hold_margin -from [all_inputs]] \
+            [short_hold_endpoints $::sram_hold_margin -to $::sram_inputs]]
+}
+
 # Hold inside the block is held to a margin at the fast corner, so that late
 # changes find room. Sign-off read the worst such path about 0.4 ps below
 # this timing (run r30), and the block's target is 10 ps.
 set hold_margin 12.0
 
 set counts [time_routed before]
-set short_inputs [short_port_inputs $port_hold_margin]
-puts "eco: [llength $short_inputs] input endpoints with hold under $port_hold_margin ps"
+set short_inputs [short_inputs]
+puts "eco: [llength $short_inputs] input and SRAM endpoints with hold under $port_hold_margin and $sram_hold_margin ps"
 set short_hold [expr {[worst_slack -min -corner fast] < $hold_margin}]
 set edits  [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
 
@@ -144,16 +157,16 @@ if {$edits} {
   source $::env(ECO_EDITS)
 }
 
-# Input margin, a buffer at a time until every input endpoint holds it
+# Input and SRAM margins, a buffer at a time until every endpoint holds them
 for {set round 0} {$round < 4 && [llength $short_inputs] > 0} {incr round} {
   foreach pin $short_inputs {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
       -buffer_name eco_port_hold -net_name eco_port_hold
   }
-  set short_inputs [short_port_inputs $port_hold_margin]
+  set short_inputs [short_inputs]
 }
 if {[llength $short_inputs] > 0} {
-  puts "eco: [llength $short_inputs] input endpoints still under the margin: [lrange $short_inputs 0 4]"
+  puts "eco: [llength $short_inputs] endpoints still under the margin: [lrange $short_inputs 0 4]"
 }
 
 # Timing repair
