@@ -6,16 +6,14 @@ set block [ord::get_db_block]
 # ============================================================================
 # SRAM clock gates
 # ============================================================================
-# Each SRAM's clock is built like a gated branch of registers: a buffer, the
-# SRAM's clock gate and a BUFx12f behind the gate for the SRAM's 25 fF clock
-# pin, which the gate alone reached 68 ps after its clock edge at SS (run
-# r30). Gate and BUFx12f stand beside the leaf driver nearest to the SRAM's
-# clock pin, and the first buffer beside the driver of the tree net that
-# feeds it. That net lies one level above the depth that would give the SRAM
-# as many cells from the clock port as most registers, because the wire from
-# the BUFx12f to the pin adds most of a stage. Fed at that depth, the SRAM
-# clocks arrived 311 to 337 ps late at SS, against 278 to 329 ps for the
-# registers, and one level higher at 289 to 313 ps (run r30).
+# Each SRAM's clock is built like a gated branch of registers: a BUFx6f fed
+# from the tree, the SRAM's clock gate (ICGx5) beside the leaf driver nearest
+# to the SRAM, and a BUFx12f at the SRAM's 25 fF clock pin. The gate alone
+# reached the pin 68 ps after its clock edge at SS, and a BUFx12f at the leaf
+# driving 82 um of wire left a 71 ps clock edge at TT (run r30). The feeding
+# net is chosen up the leaf's chain of buffers by the arrival that placement
+# parasitics give, since the cell count from the port missed by a stage
+# either way (run r30).
 
 # Driver of a net, or NULL at a port
 proc net_driver {net} {
@@ -88,9 +86,25 @@ dict for {depth count} $depths {
 }
 puts "sram clock: most registers ($most) sit $register_depth cells from the clock port"
 
+# The constraints are read again with the tree built, so that the SRAM feeds
+# are judged, and the port budgets counted, from the propagated latency.
+set ::clock_tree_built 1
+read_sdc $::env(KDOA_SDC)
+set_propagated_clock [all_clocks]
+
+# Clock arrival at SS of pins, by name without escapes
+proc clock_arrivals {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set gate_feed_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_index 0
+set branches {}
 foreach entry $::sram_clock_gates {
   lassign $entry name gate_name
   set inst [$block findInst $name]
@@ -113,17 +127,27 @@ foreach entry $::sram_clock_gates {
   }
   set leaf_driver [net_driver $best]
 
-  # Feed net, up the leaf's own chain of buffers
-  set feed [[$leaf_driver findITerm A] getNet]
-  while {[clock_depth $feed] + 5 > $register_depth && [$feed getName] ne $::clock_tap_net} {
-    set feed [[[net_driver $feed] findITerm A] getNet]
+  # Candidate feeds up the leaf's own chain of buffers, from the depth that
+  # gives the SRAM as many cells as most registers to three levels above it
+  set candidates {}
+  set net [[$leaf_driver findITerm A] getNet]
+  while {1} {
+    set depth [clock_depth $net]
+    if {$depth + 4 <= $register_depth && $depth + 7 >= $register_depth} {
+      lappend candidates $net
+    }
+    if {$depth + 7 <= $register_depth || [$net getName] eq $::clock_tap_net} {
+      break
+    }
+    set net [[[net_driver $net] findITerm A] getNet]
   }
-  set feed_driver [net_driver $feed]
+  if {[llength $candidates] == 0} {
+    lappend candidates $net
+  }
 
   set feed_buffer [odb::dbInst_create $block $gate_feed_master sram_gate_buffer_$sram_index]
   set gate_net [odb::dbNet_create $block sram_gate_clock_$sram_index]
   $gate_net setSigType CLOCK
-  [$feed_buffer findITerm A] connect $feed
   [$feed_buffer findITerm Y] connect $gate_net
   [$gate findITerm CLK] connect $gate_net
 
@@ -136,29 +160,80 @@ foreach entry $::sram_clock_gates {
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
 
-  lassign [$feed_driver getLocation] x y
+  lassign [$leaf_driver getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$pin_x - 2 * [$sram_buffer_master getWidth]}] [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend branches [list $name $feed_buffer $candidates [$best getName] $best_distance]
+  incr sram_index
+}
+
+# Feed buffer on a candidate net, beside that net's driver
+proc feed_branch {feed_buffer net} {
+  set iterm [$feed_buffer findITerm A]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lassign [[net_driver $net] getLocation] x y
   $feed_buffer setLocation $x $y
   $feed_buffer setPlacementStatus PLACED
-  lassign [$leaf_driver getLocation] x y
-  foreach cell [list $gate $buffer] {
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+}
+
+# Each SRAM takes the candidate at which its clock arrives nearest to the
+# registers' mean, as placement parasitics give it. The wire from the BUFx12f
+# to the pin and the tree's uneven stages make the cell count alone miss by a
+# stage either way (run r30).
+set register_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set levels 0
+foreach branch $branches {
+  set levels [expr {max($levels, [llength [lindex $branch 2]])}]
+}
+set trials {}
+for {set level 0} {$level < $levels} {incr level} {
+  foreach branch $branches {
+    lassign $branch name feed_buffer candidates
+    feed_branch $feed_buffer [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
   }
-  incr sram_index
-  puts [format "sram clock: gate of %s beside %s, %.1f um away, fed at depth %d from %s" $name \
-          [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
-          [clock_depth $feed] [$feed getName]]
+  estimate_parasitics -placement
+  if {$level == 0} {
+    set sum 0.0
+    set registers [clock_arrivals $register_clock_pins]
+    dict for {pin arrival} $registers {
+      set sum [expr {$sum + $arrival}]
+    }
+    set target [expr {$sum / [dict size $registers]}]
+    puts [format "sram clock: registers' mean clock arrival %.1f ps at SS" $target]
+  }
+  lappend trials [clock_arrivals $sram_clock_pins]
+}
+
+foreach branch $branches {
+  lassign $branch name feed_buffer candidates leaf_name distance
+  set key "[string map {\\ {}} $name]/clk"
+  set chosen 0
+  set error 1e18
+  for {set level 0} {$level < [llength $candidates]} {incr level} {
+    set arrival [dict get [lindex $trials $level] $key]
+    if {abs($arrival - $target) < $error} {
+      set chosen $level
+      set error [expr {abs($arrival - $target)}]
+    }
+  }
+  set feed [lindex $candidates $chosen]
+  feed_branch $feed_buffer $feed
+  puts [format "sram clock: %s beside %s, %.1f um away, fed at depth %d from %s, %.1f ps from the mean" \
+          $name $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+          [clock_depth $feed] [$feed getName] \
+          [expr {[dict get [lindex $trials $chosen] $key] - $target}]]
 }
 global_connect
 
 # ============================================================================
 # Timing repair behind the tree
 # ============================================================================
-# The constraints are read again with the tree built, so that port budgets
-# count from the propagated clock latency.
-set ::clock_tree_built 1
-read_sdc $::env(KDOA_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing_helper

@@ -36,7 +36,7 @@ puts "clock gates: $swapped swapped to low Vt"
 # nearest leaf of the register tree in cts_post.tcl, so that the SRAMs are
 # balanced with the registers and count in the skew.
 set ::sram_clock_gates {}
-set sram_gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+set sram_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
