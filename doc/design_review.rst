@@ -332,7 +332,66 @@ narrow and wide vectors. A bit-level model of the former differs from the refere
 shifts of 53 or more, in release 1.2 as well, but no use of the former reaches them (at most 51 in
 the Lanczos phase and 33 in the solve).
 
-8 Checked and held
+8 Changes of release 1.4
+========================
+
+Release 1.4 recovers power with the same function, clock, outline and pins. The changes are listed
+below with the run that covers each.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+a clock gate in each SRAM         the SRAM views charge clock energy on every   power group (runs r30, r35); bench,
+wrapper, enabled by ce            edge, 24.2 of the 54.26 mW of release 1.3     gate-level runs and equivalence (r35)
+SRAM clock branch: buffer, gate   the gate alone drove the SRAM clock pin 68    clock report and breakdown (run r30)
+and BUFx12f, fed by arrival       ps late
+enables on the lane round path,   registers that loaded in cycles whose value   bench, power group (run r33)
+base, operands, reduction,        is never read, 3.1 mW
+former, solve outputs, row tags
+and result holding register
+one Vt policy in the don't-use    the floorplan repair ran without the list,    vt_mix in CI and the own checks (run r31)
+list, given to every stage        and the layout disagreed with it
+hold margins of the change        hold at FF was 9.2 ps at sign-off, 3.5 ps     sign-off slack (runs r31, r35)
+round, 12 ps and 17 ps at SRAM    below the round's timing on an SRAM pin
+pins
+================================  ============================================  ==========================================
+
+The change was reviewed from the requirements and the diff, working cases through the RTL, the bench's
+SRAM models, the constraints and the flow scripts, with scratch simulations and timing runs on the
+layouts of the time. It found the faults listed below.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+E1   serious   The BUFx12f behind each SRAM gate stood   The BUFx12f stands at the SRAM pin and    clock report and SRAM
+               beside the nearest leaf, which was 81.7   the ICGx5 gate drives the wire (commit    pin slews of layout n:
+               um from g_macro[0]. Its clock edge at     05e6aa4).                                 at most 36.0 ps at TT
+               the pin rose in 71.2 ps at TT, over the                                             (run r30)
+               60 ps that the clock pins are held to.
+E2   minor     The spare flops of flow/spares.tcl are    Not changed. The Vt policy allows flops   integration notes,
+               placed as LVT, and a later repair swaps   at regular Vt, and a spare flop must stay  section 8.1
+               all 46 to regular Vt, since the policy    free for the tree builder. The
+               allows flops there. The integration       integration notes give the flavour as
+               notes called them LVT.                    either.
+E3   minor     The specification (sections 7, 8, 11     Rewritten for release 1.4.                document review
+               and 12), the integration notes and the
+               README still described the SRAM clock
+               buffer, the reset OR of every gate and
+               the disagreement of list and layout.
+E4   minor     Commit messages named runs r30 and r31    The records were committed with the       runs table
+               before their records existed.             release.
+===  ========  ========================================  ========================================  ========================
+
+The review also worked through the following and found them sound: every consumer of each SRAM's read
+data samples it in the cycle after the access (a scratch copy with the ungated clock, whose models
+return an unknown word after an idle cycle, passed all bench runs), ce comes from rising-edge flops of
+the compute clock so the gate's latch sees no glitch, ce is low through a reset and the first access
+after it opens the gate in its own cycle, the gates' enables have at least 115 ps of setup at SS and
+137 ps of hold at FF, the four-state check and the scan-shift check pass, the netlist is equivalent to
+the RTL with the macros compared at their pins, the tree under the SRAM feeds holds no inverter, and no
+cell that the flow, the spares or the change round places falls on the Vt list.
+
+9 Checked and held
 ==================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at

@@ -611,17 +611,39 @@ that the branches behind the clock gates are balanced against the rest. The trun
 south edge and then north, and ends at the centroid of the registers, about (120, 55) um in the lane
 band. Its BUFx16f stand at most 130 um apart and its wires take double spacing. Three of four registers
 sit behind a clock gate, so every gate is swapped to the low-Vt twin of its cell before the tree is
-built. The tree aims at a slew of 30 ps at the register pins and a skew of 60 ps. The nine SRAM clock
-pins are taken off before the tree and each is driven by a buffer of its own beside the nearest leaf
-buffer, fed from that leaf's input, so that it arrives with the registers. The structures that were
-tried and the reasons for this one are in run r17. The tree builder makes 8 to 11 stages from the pin
-(run r20), about 30 ps each at SS, which sets the insertion delay near 320 ps.
+built. The tree aims at a slew of 30 ps at the register pins and a skew of 60 ps. The structures that
+were tried and the reasons for this one are in run r17. The tree builder makes 9 to 11 stages from the
+pin (run r30), about 30 ps each at SS, which sets the insertion delay near 330 ps.
+
+The gated clocks are listed below. Every gate is an ICG with scan_en on its test enable, so that every
+gated register and SRAM is clocked in scan shift.
+
+=========================  ======  ===========================================  ================
+gate                       count   enable                                       clocks
+=========================  ======  ===========================================  ================
+SRAM wrapper               9       the SRAM's ce                                one SRAM
+lane file                  8       the lane's file write enable                 the lane file
+weight table               1       a table write                                the weight table
+synthesis, enables of 12   1,278   the register group's load enable             one group
+bits or more                                                                    (run r35)
+=========================  ======  ===========================================  ================
+
+Each SRAM is clocked only in the cycles that access it. Its gate is taken off the clock before the tree
+is built and, once the tree stands, is fed like a gated group of registers: a buffer on a tree net,
+the gate beside the leaf buffer nearest to the SRAM, and a BUFx12f at the SRAM's 25 fF clock pin. The
+feeding net is the one on that leaf's chain of buffers at which the SRAM clock arrives nearest to the
+registers' mean arrival, so the SRAM clock pins count in the insertion delay and skew like the
+registers (run r30).
 
 8 Memories
 ==========
 
 The nine macros are listed below. Each is single-ported through its wrapper and returns read data in the
-cycle after the address.
+cycle after the address. The wrapper clocks its macro through a clock gate enabled by ce, so the macro
+sees a clock edge only in a cycle that reads or writes it. Every user of read data takes it in the
+cycle after the access, as the bench's SRAM models require, since they return an unknown word after an
+idle cycle. Behind the gate the macro's rd_out in fact holds the last word read until the next access,
+but no logic relies on that.
 
 ==================  =================  ==========  ================================  ===============
 role                macro              words       content                           read by
@@ -766,29 +788,35 @@ shift, occurs about once for each gate rather than at nearly every flop. No chai
 stage of a synchronizer. Because the chains exist only in the layout, scan_out is tied low in the RTL,
 and scan_in and scan_out are listed as inserted.
 
-The lane files and the weight table sit behind the library's ICG (ICGx1_ASAP7_75t_R) in kdoa_clock_gate,
-and synthesis adds a gate for every other enable of 12 bits or more, as ICGx3_ASAP7_75t_R (1,060
-gates in run r15). The layout swaps every gate for the low-Vt twin of its cell before the clock tree
+The lane files, the weight table and the nine SRAMs sit behind the library's ICG (ICGx1_ASAP7_75t_R)
+in kdoa_clock_gate, and synthesis adds a gate for every other enable of 12 bits or more, as
+ICGx3_ASAP7_75t_R (section 7). The layout swaps every gate for the low-Vt twin of its cell before the clock tree
 is built (section 7), and the tree builder puts a buffer behind most gates. The gate's test enable is scan_en, which
 lets gated registers shift: synthesis ties it low on the gates that it adds, and the scan swap joins
 each of them to scan_en and stops on a gate whose enable is tied, whose flops could only be loaded by a
-shift. The enable of kdoa_clock_gate is ORed with the domain's reset, which lets a synchronous reset
-reach gated registers. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
+shift. The enable of kdoa_clock_gate is ORed with its reset input, which the lane files and the
+weight table tie to the domain's reset, so that a synchronous reset reaches gated registers. The SRAM
+wrappers tie it low, since a macro has nothing to reset. scan_en is not registered and drives a buffer tree. In shift mode both clocks run
 at 100 MHz and both resets are held inactive.
 
 12 Threshold voltage
 ====================
 
-Synthesis maps the logic to the LVT and SLVT libraries, and SLVT must stay at or below 32% of the
-cells. The flow's don't-use list names every regular-Vt cell, but the floorplan stage repairs timing
-before the list is set and swaps most plain flops to their regular-Vt twins, which the scan swap keeps.
-The flops of release 1.2 and release 1.3 are therefore regular-Vt SDFHx1 to SDFHx3 (14,360 in release
-1.2 and 14,609 regular-Vt cells in the layout of run r25), and every other cell is LVT or SLVT. The
-requirement restricts only SLVT, so the regular-Vt flops are allowed. They are timed in every mode at
-every corner with their own Liberty, and they leak less than the LVT flops that the list asks for. A
-trial that gave the floorplan stage the list (run r26) left no regular-Vt cell but lost 36 ps of setup
-slack at SS and drew 0.34 mW more at TT, so the released flow keeps the swap, and the list and the
-layout still disagree.
+One Vt policy holds for every stage: flops and clock gates may be regular Vt, every other cell is LVT
+or SLVT, and SLVT stays at or below 32% of the cells. Fill, decap and tap cells take every implant. The
+flow's don't-use list carries the policy as the 185 regular-Vt cells that it forbids, found in the kit's
+abstract, and every stage from the floorplan repair to the change round is given the list. Synthesis
+maps to LVT and SLVT only, with the regular-Vt ICG of kdoa_clock_gate and of its own gates, the one
+ICG with a simulation model in the kit. The clock-tree stage swaps every gate to its low-Vt twin
+(section 7).
+
+Regular Vt is allowed for flops because they leak less than the LVT ones, and the repairs choose it
+only where a flop's paths have slack. The floorplan repair swapped most flops of releases 1.2 and 1.3
+to regular Vt in the pass that mended a setup miss, and a trial that forbade that (run r26) lost 36 ps
+of setup at SS and drew 0.34 mW more at TT. In release 1.4 the floorplan repair found no setup miss
+and swapped nothing, so the flops stay LVT, and only the 46 spare flops end at regular Vt. The layout
+holds no cell that the list forbids, with SLVT at the share given in the README (run r35). The own
+check vt_mix.py holds the placed design in CI and the final layout to the policy.
 
 13 Derivations
 ==============
