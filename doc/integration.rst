@@ -191,9 +191,13 @@ clk_trunk_29423  BUFx16f_ASAP7_75t_L  120.04, 55.35   centroid of the registers 
 
 Tree synthesis builds one tree from the clk pin through the kept trunk, so the branches behind the clock
 gates are balanced against the rest. Every clock gate is swapped for the low-Vt twin of its cell before
-the tree is built (1,069 gates in run r20, 1,060 ICGx3 and 9 ICGx1). The nine SRAM clock pins are taken
-off before the tree, and each is then driven by a buffer of its own beside the nearest leaf buffer, fed
-from that leaf's input, so that the SRAMs are clocked with the registers and count in the skew. The 46
+the tree is built (1,296 gates in run r35: 1,278 ICGx3 of synthesis, 9 ICGx1 of the lane files and the
+weight table, and 9 ICGx5 of the SRAMs). Each SRAM is clocked through a gate of its own, which passes
+an edge only in a cycle that reads or writes the SRAM. The SRAM gates are taken off the clock before
+the tree and then fed like a gated group of registers: a BUFx6f on a tree net, the gate beside the
+leaf buffer nearest to the SRAM, and a BUFx12f at the SRAM's clock pin. The feeding net is chosen so
+that the SRAM clock arrives near the registers' mean, so the SRAMs count in the insertion delay and
+skew like the registers (specification, section 7). The 46
 spare flops of section 8 are sinks of the tree as well. The two of cluster 08 beside the ring node are
 on ring_clk, and the other 44 are on clk.
 
@@ -497,7 +501,11 @@ TIEHIx1               1        23     (tie)          holds the NAND2 and AND2 in
 TIELOx1               2        46     (tie)          holds every other input
 ====================  =======  =====  =============  ===================================
 
-The spares take 76.1 um2, 0.65% of the standard-cell area of 11,629.3 um2 (run r20).
+The spares take 76.1 um2, 0.65% of the standard-cell area of 11,629.3 um2 (run r20). The spare flops
+are placed in the LVT flavour, but they are sinks of the clock tree and so stay free for the repairs,
+which may swap them to regular Vt as the Vt policy allows flops (specification, section 12). In the
+layout of release 1.4 all 46 are DFFHQNx1_ASAP7_75t_R (run r35), which a fix that takes one into use
+should time as such.
 ``make unit-table`` counts them as a unit of their own (spare cells).
 
 8.2 Clusters

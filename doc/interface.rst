@@ -12,6 +12,10 @@ and the ring in the ring clock domain (ring_clk). Every functional input is regi
 carries it, and every output leaves a register. The arithmetic of a result is defined in the
 specification, and the reference model gives the exact words of every result packet.
 
+The clock gating of the SRAMs in release 1.4 is not visible at the ports. Every port, register, result
+word and cycle of this document holds for it unchanged, as the locked bench of release 1.3 shows by
+passing with equal intervals (run r35).
+
 2 Ports
 =======
 
