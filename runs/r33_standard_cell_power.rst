@@ -18,8 +18,8 @@ The figures of each cause are from layout a (TT, workload run). Lane figures are
 =============================================  =========  =============================================
 cause                                          power      fix
 =============================================  =========  =============================================
-round path (round_input, shifted, round_value,  1.16 mW    load only for an instruction that rounds,
-raw_length) loaded after every accumulate                  feeds the tree or measures (about 3% of
+round path (round_input, shifted, round_value   1.16 mW    load only for an instruction that rounds,
+and raw_length) loaded after every accumulate              feeds the tree or measures (about 3% of
                                                            cycles)
 base register with its slot and shift loaded    0.59 mW    load only for an ACC_BASE instruction
 every cycle

@@ -50,6 +50,21 @@ r26    7d4cb13     two flow trials, slack  +55.3,      0           +10.2,      0
                    and power               +91.5                   +14.1
 r27    7d4cb13     full sign-off, record   +91.5       0           +14.1       0         0      11,572
 r28    8b039e0     release 1.3, PASS       +91.5       0           +14.1       0         0      11,572
+r29    8b039e0     power of release 1.3    n/a         n/a         n/a         n/a       n/a    n/a
+                   (reports of r28 read)
+r30    8d154d7 to  SRAM clock gates, GDS   +69.3       0           +14.8       0         0      n/a
+       05e6aa4     and partial sign-off
+                   (layouts a to n)
+r31    8d154d7     Vt policy and hold      +108.2      0           +9.9        0         0      n/a
+                   margins, GDS, partial
+r32    8d154d7     clock-gate width trial  n/a         n/a         n/a         0         0      n/a
+                   (24 bits), GDS, power
+r33    a50a184     standard-cell enables,  +86.3       0           n/a         0         0      n/a
+                   GDS, power and slack
+r34    18232a6     full sign-off (record   +69.3       0           +14.8       0         0      11,588
+                   FAIL, figures moved)
+r35    05e6aa4     full sign-off, record   +62.7       0           +14.5       0         0      11,934
+r36    a2a0914     release 1.4, PASS       +62.7       0           +14.5       0         0      11,934
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -102,12 +117,26 @@ r28    8b039e0     release 1.3, PASS       +91.5       0           +14.1       0
   and r27/checks.log.
 - r28_release.rst: release 1.3 from a clean clone with the release bars, SIGNOFF PASS; r28/signoff.log
   and r28/checks.log.
-- layout_routed.png and layout_units.png: the final layout of run r27 (release 1.3), drawn by
+- r29_power_of_release_1_3.rst: the power of release 1.3 by group and unit, and why the SRAMs drew
+  most of it.
+- r30_sram_clock_gates.rst: the SRAM clock gates, their power, and the SRAM clock branch in six
+  layouts.
+- r31_vt_policy_and_hold_margins.rst: the Vt policy given to every stage and the change round's hold
+  margins.
+- r32_clock_gate_width.rst: clock gates from 24 bits against 12, on power and the tree.
+- r33_standard_cell_power.rst: the standard-cell power causes found and fixed in the RTL.
+- r34_first_signoff_1_4.rst: the first whole sign-off of release 1.4, before the enables;
+  r34/signoff.log and r34/checks.log.
+- r35_record.rst: the release 1.4 layout from a clean clone with --record, SIGNOFF PASS, with the
+  power of releases 1.3 and 1.4 by group and unit; r35/signoff.log and r35/checks.log.
+- r36_release.rst: release 1.4 from a clean clone with the release bars, SIGNOFF PASS;
+  r36/signoff.log and r36/checks.log.
+- layout_routed.png and layout_units.png: the final layout of run r35 (release 1.4), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
   so that the path from the snapshot input through the lanes and the spine to the result output can be
   followed.
-- clock_tree.png and clock_latency.png: the clock tree of run r20 (trunk, upper-level and leaf
+- clock_tree.png and clock_latency.png: the clock tree of run r35 (trunk, upper-level and leaf
   buffers, clock gates and SRAM clock buffers, with a line from each cell to the cells it drives) and
   the latency of each of its sinks at SS, drawn by scripts/clock_pictures.py (``make clock-pictures``)
   from that run's DEF and the clock breakdown of the same layout.
