@@ -312,7 +312,7 @@ D3   minor     No bench run covered the change, STATUS   failed_pairs checks eve
                with a record held or the timing of a     bank bits under HOLD and the first beat   compute_reset
                freed bank.                               at a + 6; compute_reset resets with a
                                                          record held.
-D4   minor     The README still described the exception  README section 4 rewritten.              document review
+D4   minor     The README still described the exception  README section 4 rewritten.               document review
                of release 1.2.
 D5   minor     The interface document did not say when   It states that the packet moves two       document review
                a failed packet that waits for its        edges after the core releases the
@@ -369,11 +369,11 @@ E1   serious   The BUFx12f behind each SRAM gate stood   The BUFx12f stands at t
                the pin rose in 71.2 ps at TT, over the                                             (run r30)
                60 ps that the clock pins are held to.
 E2   minor     The spare flops of flow/spares.tcl are    Not changed. The Vt policy allows flops   integration notes,
-               placed as LVT, and a later repair swaps   at regular Vt, and a spare flop must stay  section 8.1
-               all 46 to regular Vt, since the policy    free for the tree builder. The
+               placed as LVT, and a later repair swaps   at regular Vt, and a spare flop must      section 8.1
+               all 46 to regular Vt, since the policy    stay free for the tree builder. The
                allows flops there. The integration       integration notes give the flavour as
                notes called them LVT.                    either.
-E3   minor     The specification (sections 7, 8, 11     Rewritten for release 1.4.                document review
+E3   minor     The specification (sections 7, 8, 11,     Rewritten for release 1.4.                document review
                and 12), the integration notes and the
                README still described the SRAM clock
                buffer, the reset OR of every gate and

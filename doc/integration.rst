@@ -50,6 +50,13 @@ r21 with the same figures. Release 1.2 changed the layout alone, so the outline,
 grid (sections 2 and 3.1) are those of release 1.1. They keep the figures of run r15, and the DEF of run
 r20 places them at the same positions.
 
+Release 1.4 is a new layout in the same outline and pins, and its LEF is byte for byte that of
+releases 1.2 and 1.3. Its figures are those of run r35 (``make signoff`` with --record from a clean
+clone of commit 05e6aa4), whose views the release run r36 built again. Sections 3.3, 3.4, 4.1, 4.2
+and 8.1 give the figures of release 1.4. Where another section names run r20, its figure is that of
+release 1.2 and was not measured again, unless run r35's sign-off or own checks cover it (README,
+section 1).
+
 2 Outline and pins
 ==================
 
@@ -147,24 +154,62 @@ VSS   25.76 + 43.2 n, n < 5   25.38, 79.38 and 133.38, each +-6  15     45
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (53.86 mW at TT, run r20). The SRAMs draw the specification's
-1.2 mW for each snapshot macro and 0.8 mW for each other macro. The drop of each rail is listed below
-against the specification's limit of 3%, which is 21 mV at 0.7 V.
+points, at the power of the workload run (29.55 mW at TT, run r35, section 3.4). The SRAMs draw the
+specification's 1.2 mW for each snapshot macro and 0.8 mW for each other macro on top of what their
+views give. The drop of each rail is listed below against the specification's limit of 3%, which is
+21 mV at 0.7 V.
 
-====  ==============  ===========================  ==============  =====
-rail  drop            worst point, um              left of the 3%  run
-====  ==============  ===========================  ==============  =====
-VDD   2.30%, 16.1 mV  basis macro, (107.6, 129.6)  0.70%, 4.9 mV   r20
-VSS   1.93%, 13.5 mV  Y macro, (132.4, 92.1)       1.07%, 7.5 mV   r20
-====  ==============  ===========================  ==============  =====
+====  ==============  ===================================  ==============  =====
+rail  drop            worst point, um                      left of the 3%  run
+====  ==============  ===================================  ==============  =====
+VDD   1.21%, 8.5 mV   SRAM clock branch, (102.06, 146.61)  1.79%, 12.5 mV  r35
+VSS   1.17%, 8.2 mV   SRAM clock branch, (102.11, 146.88)  1.83%, 12.8 mV  r35
+====  ==============  ===================================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 2.30% on VDD and 1.93% on
-VSS, and the 3% given to it leaves 0.70 and 1.07 points that the SoC can count toward its own level.
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 1.21% on VDD and 1.17% on
+VSS, and the 3% given to it leaves 1.79 and 1.83 points that the SoC can count toward its own level.
+Release 1.3 took 2.31% and 1.93% at 54.26 mW (run r27).
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 77 mA (run r20). Shared evenly, that is about 4.3 mA for each
-of the 18 VDD bumps and 5.1 mA for each of the 15 VSS bumps.
+workload's power each rail carries about 42 mA (29.55 mW at 0.7 V, run r35). Shared evenly, that is
+about 2.3 mA for each of the 18 VDD bumps and 2.8 mA for each of the 15 VSS bumps.
+
+3.4 Power and the gated SRAM clocks
+-----------------------------------
+
+The sign-off run computes the power of the routed database at TT from the activity of the bench's
+workload run on the final netlist, with the parasitics of the layout (run r35). The figures are listed
+below.
+
+===============================  ========  ===================================================
+figure                           mW        content
+===============================  ========  ===================================================
+total                            29.55     the block, the assumed SRAM power included
+SRAMs                            13.67     4.07 from their views, 9.60 assumed (3.1)
+standard cells                   15.88     sequential 5.18, combinational 6.79, clock 3.91
+lanes                            8.42      the eight lanes' cells
+clock tree                       3.34      tree buffers and clock gates outside the units
+leakage                          1.45      1.16 of it in the SRAMs
+===============================  ========  ===================================================
+
+Each SRAM is clocked through a clock gate inside the block, and its clock pin sees an edge only in a
+cycle that reads or writes it. On the workload run that is 20% of the cycles for the three macros of
+the first snapshot bank, 10% for those of the second, 7.2% for Y, 5.1% for R and 0.4% for the basis
+(run r29). Three points follow for the SoC's analyses.
+
+- Power. An analysis at the SoC that gives the block's internal clock nets the toggle rate of clk,
+  as a vectorless or default activity does, charges every SRAM edge and overstates the block by up to
+  21.4 mW with the kit's views. Use the block's own activity (the workload run on the netlist) or the
+  access rates above. The kit's views charge 1.345 pJ on every clock edge whatever ce_in is, so the
+  saving of the gates is what those views count. A compiled SRAM's views charge most of the energy
+  per access, and with them the gates save less.
+- Clock. The gates and the SRAM clock pins lie behind the clk pin, and their latency is part of the
+  insertion delay of section 4.2 and of the Liberty views' clock-tree arcs. The SoC's tree sees only
+  the clk pin. The gates' enable timing is checked inside the block by the sign-off run.
+- Test. scan_en opens every clock gate, the SRAMs' included, so in scan shift every SRAM is clocked in
+  every cycle, with ce and we as the shifted state leaves them. Memory contents are not defined after
+  a shift.
 
 4 Clocks
 ========
@@ -216,22 +261,20 @@ block's registers that the sign-off run refers the port budgets to.
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
 corner  conditions     earliest ps  latest ps  skew ps  mean arrival ps  latest sink                          run
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
-SS      0.63 V, 100 C  272.9        322.9      50.0     303.2            u_core.g_lane[6].u_lane.next_i[7]    r20
-TT      0.70 V, 25 C   204.3        245.7      41.3     228.9            u_result_output.held_data[13]        r20
-FF      0.77 V, 0 C    164.8        205.4      40.7     186.9            SRAM u_snapshot_banks.g_macro[4]     r20
+SS      0.63 V, 100 C  285.0        342.5      57.5     314.5            u_core.u_seq_solve.r_request[34]     r35
+TT      0.70 V, 25 C   212.9        255.3      42.4     236.4            u_core.u_seq_solve.r_request[34]     r35
+FF      0.77 V, 0 C    172.4        206.1      33.7     192.3            u_core.u_seq_solve.r_request[34]     r35
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
 
-The mean arrival of ring_clk at its registers is 99.2 ps at SS, 73.9 ps at TT and 59.4 ps at FF (run
-r20).
+The mean arrival of ring_clk at its registers is 99.3 ps at SS, 73.5 ps at TT and 58.7 ps at FF (run
+r35). The insertion delay at SS is 11.4 ps later than release 1.3's 331.1 ps (README, section 4).
 
 ``make clock-breakdown`` (scripts/clock_breakdown.tcl) follows the path of every clk sink at SS with the
-routed parasitics and without derates. In run r20 the three trunk stages take 99.5 ps, wires included,
-before the tree begins at the centroid. Below the trunk the tree builder adds 5 to 8 stages, a clock
-gate counted as one, so a sink lies 8 to 11 stages from the pin, and 14,744 of the 15,303 sinks lie 9 or
-10 stages from it. A stage, cell and wire, takes about 30 ps at SS (21 to 53 ps along the earliest and
-latest paths, 32 ps on average along the latest). The SRAM clock pins arrive 305.2 to 320.5 ps after the
-pin and the spare flops 292.6 to 314.1 ps, both within the spread of the registers (288.4 to 322.8 ps by
-the breakdown's late arrival).
+routed parasitics and without derates. In run r35 the tree holds 15,378 sinks, 14,121 of them behind a
+clock gate, and a sink lies 9 to 11 stages from the pin, a clock gate counted as one (12,524 sinks at
+10). A stage, cell and wire, takes about 30 ps at SS. The SRAM clock pins arrive 305.7 to 329.8 ps
+after the pin and the spare flops 315.7 to 332.3 ps, both within the spread of the registers (306.0 to
+342.5 ps by the breakdown's late arrival).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -244,12 +287,12 @@ for the latest.
 ========  ======  ===========  ===========  =====
 clock     corner  earliest ps  latest ps    run
 ========  ======  ===========  ===========  =====
-clk       SS      267.4        339.5        r27
-clk       TT      200.9        259.3        r27
-clk       FF      163.1        216.9        r27
-ring_clk  SS      82.8         101.8        r20
-ring_clk  TT      62.6         72.4         r20
-ring_clk  FF      51.1         57.2         r20
+clk       SS      277.2        349.2        r35
+clk       TT      207.6        260.3        r35
+clk       FF      168.4        210.1        r35
+ring_clk  SS      82.1         97.8         r35
+ring_clk  TT      61.8         69.9         r35
+ring_clk  FF      50.0         55.5         r35
 ========  ======  ===========  ===========  =====
 
 The latest arc of clk at SS is that of the falling edge. The specification's limits apply to the
@@ -404,12 +447,12 @@ section 8).
 7.1 Test modes
 --------------
 
-All 15,395 flops of the design are scan flops on 17 chains (run r20), each chain within one clock
+All 15,470 flops of the design are scan flops on 17 chains (run r35), each chain within one clock
 domain and without lockup latches. The 46 spare flops of section 8 are on no chain. scan_en drives the
-select of every scan flop and the test enable of every clock gate, so gated registers shift. Besides
-the gates of the lane files and the weight table, synthesis infers a clock gate for every other enable
-of 12 bits or more (1,060 gates in run r20), and the scan swap joins the test enable of each of them to
-scan_en. scan_en is not registered and must be held low in operation. The settings of each mode are
+select of every scan flop and the test enable of every clock gate, so gated registers shift and every
+SRAM is clocked. Besides the gates of the lane files, the weight table and the SRAMs, synthesis infers
+a clock gate for every other enable of 12 bits or more (1,278 gates in run r35), and the scan swap
+joins the test enable of each of them to scan_en. scan_en is not registered and must be held low in operation. The settings of each mode are
 listed below with the timing that the sign-off run checked.
 
 =================  ==============================  ==============================================
