@@ -16,11 +16,19 @@ set scan_en_free [expr {![info exists ::env(SIGNOFF_MODE)]}]
 # ============================================================================
 # Clocks
 # ============================================================================
+# The compute clock's functional period is that of the speed grade, 1000 ps
+# for the 1.0 GHz part and 909 ps for the 1.1 GHz one, so that both grades
+# and the layout read this one file.
+set clk_func_period 1000
+if {[info exists ::env(KDOA_CLK_PERIOD_PS)]} {
+  set clk_func_period $::env(KDOA_CLK_PERIOD_PS)
+}
+
 if {$mode eq "shift"} {
   set clk_period      10000
   set ring_clk_period 10000
 } else {
-  set clk_period      1000
+  set clk_period      $clk_func_period
   set ring_clk_period 4000
 }
 
@@ -136,7 +144,7 @@ if {$scan_en_free} {
 # synchronizer or is a request bundle held stable until its synchronized
 # request has been seen, so only the wire and logic delay is bounded, to one
 # compute clock period, and hold does not apply.
-set crossing_limit 1000
+set crossing_limit $clk_func_period
 
 # Ring requests into the compute domain: bound so that the held bundle settles
 # well before its request leaves the two-flop synchronizer.

@@ -1,17 +1,6 @@
 # ----------------------------------------------------------------------------
-# kanjira_doa.common.toml : sign-off sections shared by the block and its ECOs
+# kanjira_doa.common.toml : sign-off sections shared by both grades and the ECO
 # ----------------------------------------------------------------------------
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/kanjira_doa.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kanjira_doa.sdc"]
-
 # ============================================================================
 # Macros
 # ============================================================================

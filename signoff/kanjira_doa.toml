@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# kanjira_doa.toml : sign-off configuration of the kanjira_doa block
+# kanjira_doa.toml : sign-off of kanjira_doa at 1.0 GHz
 # ----------------------------------------------------------------------------
 include = ["signoff/kanjira_doa.limits.toml", "signoff/kanjira_doa.common.toml"]
 design  = "design.json"
@@ -8,6 +8,20 @@ design  = "design.json"
 synth = "build/synth/kanjira_doa.v"
 def   = "build/flow/results/asap7/kanjira_doa/base/6_final.def"
 gds   = "build/flow/results/asap7/kanjira_doa/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+# The grade's compute clock period, in ps, reaches the constraints.
+[[mode]]
+name = "func"
+sdc  = ["constraints/kanjira_doa.sdc"]
+vars = { KDOA_CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kanjira_doa.sdc"]
+vars = { KDOA_CLK_PERIOD_PS = "1000" }
 
 # ============================================================================
 # Frozen layout

@@ -6,6 +6,17 @@
 include = ["signoff/kanjira_doa.limits.toml", "signoff/kanjira_doa.common.toml"]
 design  = "design.json"
 
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/kanjira_doa.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kanjira_doa.sdc"]
+
 [vars]
 variant = "metal_only"
 
