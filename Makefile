@@ -14,6 +14,19 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS    = $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 BUILD        = build
+
+# ============================================================================
+# Speed grades
+# ============================================================================
+# Each sign-off configuration is a speed grade with its compute clock period
+# in ps. One layout serves both grades, so the flow closes at the faster one.
+GRADES                  = kanjira_doa kanjira_doa_1100
+PERIOD.kanjira_doa      = 1000
+PERIOD.kanjira_doa_1100 = 909
+FLOW_GRADE              = kanjira_doa_1100
+FLOW_PERIOD             = $(PERIOD.$(FLOW_GRADE))
+export KDOA_CLK_PERIOD_PS = $(FLOW_PERIOD)
+
 SYNTH_DIR    = $(BUILD)/synth
 FLOW_DIR     = $(BUILD)/flow
 RESULTS      = $(FLOW_DIR)/results/asap7/$(TOP)/base
@@ -96,7 +109,13 @@ bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f
 # ============================================================================
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: design.json $(RTL) $(SDC) tools/synth.tcl
+# The period is kept in a file that changes only with it, so that a new
+# period brings a new synthesis and layout.
+$(BUILD)/period.txt: FORCE
+	mkdir -p $(BUILD)
+	echo $(FLOW_PERIOD) | cmp -s - $@ || echo $(FLOW_PERIOD) > $@
+
+$(SYNTH_DIR)/$(TOP).v: design.json $(RTL) $(SDC) tools/synth.tcl $(BUILD)/period.txt
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,$(SYNTH_DIR),$(SDC),$(RTL))
 	python3 scripts/cell_mix.py $@ --depth 2 $(CELL_LEFS) --area $(SYNTH_DIR)/cell_area.txt --max-slvt 32 \
