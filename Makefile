@@ -349,6 +349,7 @@ clock-pictures: clock-breakdown
 # ============================================================================
 # Each corner's Liberty is written in a session of its own, with no driving
 # cell on the ports, so that the integrator's timing counts its own drivers.
+# The constraints are written for each grade and mode.
 VIEW_ODB     = $(FINAL_ODB)
 VIEW_GDS     = $(RESULTS)/6_final.gds
 VIEW_LAYOUT  = VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC)
@@ -359,10 +360,10 @@ views: gds
 	VIEW_CORNER=abstract $(VIEW_LAYOUT) $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/abstract.log 2>&1
 	python3 scripts/port_order.py rtl/$(TOP).sv $(VIEWS_DIR)/$(TOP)_written.v $(VIEWS_DIR)/$(TOP).v
 	rm $(VIEWS_DIR)/$(TOP)_written.v
-	for mode in func shift; do \
-	  VIEW_CORNER=SS VIEW_MODE=$$mode $(VIEW_LAYOUT) \
-	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$mode.log 2>&1 || exit 1; \
-	done
+	$(foreach grade,$(GRADES),for mode in func shift; do \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_GRADE=$(grade) KDOA_CLK_PERIOD_PS=$(PERIOD.$(grade)) $(VIEW_LAYOUT) \
+	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$(grade)_$$mode.log 2>&1 || exit 1; \
+	done;)
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(VIEW_LAYOUT) \
 	    $(call LAYOUT_SCRIPT,flow/views.tcl) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
@@ -381,6 +382,7 @@ view-check:
 	@failed=0; \
 	for corner in SS TT FF; do \
 	  CHECK_ODB=$(VIEW_ODB) CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef KDOA_SDC=$(SDC) VIEW_CORNER=$$corner \
+	    KDOA_CLK_PERIOD_PS=$(GRADE_PERIOD) \
 	    CHECK_REPORT=$(VIEW_CHECK_DIR)/port_timing_$$corner.txt \
 	    $(call LAYOUT_SCRIPT,scripts/port_timing.tcl) > $(VIEW_CHECK_DIR)/port_timing_$$corner.log 2>&1 || \
 	    { failed=1; echo "FAIL: no port timing at $$corner, see $(VIEW_CHECK_DIR)/port_timing_$$corner.log"; }; \
@@ -388,7 +390,8 @@ view-check:
 	python3 scripts/view_check.py --rtl rtl/$(TOP).sv --lef $(VIEW_LEF) \
 	  $(foreach corner,SS TT FF,--liberty $(corner)=$(VIEW_LIBERTY)_$(corner).lib \
 	  --expected $(corner)=$(VIEW_CHECK_DIR)/port_timing_$(corner).txt) \
-	  $(addprefix --view $(VIEWS_DIR)/$(TOP),.gds _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc) || failed=1; \
+	  $(addprefix --view $(VIEWS_DIR)/$(TOP),.gds _SS.spef _TT.spef _FF.spef) \
+	  $(addprefix --view $(VIEWS_DIR)/$(GRADE),_func.sdc _shift.sdc) || failed=1; \
 	if $(call EQUIVALENCE,$(VIEW_NETLIST),$(SYNTH_DIR)/stages,$(RTL),$(VIEW_CHECK_DIR)/equiv) \
 	  > $(VIEW_CHECK_DIR)/equiv.log 2>&1; then \
 	  echo "view_check: netlist proven equal to the RTL with scan_en at 0"; \
@@ -401,8 +404,8 @@ view-check:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The sign-off command, then the project's own checks of the targets that it
-# does not judge; both run, and either one failing fails the target. The
+# For each grade, the sign-off command, then the project's own checks of the
+# targets that it does not judge; all run, and any failing fails the target. The
 # frozen group compares the layout with the release 1.2 base, which is built
 # first.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, and
@@ -411,8 +414,10 @@ SIGNOFF_FLAGS =
 
 signoff: base views
 	@failed=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory checks || failed=1; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	  $(MAKE) --no-print-directory checks GRADE=$$grade || failed=1; \
+	done; \
 	exit $$failed
 
 # ============================================================================
@@ -478,7 +483,12 @@ ci-equiv:
 	$(call EQUIVALENCE,$(CI_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RTL))
 
 ci-early:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(CI_DIR)/signoff.early --early $(CI_DIR)/placed.def
+	@failed=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -j $(THREADS) --out $(CI_DIR)/signoff.early.$$grade \
+	    --early $(CI_DIR)/placed.def || failed=1; \
+	done; \
+	exit $$failed
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
@@ -494,14 +504,17 @@ clean:
 # ============================================================================
 # Targets of the specification that the sign-off command does not judge. Each
 # check reads the final layout, prints its table and a verdict line, and fails
-# on a miss. checks-test shows each of them failing on a bad input.
-CHECKS_DIR    = $(BUILD)/checks
+# on a miss. checks-test shows each of them failing on a bad input. They run
+# for one grade, at its period: the flow's unless GRADE names another.
+GRADE         = $(FLOW_GRADE)
+GRADE_PERIOD  = $(PERIOD.$(GRADE))
+CHECKS_DIR    = $(BUILD)/checks/$(GRADE)
 FINAL_ODB     = $(RESULTS)/6_final.odb
 FINAL_SPEF    = $(RESULTS)/6_final.spef
 FINAL_DEF     = $(RESULTS)/6_final.def
 FINAL_NETLIST = $(RESULTS)/6_final.v
 XCHECK_PATCH  =
-CHECK_LAYOUT  = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) KDOA_SDC=$(SDC)
+CHECK_LAYOUT  = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) KDOA_SDC=$(SDC) KDOA_CLK_PERIOD_PS=$(GRADE_PERIOD)
 CHECKS        = lane-report clock-report vt-mix scan-shift xcheck view-check
 
 .PHONY: checks checks-test $(CHECKS)
@@ -513,7 +526,7 @@ checks:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks of $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 lane-report:

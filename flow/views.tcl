@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # views.tcl : hand-off views of the routed block
 # ----------------------------------------------------------------------------
-# Environment: VIEW_CORNER (abstract, SS, TT or FF), VIEW_MODE (func or shift,
-# for the constraints alone), VIEW_ODB, VIEW_DIR, KDOA_SDC.
+# Environment: VIEW_CORNER (abstract, SS, TT or FF), VIEW_MODE (func or shift)
+# and VIEW_GRADE (sign-off configuration) for the constraints alone, VIEW_ODB,
+# VIEW_DIR, KDOA_SDC.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -53,7 +54,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set ::clock_tree_built  1
   read_sdc $::env(KDOA_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc ${out}_$::env(VIEW_MODE).sdc
+  write_sdc $::env(VIEW_DIR)/$::env(VIEW_GRADE)_$::env(VIEW_MODE).sdc
   exit
 }
 
