@@ -331,7 +331,7 @@ pictures: final
 CLOCK_DIR   = $(BUILD)/clock
 CLOCK_LABEL = $(TOP)
 
-.PHONY: clock-breakdown clock-pictures
+.PHONY: clock-breakdown clock-pictures clock-cost slack-classes
 
 clock-breakdown: final
 	mkdir -p $(CLOCK_DIR)/SS
@@ -339,6 +339,24 @@ clock-breakdown: final
 	  $(call LAYOUT_SCRIPT,scripts/clock_breakdown.tcl) > $(CLOCK_DIR)/SS/clock_breakdown.log 2>&1 || \
 	  { tail -n 20 $(CLOCK_DIR)/SS/clock_breakdown.log; exit 1; }
 	grep '^clock breakdown:' $(CLOCK_DIR)/SS/clock_breakdown.log
+
+# What the tree costs the worst setup paths of the grade at SS: launch minus
+# capture latency minus the reconvergence credit.
+CLOCK_COST_PATHS = 200
+
+clock-cost: final
+	mkdir -p $(CLOCK_DIR)/SS
+	$(CHECK_LAYOUT) CHECK_PATHS=$(CLOCK_COST_PATHS) CHECK_REPORT=$(CLOCK_DIR)/SS/clock_cost_$(GRADE).json \
+	  $(call LAYOUT_SCRIPT,scripts/clock_cost.tcl) > $(CLOCK_DIR)/SS/clock_cost_$(GRADE).log 2>&1 || \
+	  { tail -n 20 $(CLOCK_DIR)/SS/clock_cost_$(GRADE).log; exit 1; }
+	python3 scripts/clock_cost.py $(CLOCK_DIR)/SS/clock_cost_$(GRADE).json \
+	  --label '$(CLOCK_LABEL) at $(GRADE_PERIOD) ps' | tee $(CLOCK_DIR)/SS/clock_cost_$(GRADE).txt
+
+# Setup endpoints at SS by path class, from a sign-off run of the grade
+SIGNOFF_OUT = $(BUILD)/signoff/$(GRADE)
+
+slack-classes:
+	python3 scripts/slack_classes.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 
 clock-pictures: clock-breakdown
 	python3 scripts/clock_pictures.py $(FINAL_DEF) --tree runs/clock_tree.png \
@@ -409,13 +427,16 @@ view-check:
 # frozen group compares the layout with the release 1.2 base, which is built
 # first.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, and
-# --release for a release.
-SIGNOFF_FLAGS =
+# --release for a release. GRADES can name one grade, so that two clones run
+# the grades side by side, each with SIGNOFF_THREADS; the layout itself is
+# built with THREADS, whose count it depends on.
+SIGNOFF_FLAGS   =
+SIGNOFF_THREADS = $(THREADS)
 
 signoff: base views
 	@failed=0; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	  $(MAKE) --no-print-directory checks GRADE=$$grade || failed=1; \
 	done; \
 	exit $$failed
