@@ -24,6 +24,13 @@ sdc  = ["constraints/kanjira_doa.sdc"]
 vars = { KDOA_CLK_PERIOD_PS = "909" }
 
 # ============================================================================
+# Power
+# ============================================================================
+# The workload runs the compute clock at the grade's period.
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ============================================================================
 # Frozen layout
 # ============================================================================
 # Against the layout of release 1.2, which make base builds again from its
