@@ -30,7 +30,7 @@ SIMULATE            = poppy sim -f $(2) --top $(1) --seed $(3) --threads $(THREA
 # ============================================================================
 # The flow runs every OpenROAD step in the layout tool.
 LAYOUT_EXE          = /usr/local/bin/laypnr
-FLOW_TOOL_VARS      = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+FLOW_TOOL_VARS      = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) LAYOUT_ESTIMATE_TCL=$(CURDIR)/tools/estimate.tcl
 
 # $(1): Tcl script, run as OpenROAD runs it
 LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
