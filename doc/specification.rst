@@ -7,7 +7,8 @@ Kanjira-DOA specification
 
 Kanjira-DOA estimates the directions of arrival of the targets in one radar detection by beamspace
 ESPRIT. It is the angle-of-arrival solver of the 4D imaging radar SoC and is hardened as one flat ASAP7
-block with a 1.0 GHz compute clock, a 250 MHz configuration ring clock and nine SRAM macros. The plan
+block with a 1.0 GHz compute clock, a 250 MHz configuration ring clock and nine SRAM macros. One layout
+also serves a 1.1 GHz speed grade of the same function (section 7). The plan
 sizes it at about 57,000 synthesized standard cells at LANES = 8, of which the eight lanes take about
 33,000, most of them flops, and the layout adds about 11,000 cells of clock tree, repair buffers and
 spare cells. The first estimate of about 50,000 placed cells was corrected after release 1.1 had shown
@@ -26,7 +27,7 @@ because the projection shares each weight table read among four lanes and fits i
 group of four cycles only at 8 lanes (section 4). Two snapshot banks let the next detection arrive while
 the current one is projected, and the basis macro holds one complete result while the lanes start the
 next detection. Under back-to-back input at d = 8 and LANES = 8 the results leave at intervals of at
-most 28,000 cycles, about 35,700 detections per second. Configuration and status travel on a
+most 28,000 cycles, about 35,700 detections per second at 1.0 GHz and 39,300 at 1.1 GHz. Configuration and status travel on a
 daisy-chained register ring in the ring clock domain. The ports, packets and registers are specified in
 the interface document.
 
@@ -56,7 +57,8 @@ solve sequencer     kdoa_seq_solve       invariance rows, normal equations, elim
                                          substitution, result words
 lane (x LANES)      kdoa_lane            multiplier, four 48-bit saturating accumulators, magnitude
                                          detector, two-stage shift and round
-multiplier          kdoa_multiplier      18 x 18 signed product in one stage, its sign in the next
+multiplier          kdoa_multiplier      18 x 18 signed product as two 18 x 9 halves in one stage,
+                                         their sum with its sign in the next
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
                                          slice of the basis, two read ports
 shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
@@ -67,7 +69,8 @@ reduction           kdoa_reduction       carry-save tree over the lanes' partial
 coefficient former  kdoa_coefficient     leading-zero count, normalizing shift, rounding
 broadcast           kdoa_broadcast       register stages from the spine to all lanes, the lanes' common
                                          instruction fields
-reciprocal unit     kdoa_reciprocal      one radix-2 restoring divider, used by the basis and the solve
+reciprocal unit     kdoa_reciprocal      one divider of three non-restoring steps a cycle, used by the
+                                         basis and the solve
 result output       kdoa_result_output   m_axis, beats read from the result words in the basis macro
 ring node           kdoa_ring_node       ring protocol, ring-domain registers, handshake ring half
 configuration       kdoa_config          compute-domain registers, handshake compute half
@@ -588,8 +591,8 @@ ports are given in the interface document.
 
 The compute clock clk runs at 1.0 GHz and the ring clock ring_clk at 250 MHz. They are asynchronous.
 Only configuration reads and writes and the two resets cross between them, through the handshake and
-synchronizers of section 6. Every path between the two clocks is bounded to 1 ns without clock latency,
-one compute period, so the held bundle and the response settle long before their request or acknowledge
+synchronizers of section 6. Every path between the two clocks is bounded to one compute period without
+clock latency, so the held bundle and the response settle long before their request or acknowledge
 leaves its synchronizer, and hold is not checked on these asynchronous paths. The sign-off modes are
 listed below.
 
@@ -599,6 +602,19 @@ mode   scan_en  clk period  ring_clk period  use
 func   0        1.0 ns      4.0 ns           operation
 shift  1        10 ns       10 ns            scan shift at 100 MHz, resets held inactive
 =====  =======  ==========  ===============  ========================================
+
+The same layout is signed off in two speed grades, which differ only in the compute clock's period in
+mode func. The constraints take that period from the variable KDOA_CLK_PERIOD_PS, in ps, and each
+grade's sign-off configuration sets it. Function, cycle counts, ports and pins are the same in both, so
+the 1.1 GHz part delivers 10% more detections per second. The layout is closed at the faster grade's
+period and is signed off unchanged at the slower one.
+
+=======  ================  ==========  ==============  ==============================
+grade    sign-off          clk period  crossing bound  detections per second
+=======  ================  ==========  ==============  ==============================
+1.0 GHz  kanjira_doa       1.000 ns    1.000 ns        36,198 at 27,626 cycles
+1.1 GHz  kanjira_doa_1100  0.909 ns    0.909 ns        39,818 at 27,626 cycles
+=======  ================  ==========  ==============  ==============================
 
 Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV, and hold at SS and FF, with 30 ps setup
 and 8 ps hold uncertainty. The clock enters at the southwest corner with at most 350 ps insertion delay

@@ -11,6 +11,14 @@ set core [$block getCoreArea]
 # on M5 and above (19 ohm/um on M5), which overstated insertion delay.
 set_wire_rc -clock -layer M5
 
+# Where the layout tool can take the extraction rules into its estimates, a
+# hook gives them, so that the tree is balanced on the delays of the routed
+# tree. On the wire setting alone the tree read 33 ps of skew and routed at
+# 65.6 ps (run r38).
+if {[info exists ::env(LAYOUT_ESTIMATE_TCL)]} {
+  source $::env(LAYOUT_ESTIMATE_TCL)
+}
+
 # ============================================================================
 # Clock gates in low Vt
 # ============================================================================
