@@ -402,6 +402,45 @@ view-check:
 	test $$failed -eq 0
 
 # ============================================================================
+# Integration figures
+# ============================================================================
+# The figures of the integration notes, measured from the final layout, the
+# views and the four-state check's log into a file that the notes include.
+# FIGURES_RUN labels the run that built them, and FIGURES_SIGNOFF names the
+# sign-off report folder whose report.json gives the power table, that of the
+# 1.0 GHz grade unless another is given.
+FIGURES_RUN     =
+FIGURES_SIGNOFF = $(BUILD)/signoff/$(TOP)
+FIGURES_VIEWS   = $(VIEWS_DIR)
+FIGURES_XCHECK  = $(CHECKS_DIR)/xcheck/sim.log
+FIGURES_OUT     = doc/integration_figures.rst
+FIGURES_CALL    = make integration-figures$(if $(FIGURES_RUN), FIGURES_RUN='$(FIGURES_RUN)')$(if \
+                  $(FIGURES_SIGNOFF), FIGURES_SIGNOFF=$(FIGURES_SIGNOFF))
+
+.PHONY: integration-figures integration-figures-test
+
+integration-figures:
+	python3 scripts/integration_figures.py --def $(FINAL_DEF) --views $(FIGURES_VIEWS) $(CELL_LEFS) \
+	  --xcheck $(FIGURES_XCHECK) $(if $(FIGURES_SIGNOFF),--signoff $(FIGURES_SIGNOFF)) \
+	  $(if $(FIGURES_RUN),--run '$(FIGURES_RUN)') --command "$(FIGURES_CALL)" --out $(FIGURES_OUT)
+
+# Bad input: views whose SS Liberty lost the clk pin. The generator must fail
+# on that pin and write nothing. It runs without a sign-off report, so that
+# no other missing file can make it fail.
+FIGURES_TEST_DIR = $(CHECKS_DIR)/test/figures
+
+integration-figures-test:
+	rm -rf $(FIGURES_TEST_DIR) && mkdir -p $(FIGURES_TEST_DIR)/views
+	sed 's/pin("clk")/pin("clk_lost")/' $(VIEWS_DIR)/$(TOP)_SS.lib > $(FIGURES_TEST_DIR)/views/$(TOP)_SS.lib
+	ln -s $(abspath $(VIEWS_DIR))/$(TOP)_TT.lib $(abspath $(VIEWS_DIR))/$(TOP)_FF.lib \
+	  $(abspath $(VIEWS_DIR))/$(TOP).v $(FIGURES_TEST_DIR)/views/
+	! $(MAKE) --no-print-directory integration-figures FIGURES_VIEWS=$(FIGURES_TEST_DIR)/views FIGURES_SIGNOFF= \
+	  FIGURES_OUT=$(FIGURES_TEST_DIR)/integration_figures.rst > $(FIGURES_TEST_DIR)/figures.log 2>&1
+	grep '^FAIL' $(FIGURES_TEST_DIR)/figures.log
+	grep -q '^FAIL: .*_SS.lib has no pin clk ' $(FIGURES_TEST_DIR)/figures.log
+	test ! -e $(FIGURES_TEST_DIR)/integration_figures.rst
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # For each grade, the sign-off command, then the project's own checks of the
@@ -559,7 +598,8 @@ xcheck:
 # with a regular-Vt buffer, a netlist with a broken chain, a mixed chain and a
 # loose flop, RTL with a register that lost its reset, and views with a LEF
 # pin missing and one on the wrong layer, a Liberty pin missing and a setup
-# 5 ps short, and two netlist outputs swapped. Each of the three views must fail on its own. The
+# 5 ps short, and two netlist outputs swapped. The figures' generator gets a
+# Liberty without the clk pin. Each of the three views must fail on its own. The
 # swapped outputs end only at the equivalence job's time-out, so a netlist with
 # an output inverted must end with a difference found.
 checks-test:
@@ -586,4 +626,5 @@ checks-test:
 	  > $(CHECKS_DIR)/test/equiv_inverted.log 2>&1 || status=$$?; \
 	  echo "equivalence of the netlist with m_axis_tvalid inverted: exit $$status"; \
 	  test $$status -eq $(EQUIVALENCE_DIFFERS)
+	$(MAKE) --no-print-directory integration-figures-test
 	@echo "checks-test: every check failed on its bad input"

@@ -34,14 +34,19 @@ def instances(path):
     return found
 
 
-def lef_areas(paths):
-    """{cell: area in um2} from the SIZE statements of LEF files."""
-    areas = {}
+def lef_sizes(paths):
+    """{cell: (width, height) in um} from the SIZE statements of LEF files."""
+    sizes = {}
     for path in paths:
         text = open(os.path.expandvars(path)).read()
         for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-            areas[name] = float(width) * float(height)
-    return areas
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def lef_areas(paths):
+    """{cell: area in um2} from the SIZE statements of LEF files."""
+    return {name: width * height for name, (width, height) in lef_sizes(paths).items()}
 
 
 def unit_of(name, depth):
