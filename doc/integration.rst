@@ -39,23 +39,30 @@ specification, and each Liberty view to the port timing that the routed database
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
-checks of ``make signoff`` and passed in run r20.
+checks of ``make signoff`` and passed in run r35.
 
-Each figure below names the run that made it. The figures of release 1.2 are those of run r20, ``make
-signoff`` with --record from a clean clone of commit f0f5dd5, and the timing views are those that run
-r20 built. Run r20 passed all 28 checks of the sign-off command that apply (SIGNOFF PASS) and all six
-own checks. The release run r21, from a clean clone of the release commit 290f57e with the release bars,
-passed all 29 and found all 23 recorded figures of run r20 equal, so release 1.2 is signed off by run
-r21 with the same figures. Release 1.2 changed the layout alone, so the outline, the pins and the power
-grid (sections 2 and 3.1) are those of release 1.1. They keep the figures of run r15, and the DEF of run
-r20 places them at the same positions.
+The figures of the delivered layout are measured by ``make integration-figures``
+(scripts/integration_figures.py). It reads the final DEF, the cell abstracts of the kit, the Liberty
+views and the netlist of build/views, the log of the four-state check (``make xcheck``) and the report
+of a sign-off run, and writes the tables into doc/integration_figures.rst, which the sections below
+include where each figure belongs. It fails, and writes nothing, when any of its figures is missing or
+when the sign-off report was made from another final DEF. After ``make views``, ``make xcheck`` and a
+sign-off run on a new layout, the file is written again with the run's label and the sign-off folder of
+the 1.0 GHz grade, whose report gives the power table, for example ``make integration-figures
+FIGURES_RUN=r37 FIGURES_SIGNOFF=build/signoff/kanjira_doa``.
+
+.. include:: integration_figures.rst
+   :start-after: .. table sources begins
+   :end-before: .. table sources ends
 
 Release 1.4 is a new layout in the same outline and pins, and its LEF is byte for byte that of
-releases 1.2 and 1.3. Its figures are those of run r35 (``make signoff`` with --record from a clean
-clone of commit 05e6aa4), whose views the release run r36 built again. Sections 3.3, 3.4, 4.1, 4.2
-and 8.1 give the figures of release 1.4. Where another section names run r20, its figure is that of
-release 1.2 and was not measured again, unless run r35's sign-off or own checks cover it (README,
-section 1).
+releases 1.2 and 1.3. Its sign-off and own-check figures are those of run r35 (``make signoff`` with
+--record from a clean clone of commit 05e6aa4), whose views the release run r36 built again. Its final
+DEF has the sha256 decdbedb, so tables whose sources name this sum were measured on the layout of
+release 1.4. Figures in the text that name run r35 are of that layout and were not generated. The
+outline, the pins and the power grid (sections 2 and 3.1) are those of release 1.1 and keep the figures
+of run r15. A figure that still names run r20 is one of release 1.2 (``make signoff`` with --record
+from a clean clone of commit f0f5dd5) that no later run measured again.
 
 2 Outline and pins
 ==================
@@ -179,19 +186,17 @@ about 2.3 mA for each of the 18 VDD bumps and 2.8 mA for each of the 15 VSS bump
 -----------------------------------
 
 The sign-off run computes the power of the routed database at TT from the activity of the bench's
-workload run on the final netlist, with the parasitics of the layout (run r35). The figures are listed
-below.
+workload run on the final netlist, with the parasitics of the layout, at the 1.0 GHz grade's period.
+The SRAM macros' figure holds the specification's assumed power on top of what their views give.
 
-===============================  ========  ===================================================
-figure                           mW        content
-===============================  ========  ===================================================
-total                            29.55     the block, the assumed SRAM power included
-SRAMs                            13.67     4.07 from their views, 9.60 assumed (3.1)
-standard cells                   15.88     sequential 5.18, combinational 6.79, clock 3.91
-lanes                            8.42      the eight lanes' cells
-clock tree                       3.34      tree buffers and clock gates outside the units
-leakage                          1.45      1.16 of it in the SRAMs
-===============================  ========  ===================================================
+.. include:: integration_figures.rst
+   :start-after: .. table power begins
+   :end-before: .. table power ends
+
+scripts/power_table.py splits the same figures by unit from the run's power report. For the layout of
+release 1.4 (run r35, 29.55 mW in all) it gave 4.07 mW of the SRAMs' 13.67 mW from their views and
+9.60 mW assumed (section 3.1), 8.42 mW in the eight lanes' cells, 3.34 mW in the tree buffers and clock
+gates outside the units, and 1.16 mW of the leakage in the SRAMs.
 
 Each SRAM is clocked through a clock gate inside the block, and its clock pin sees an edge only in a
 cycle that reads or writes it. On the workload run that is 20% of the cycles for the three macros of
@@ -217,38 +222,51 @@ the first snapshot bank, 10% for those of the second, 7.2% for Y, 5.1% for R and
 4.1 Clock entry and structure
 -----------------------------
 
-The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block
-(x = 2.652 um on the south edge, run r20). A kept trunk of three BUFx16f buffers carries it east along
-the south edge and then north to the centroid of the registers, where the tree begins. The buffers stand
-at most 130 um apart (specification, section 7), and the trunk's wires take twice the default spacing,
-which keeps the coupling low on the wire that carries every clock edge across half the core. The
-trunk buffers are listed below with their lower-left corners in the DEF of run r20. They stand about
-84 um apart along the trunk, and the last one stands at the centroid of the registers, which the flow
-put at (119.6, 54.8) um in run r20.
+The compute clock clk enters on M5 at the south-west corner, where the SoC's clock spine taps the block,
+and the ring clock ring_clk enters on M5 on the north edge next to the ring node.
 
-===============  ===================  ==============  ================================  =====
-buffer           cell                 corner x, y um  place                             run
-===============  ===================  ==============  ================================  =====
-clk_trunk_09421  BUFx16f_ASAP7_75t_L  3.40, 3.51      beside the clk pin                r20
-clk_trunk_19422  BUFx16f_ASAP7_75t_L  87.26, 3.78     south edge                        r20
-clk_trunk_29423  BUFx16f_ASAP7_75t_L  120.04, 55.35   centroid of the registers         r20
-===============  ===================  ==============  ================================  =====
+.. include:: integration_figures.rst
+   :start-after: .. table clock-pins begins
+   :end-before: .. table clock-pins ends
+
+A kept trunk of BUFx16f buffers carries clk east along the south edge and then north to the centroid of
+the registers, where the tree begins. The flow spaces the buffers evenly along the trunk, at most 130 um
+apart (specification, section 7), and puts the last one at the centroid of the scan flops' lower-left
+corners. The trunk's wires take twice the default spacing, which keeps the coupling low on the wire that
+carries every clock edge across half the core.
+
+.. include:: integration_figures.rst
+   :start-after: .. table trunk-buffers begins
+   :end-before: .. table trunk-buffers ends
 
 Tree synthesis builds one tree from the clk pin through the kept trunk, so the branches behind the clock
 gates are balanced against the rest. Every clock gate is swapped for the low-Vt twin of its cell before
-the tree is built (1,296 gates in run r35: 1,278 ICGx3 of synthesis, 9 ICGx1 of the lane files and the
-weight table, and 9 ICGx5 of the SRAMs). Each SRAM is clocked through a gate of its own, which passes
-an edge only in a cycle that reads or writes the SRAM. The SRAM gates are taken off the clock before
-the tree and then fed like a gated group of registers: a BUFx6f on a tree net, the gate beside the
-leaf buffer nearest to the SRAM, and a BUFx12f at the SRAM's clock pin. The feeding net is chosen so
-that the SRAM clock arrives near the registers' mean, so the SRAMs count in the insertion delay and
-skew like the registers (specification, section 7). The 46
-spare flops of section 8 are sinks of the tree as well. The two of cluster 08 beside the ring node are
-on ring_clk, and the other 44 are on clk.
+the tree is built. Synthesis infers the ICGx3 gates, and the RTL's gate wrappers hold those of the lane
+files, the weight table and the SRAMs.
 
-The ring clock ring_clk enters on M5 on the north edge (x = 213.996 um) next to the ring node and clocks
-only the 145 flops of the ring domain and the two spare flops of cluster 08. The Liberty views give an
-input capacitance of 2.73 fF on clk and 4.40 fF on ring_clk at SS (run r20).
+.. include:: integration_figures.rst
+   :start-after: .. table clock-gates begins
+   :end-before: .. table clock-gates ends
+
+Each SRAM is clocked through a gate of its own, which passes an edge only in a cycle that reads or
+writes the SRAM. The SRAM gates are taken off the clock before the tree and then fed like a gated group
+of registers: a BUFx6f on a tree net, the gate beside the leaf buffer nearest to the SRAM, and a
+BUFx12f at the SRAM's clock pin. The feeding net is chosen so that the SRAM clock arrives near the
+registers' mean, so the SRAMs count in the insertion delay and skew like the registers (specification,
+section 7). The generator finds each SRAM's gate by following the gate's output through the buffers to
+the macro's clock pin.
+
+.. include:: integration_figures.rst
+   :start-after: .. table sram-gates begins
+   :end-before: .. table sram-gates ends
+
+The spare flops of section 8 are sinks of the tree as well. Those of cluster 08 beside the ring node are
+on ring_clk, and the others are on clk (section 8.2). ring_clk clocks only the flops of the ring domain,
+which form scan chain 16 (section 7.2), and those spare flops.
+
+.. include:: integration_figures.rst
+   :start-after: .. table clock-capacitance begins
+   :end-before: .. table clock-capacitance ends
 
 4.2 Insertion delay
 -------------------
@@ -280,25 +298,15 @@ The SoC balances clk so that its registers at the block's ports are clocked when
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
 section 5 count from the mean arrival at the block's registers and assume this balance. The Liberty
 views carry the insertion delay of both clocks as min_clock_tree_path and max_clock_tree_path arcs,
-tabulated against the transition at the pin, which clock tree synthesis reads. Their values at a
-transition of 0 ps are listed below, the smaller of rise and fall for the earliest sink and the larger
-for the latest.
+tabulated against the transition at the pin, which clock tree synthesis reads.
 
-========  ======  ===========  ===========  =====
-clock     corner  earliest ps  latest ps    run
-========  ======  ===========  ===========  =====
-clk       SS      277.2        349.2        r35
-clk       TT      207.6        260.3        r35
-clk       FF      168.4        210.1        r35
-ring_clk  SS      82.1         97.8         r35
-ring_clk  TT      61.8         69.9         r35
-ring_clk  FF      50.0         55.5         r35
-========  ======  ===========  ===========  =====
+.. include:: integration_figures.rst
+   :start-after: .. table clock-tree-arcs begins
+   :end-before: .. table clock-tree-arcs ends
 
-The latest arc of clk at SS is that of the falling edge. The specification's limits apply to the
-figures of ``make clock-report`` in the first table, not to these arcs. Without the balance, the hold
-arcs of the s_axis inputs (up to 253 ps at SS and 157 ps at FF, section 5.2) would have to be met by
-delay on the SoC's side of each input.
+The specification's limits apply to the figures of ``make clock-report`` in the first table, not to
+these arcs. Without the balance, the long hold arcs of the s_axis inputs (table of input arcs in
+section 5.2) would have to be met by delay on the SoC's side of each input.
 
 5 Port budgets and timing views
 ===============================
@@ -332,10 +340,11 @@ ring_clk inside the block are bounded to 1 ns and have no hold check, because th
 asynchronous.
 
 The change round on the routed database times setup at SS and hold at SS, TT and FF, and it gives every
-input port at least 15 ps of hold slack at each corner. The margin is kept because the sign-off command
-picks its own register at the mean clock arrival as the reference of the input budgets, and its clock
-can arrive some picoseconds away from the round's. In run r20 the round added a buffer on seven input
-paths for it.
+input port at least 20 ps of hold slack at each corner (17 ps on the SRAMs' data and address pins). The
+margin is kept because the sign-off command picks its own register at the mean clock arrival as the
+reference of the input budgets, and its clock can arrive some picoseconds away from the round's. For the
+layout of release 1.4 the round's log lists 39 input and SRAM endpoints under these margins, which it
+buffered.
 
 The budgets bound the timing within one cycle, not the cycle in which a result beat leaves. The result
 words are held in the basis macro, which the ring's BASIS_DATA reads and the Lanczos phase of the next
@@ -356,46 +365,26 @@ the views therefore checks each whole path, and the budgets of section 5.1 state
 SoC may take. The views are written without a driving cell on the ports, so that the SoC's own drivers
 count. No port arc passes through an SRAM, because every port is registered.
 
-The clock reaches the block's registers 165 to 323 ps after the clk pin (section 4.2), so at the pin the
-compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late. With
-the clock balanced these offsets cancel. The worst input arcs of each group in the views of run r20
-are listed below for each corner, the larger of rise and fall at a transition of 0 ps at both pins.
+The clock reaches the block's registers one insertion delay after the clk pin (section 4.2), so at the
+pin the compute inputs have short or negative setup arcs and long hold arcs, and the outputs leave late.
+With the clock balanced these offsets cancel. The tables below group the ports by the interfaces of
+section 5.1 and their prefixes (s_axis, m_axis, rst_n, ring and scan), with the scan pins split by the
+clock of their chain, and give the worst pin of each group.
 
-===============  =============================================  ======  ========  =======
-interface        inputs                                         corner  setup ps  hold ps
-===============  =============================================  ======  ========  =======
-snapshot stream  s_axis_tvalid, s_axis_tdata, s_axis_tlast,     SS      50.9      252.6
-                 s_axis_tuser                                   TT      19.4      192.5
-                                                                FF      2.0       156.9
-result stream    m_axis_tready                                  SS      10.1      221.6
-                                                                TT      -1.5      168.9
-                                                                FF      -3.8      138.6
-compute reset    rst_n                                          SS      -116.0    203.4
-                                                                TT      -97.1     161.6
-                                                                FF      -83.4     136.5
-register ring    ring_rst_n, ring_in_data, ring_in_frame        SS      38.3      34.2
-                                                                TT      22.0      31.2
-                                                                FF      15.1      27.3
-===============  =============================================  ======  ========  =======
+.. include:: integration_figures.rst
+   :start-after: .. table input-arcs begins
+   :end-before: .. table input-arcs ends
 
-The clock-to-output arcs of the same views are listed below, at a transition of 0 ps at the clock pin
-and a load of 10 fF beyond the pin's own capacitance, where each table starts. The result pins have up
-to 4.55 fF of their own capacitance in the views of run r20 (m_axis_tdata[7]). The latest is the larger
-of rise and fall on the late arc, and the earliest the smaller on the early arc.
+The clock-to-output arcs start at the pin's own capacitance, so the SoC's load on each output adds to
+them along each table.
 
-===============  =============================================  ======  =========  ===========
-interface        outputs                                        corner  latest ps  earliest ps
-===============  =============================================  ======  =========  ===========
-snapshot stream  s_axis_tready                                  SS      452.3      419.1
-                                                                TT      328.3      309.3
-                                                                FF      259.1      246.4
-result stream    m_axis_tvalid, m_axis_tdata, m_axis_tlast      SS      508.6      427.4
-                                                                TT      363.8      313.5
-                                                                FF      282.8      248.1
-register ring    ring_out_data, ring_out_frame                  SS      249.3      220.9
-                                                                TT      173.0      157.2
-                                                                FF      130.4      120.5
-===============  =============================================  ======  =========  ===========
+.. include:: integration_figures.rst
+   :start-after: .. table output-arcs begins
+   :end-before: .. table output-arcs ends
+
+.. include:: integration_figures.rst
+   :start-after: .. table port-capacitance begins
+   :end-before: .. table port-capacitance ends
 
 kanjira_doa_func.sdc and kanjira_doa_shift.sdc of the views hold the constraints of each mode as the
 sign-off run read them, with propagated clocks and each budget referred to the clock pin of a register
@@ -429,10 +418,16 @@ step  action
       repeats them, or reads STATUS until it gets status 0.
 ====  ====================================================================================
 
-The four-state check (``make xcheck``, run r20) follows this sequence, with both resets low from the
-start and ring_rst_n released before rst_n, and finds no unknown control output. The 24-cycle stretch
-turns even one low sample of rst_n into a compute reset of at least 24 ns, which the ring domain's
-two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
+The four-state check (``make xcheck``) follows this sequence on the RTL, with both resets low from the
+start and ring_rst_n released before rst_n, and it must find no unknown control output. Its figures are
+listed in the table below.
+
+.. include:: integration_figures.rst
+   :start-after: .. table xcheck begins
+   :end-before: .. table xcheck ends
+
+The 24-cycle stretch turns even one low sample of rst_n into a compute reset of at least 24 ns, which the
+ring domain's two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
 
 A reset in operation cuts the streams short. A compute reset drops the snapshot packet in progress, and
 any rest of it that the detection stage still sends is taken as a new packet and ends as a framing
@@ -447,13 +442,13 @@ section 8).
 7.1 Test modes
 --------------
 
-All 15,470 flops of the design are scan flops on 17 chains (run r35), each chain within one clock
+All flops of the design are scan flops on the 17 chains of section 7.2, each chain within one clock
 domain and without lockup latches. The 46 spare flops of section 8 are on no chain. scan_en drives the
 select of every scan flop and the test enable of every clock gate, so gated registers shift and every
 SRAM is clocked. Besides the gates of the lane files, the weight table and the SRAMs, synthesis infers
-a clock gate for every other enable of 12 bits or more (1,278 gates in run r35), and the scan swap
-joins the test enable of each of them to scan_en. scan_en is not registered and must be held low in operation. The settings of each mode are
-listed below with the timing that the sign-off run checked.
+a clock gate for every other enable of 12 bits or more (the ICGx3 gates of section 4.1), and the scan
+swap joins the test enable of each of them to scan_en. scan_en is not registered and must be held low
+in operation. The settings of each mode are listed below with the timing that the sign-off run checked.
 
 =================  ==============================  ==============================================
 setting            shift                           capture and operation
@@ -463,8 +458,8 @@ clk                100 MHz                         up to 1.0 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +614 ps at    mode func, setup +67.6 ps at SS, hold +11.5 ps
-                   SS, hold as mode func (r20)     at FF (r20)
+signed off as      mode shift, setup +614 ps at    setup +62.7 ps at SS, hold +14.5 ps at FF, the
+                   SS (r20), hold as mode func     worst of both modes at 1.0 GHz (r35)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -479,31 +474,12 @@ The chains are stitched by location after the first global placement (specificat
 at most, and chain 16 takes the flops of the ring domain. Within a chain the flops behind one clock gate
 follow each other, so that shift needs a hold buffer about once a gate rather than at nearly every flop.
 Each clk chain starts and ends at the south end of its group, above its scan_in and scan_out pins, and
-the pins of chain 16 stand at the south-east corner. The chains are listed below as ``make scan-shift``
-traced them and shifted through them in run r20, where every pattern bit arrived. The pin positions are
-those of the DEF of run r20, the same as in release 1.1.
+the pins of chain 16 stand at the south-east corner. ``make scan-shift`` traces the same chains and
+shifts a pattern through each of them, and in run r35 every pattern bit arrived.
 
-=====  ========  =====  ==========  ============  =============
-chain  clock     flops  scan_out    scan_in x um  scan_out x um
-=====  ========  =====  ==========  ============  =============
-0      clk       953    inverted    10.668        11.148
-1      clk       953    inverted    23.628        24.108
-2      clk       953    inverted    38.124        38.604
-3      clk       953    inverted    52.572        53.100
-4      clk       953    inverted    67.068        67.548
-5      clk       953    inverted    81.564        82.044
-6      clk       953    inverted    96.012        96.540
-7      clk       954    as entered  110.508       110.988
-8      clk       953    inverted    124.956       125.484
-9      clk       953    inverted    139.452       139.980
-10     clk       953    inverted    153.948       154.428
-11     clk       953    inverted    168.396       168.924
-12     clk       953    inverted    182.892       183.372
-13     clk       953    inverted    197.388       197.868
-14     clk       953    inverted    211.836       212.364
-15     clk       954    as entered  226.332       226.812
-16     ring_clk  145    inverted    232.572       233.052
-=====  ========  =====  ==========  ============  =============
+.. include:: integration_figures.rst
+   :start-after: .. table scan-chains begins
+   :end-before: .. table scan-chains ends
 
 The chain order is held only in the netlist. scripts/scan_shift.py traces it from each scan_out back
 through the SI pins, and no scan description for a pattern generator is delivered.
@@ -514,42 +490,44 @@ through the SI pins, and no scan description for a pattern generator is delivere
 8.1 Count and mix
 -----------------
 
-The layout holds 713 spare cells for metal-only fixes, in 23 clusters of 31 cells, which is 1.0% of its
-68,558 placed cells (run r20). flow/spares.tcl adds them after global placement and after the scan
-chains are stitched, so no spare flop joins a chain. Every spare is named spare_NN_CELL_K, with NN the
-cluster from 00 to 22, CELL the cell without its library suffix and K its copy within the cluster
-(spare_05_NAND2x1_2, for example). The mix follows the cells that the control units (the three
-sequencers, the coefficient former, the result output, the configuration, the snapshot input, the reset
-control and the ring node) use most in the synthesized netlist, in the LVT flavour and at the smallest
-size that the flow may use. Inverters and buffers are one size up, because a spare usually drives a
-longer wire than the gate it replaces. The kit's library has no MUX2, so an AO22 with a spare inverter
-on the select serves as one, as the AO32 serves as the hold multiplexer of an enabled register. The
-cells of one cluster are listed below.
+The layout holds 23 clusters of 31 spare cells each for metal-only fixes. flow/spares.tcl adds them
+after global placement and after the scan chains are stitched, so no spare flop joins a chain. Every
+spare is named spare_NN_CELL_K, with NN the cluster from 00 to 22, CELL the cell without its library
+suffix and K its copy within the cluster (spare_05_NAND2x1_2, for example). The mix follows the cells
+that the control units (the three sequencers, the coefficient former, the result output, the
+configuration, the snapshot input, the reset control and the ring node) use most in the synthesized
+netlist, in the LVT flavour and at the smallest size that the flow may use. Inverters and buffers are
+one size up, because a spare usually drives a longer wire than the gate it replaces. The kit's library
+has no MUX2, so an AO22 with a spare inverter on the select serves as one, as the AO32 serves as the
+hold multiplexer of an enabled register. The cells of one cluster, as flow/spares.tcl places them, are
+listed below.
 
-====================  =======  =====  =============  ===================================
-cell                  cluster  block  inputs tied    use in a fix
-====================  =======  =====  =============  ===================================
-INVx2                 4        92     low            inversion, select of an AO22 mux
-BUFx4                 2        46     low            repeater on a longer fix net
-NAND2x1               3        69     high           gate, or inverter with one input
-NOR2x1                3        69     low            gate, or inverter with one input
-AND2x2, OR2x2         2 each   92     AND2 high,     gate
-                                      OR2 low
-AOI21x1, OAI21x1      2 each   92     low            and-or and or-and terms
-AO22x1                2        46     low            two-input multiplexer with an INVx2
-AO32x1                2        46     low            hold multiplexer of an enabled flop
-XOR2x2, XNOR2x2       1 each   46     low            comparison, parity, counter bit
-DFFHQNx1              2        46     D low          register
-TIEHIx1               1        23     (tie)          holds the NAND2 and AND2 inputs
-TIELOx1               2        46     (tie)          holds every other input
-====================  =======  =====  =============  ===================================
+====================  =======  =============  ===================================
+cell                  cluster  inputs tied    use in a fix
+====================  =======  =============  ===================================
+INVx2                 4        low            inversion, select of an AO22 mux
+BUFx4                 2        low            repeater on a longer fix net
+NAND2x1               3        high           gate, or inverter with one input
+NOR2x1                3        low            gate, or inverter with one input
+AND2x2, OR2x2         2 each   AND2 high,     gate
+                               OR2 low
+AOI21x1, OAI21x1      2 each   low            and-or and or-and terms
+AO22x1                2        low            two-input multiplexer with an INVx2
+AO32x1                2        low            hold multiplexer of an enabled flop
+XOR2x2, XNOR2x2       1 each   low            comparison, parity, counter bit
+DFFHQNx1              2        D low          register
+TIEHIx1               1        (tie)          holds the NAND2 and AND2 inputs
+TIELOx1               2        (tie)          holds every other input
+====================  =======  =============  ===================================
 
-The spares take 76.1 um2, 0.65% of the standard-cell area of 11,629.3 um2 (run r20). The spare flops
-are placed in the LVT flavour, but they are sinks of the clock tree and so stay free for the repairs,
-which may swap them to regular Vt as the Vt policy allows flops (specification, section 12). In the
-layout of release 1.4 all 46 are DFFHQNx1_ASAP7_75t_R (run r35), which a fix that takes one into use
-should time as such.
-``make unit-table`` counts them as a unit of their own (spare cells).
+The spare flops are placed in the LVT flavour, but they are sinks of the clock tree and so stay free for
+the repairs, which may swap them to regular Vt as the Vt policy allows flops (specification, section
+12). A fix that takes one into use times it as the cell that the table below gives. ``make unit-table``
+counts the spares as a unit of their own (spare cells).
+
+.. include:: integration_figures.rst
+   :start-after: .. table spare-mix begins
+   :end-before: .. table spare-mix ends
 
 8.2 Clusters
 ------------
@@ -560,36 +538,14 @@ standard-cell rows: each goes to the site farthest from every cluster placed so 
 counted as a cluster at twice its distance. A site is a footprint of four rows by 4.32 um that lies
 wholly on rows, so the clusters keep off the SRAMs and their halos, and it must clear the soft blockage
 below the SRAM band that is kept for hold buffers. Detailed placement then legalizes each cluster
-within about 1.4 um of its footprint (run r20). The lower-left corners of the clusters in the final
-layout are listed below (run r20).
+within about 1.4 um of its footprint (run r20, release 1.2, which the final layout alone cannot show).
+Clusters 00 to 08 stand beside u_core.u_sequencer, u_core.u_seq_lanczos, u_core.u_seq_solve,
+u_core.u_coefficient, u_result_output, u_config, u_snapshot_input, u_reset_ctrl and u_ring_node, in
+this order, and clusters 09 to 22 are the spread ones.
 
-=======  ==================  ========  ====================
-cluster  corner x, y um      clock     placed beside
-=======  ==================  ========  ====================
-00       159.84, 57.78       clk       u_core.u_sequencer
-01       140.08, 55.89       clk       u_core.u_seq_lanczos
-02       168.37, 49.41       clk       u_core.u_seq_solve
-03       129.17, 31.86       clk       u_core.u_coefficient
-04       213.35, 62.37       clk       u_result_output
-05       224.15, 111.78      clk       u_config
-06       16.74, 148.50       clk       u_snapshot_input
-07       8.48, 10.53         clk       u_reset_ctrl
-08       228.53, 148.77      ring_clk  u_ring_node
-09       62.48, 59.94        clk       spread
-10       122.53, 120.15      clk       spread
-11       85.91, 22.95        clk       spread
-12       200.50, 22.95       clk       spread
-13       22.79, 49.41        clk       spread
-14       101.20, 59.94       clk       spread
-15       47.25, 21.60        clk       spread
-16       159.68, 19.17       clk       spread
-17       16.85, 79.65        clk       spread
-18       17.06, 109.89       clk       spread
-19       213.73, 88.02       clk       spread
-20       101.79, 142.56      clk       spread
-21       109.62, 14.58       clk       spread
-22       193.91, 46.71       clk       spread
-=======  ==================  ========  ====================
+.. include:: integration_figures.rst
+   :start-after: .. table spare-clusters begins
+   :end-before: .. table spare-clusters ends
 
 8.3 Ties, protection and clocks
 -------------------------------
@@ -604,14 +560,14 @@ which is expected.
 The spare flops are not dont_touch, because the tree builder stops on a kept sink. Their clock pins join
 clk (ring_clk in cluster 08 beside the ring node), so the tree builder balances them with the
 registers and a fix can use a spare flop without any clock work. Their D input is tied low and QN is
-open. In run r20 the 46 spare flops lie 0.3 to 3.4 um from the nearest functional flop, centre to
-centre.
+open. The last column of the cluster table gives, for each cluster, the distance of its farther spare
+flop from the nearest functional flop, centre to centre.
 
 The layout of run r16 spares trial, built with the clock tree of release 1.1, passed every sign-off
 group that it ran, with setup +44.5 ps at SS and hold +12.3 ps at FF in mode func. Its clock tree came
 out one level deeper than that of run r15, and the insertion delay of clk at SS reached 354.7 ps, over
 the specification's 350 ps, also with the spare flops off the tree. The clock tree of release 1.2 (run
-r17) was built with the spares in place and meets the limit in run r20 (section 4.2).
+r17) was built with the spares in place and met the limit. Section 4.2 gives that of release 1.4.
 
 8.4 Use in a metal-only fix
 ---------------------------
@@ -680,9 +636,9 @@ item                   rests on
 SRAM timing            typical-only SRAM views, used at every corner with a 10% derate, so internal
                        paths through the SRAMs are estimates
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
-                       the power (53.86 mW, r20) and the drop of section 3.3 are estimates
+                       the power of section 3.4 and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r20)
+switching activity     the workload run without cell delays, which leaves out glitch power (r35)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -691,21 +647,19 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r20)
-DRC                    the deck ran on 77 of the die's 384 windows, and 39,594 markers in 14 rules
-                       that stock blocks break too were not judged (r20)
+                       and LVS took them as their LEF pins (r35)
+DRC                    the deck ran on 77 of the die's 384 windows, and 40,036 markers in 15 rules
+                       that stock blocks break too were not judged (r35)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r20)
+                       deck, and no device was extracted (r35)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
 equivalence            with scan_en at 0 only. The sign-off's comparison of the netlist with the
-                       RTL passed in run r20. It proved the next states of 15,047 of the 15,395
-                       registers, and the other 348 showed no difference in 64 random runs of
-                       20,000 cycles, so they rest on simulation rather than proof. The view
-                       check proved the hand-off netlist equal to the RTL from reset (r20).
-                       Run r20 gave SIGNOFF PASS with the layout of release 1.2 and passed all
-                       six own checks
-clock crossings        searched in mode func only (r20)
+                       RTL passed in run r35, where 351 of the 47,493 compare points rest on
+                       20,000 random cycles rather than proof. The view check proved the
+                       hand-off netlist equal to the RTL from reset (r35). Run r35 gave SIGNOFF
+                       PASS with the layout of release 1.4 and passed all six own checks
+clock crossings        searched in mode func only (r35)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
