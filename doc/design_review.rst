@@ -391,8 +391,65 @@ after it opens the gate in its own cycle, the gates' enables have at least 115 p
 the RTL with the macros compared at their pins, the tree under the SRAM feeds holds no inverter, and no
 cell that the flow, the spares or the change round places falls on the Vt list.
 
-9 Checked and held
-==================
+9 Changes of release 1.5
+========================
+
+Release 1.5 closes the same block at 1.1 GHz, with the same function, cycle counts, outline and pins,
+and signs the one layout off at both 1.0 and 1.1 GHz. The changes are listed below with the run that
+covers each.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+the compute clock period is a     both grades read one SDC, and the layout      sdc, constrained and exceptions groups
+variable of the constraints       closes at 909 ps                              of both grades (runs r37, r39)
+multiplier: two 18 x 9 half       operand into product missed by 28.3 ps at     bench, mutants, equivalence, sign-off
+products, their sum with the      909 ps, with five full adders in series       slack (runs r37, r39)
+sign in the second stage
+reciprocal: one sum a cycle of    three restoring steps in series missed by     bench, sign-off slack (runs r37, r39)
+non-restoring division            5.7 ps
+lane shift stage: masks from a    the saturation flags waited for the shifter   bench, sign-off slack (runs r37, r39)
+registered code of the shift      and the length count, -5.9 ps
+sequencers: lane operand fields   state decode, the instruction mux and the     bench, sign-off slack (runs r37, r39)
+and the weight table's read       fan-out to eight lanes took about 550 ps of
+select leave registers, decided   the paths into the lanes' base registers
+from the next state
+extraction rules in the clock     the tree was balanced on an estimate 28 ps    clock report, clock group (runs r38, r39)
+tree stage's estimates            short of the routed skew (65.6 ps at SS)
+================================  ============================================  ==========================================
+
+The RTL change was reviewed from the requirements, the specification and the diff, working cases
+through the RTL, with scratch simulations that are not part of the repository. Old and new RTL ran in
+lockstep under the locked testbench, comparing the ports, the lane instruction fields, the weight
+table request, the reciprocal outputs and each lane's round value, partial sum, magnitude, product and
+base in every cycle. All eleven bench runs, one-cycle compute resets injected in every phase of the main
+sequencer, scan_en pulses and random start values gave no difference after reset. The multiplier ran
+against the old one for 2,000,000 cycles with every pair of extreme operands, the reciprocal over all
+262,144 mantissas, and the lane shift stage's logic was proven equal to the old one by a SAT check.
+Each of these checks failed on a deliberately broken copy. The review found the faults listed below.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+F1   minor     A mantissa of 0 gives the reciprocal a    Not changed in release 1.5. The zero      review run over all
+               divisor of 0, so its first step reads     flag forces the outputs, which stay       262,144 mantissas,
+               the registered multiples before they are  exact, and the four-state check passes.   four-state check (run
+               loaded. The unit's remainder then holds   A later change can load a nonzero         r39)
+               an unknown or stale value while the       divisor for m = 0.
+               quotient and shift come out 0 and 0.
+F2   minor     Lint finds six new warnings: unused bus   Not changed. Synthesis removes the        lint (review run)
+               fields of the Lanczos sequencer, unused   unread logic, and the names are local.
+               bits of the divider's steps, and a lane
+               signal hidden by a function's local
+               variable.
+F3   minor     The change's own formal evidence for the  The lockstep run of the review stands     review run (scratch)
+               sequencers stops short: a bounded check   for it. A formal proof of the
+               of 32 cycles never leaves setup, and the  sequencers is not done.
+               induction matches no new register.
+===  ========  ========================================  ========================================  ========================
+
+10 Checked and held
+===================
 
 The first review also recomputed the following and found them sound. The accumulator headroom holds at
 every lane count (projection sums about 2^39.6, covariance sums about 2^37, against 2^47). The 17-bit Y

@@ -16,6 +16,13 @@ The clock gating of the SRAMs in release 1.4 is not visible at the ports. Every 
 word and cycle of this document holds for it unchanged, as the locked bench of release 1.3 shows by
 passing with equal intervals (run r35).
 
+Release 1.5 adds a 1.1 GHz speed grade of the same layout. The two grades differ only in the period of
+clk, 1.0 ns or 0.909 ns, and nothing at the ports differs between them: the ports, pins, registers,
+result words, cycle counts and port budgets of this document hold for both. Only the number of
+detections per second grows with the clock, to 39,818 at 1.1 GHz at the 27,626 cycles of a back-to-back
+detection of order 8. The locked bench of release 1.4 passes unchanged on the RTL of release 1.5, with
+every interval equal (run r39).
+
 2 Ports
 =======
 
@@ -25,7 +32,7 @@ the pin is placed.
 ===============  ===  =====  ========  =====  ==========================================================
 port             dir  width  clock     edge   function
 ===============  ===  =====  ========  =====  ==========================================================
-clk              in   1                south  compute clock, 1.0 GHz, pin at the southwest corner
+clk              in   1                south  compute clock, 1.0 or 1.1 GHz, pin at the southwest corner
 rst_n            in   1      clk       south  compute reset, synchronous, active low
 s_axis_tvalid    in   1      clk       west   snapshot beat valid
 s_axis_tready    out  1      clk       west   snapshot beat accepted when high with tvalid
