@@ -629,7 +629,9 @@ band. Its BUFx16f stand at most 130 um apart and its wires take double spacing. 
 sit behind a clock gate, so every gate is swapped to the low-Vt twin of its cell before the tree is
 built. The tree aims at a slew of 30 ps at the register pins and a skew of 60 ps. The structures that
 were tried and the reasons for this one are in run r17. The tree builder makes 9 to 11 stages from the
-pin (run r30), about 30 ps each at SS, which sets the insertion delay near 330 ps.
+pin (run r30), and it balances them on wire estimates that follow the kit's extraction rules. On the
+wire setting alone its estimate fell 28 ps short of the routed skew (run r38). The insertion delay at SS
+is then near 300 ps.
 
 The gated clocks are listed below. Every gate is an ICG with scan_en on its test enable, so that every
 gated register and SRAM is clocked in scan shift.
@@ -856,12 +858,13 @@ rise delay            23.4 ps
 fall delay            21.1 ps
 FO4                   22.3 ps
 1.0 ns clock          44.9 FO4
+0.909 ns clock        40.8 FO4
 ====================  ========
 
 Following "Architecture Evaluator's Work Bench and its Application to Microprocessor Floating Point
 Units" (Fu, Quach and Flynn), section 2.2, delays are normalized to FO4, which makes them comparable
 across technologies. The accumulator loop, estimated at about 660 ps in the design review, is about
-30 FO4 of the 44.9 FO4 cycle.
+30 FO4 of the 44.9 FO4 cycle, and of the 40.8 FO4 cycle of the 1.1 GHz grade.
 
 13.2 Repeated wires
 -------------------

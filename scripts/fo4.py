@@ -132,6 +132,7 @@ def main():
     print("  delay fall        %7.2f ps" % t_fall)
     print("  FO4               %7.2f ps" % delay)
     print("  FO4 per 1.0 ns    %7.1f" % (1000.0 / delay))
+    print("  FO4 per 0.909 ns  %7.1f" % (909.0 / delay))
     print()
 
     layers = layer_rc(LAYER_RC)
