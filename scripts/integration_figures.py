@@ -560,8 +560,10 @@ def power_table(folder, layout):
         raise Missing(f"{path} is missing")
     report = json.load(open(path))
 
-    # A report of another layout would pass its power off as this one's.
-    judged = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_final.def")]
+    # A report of another layout would pass its power off as this one's. A
+    # whole run also lists the base of release 1.2, which the frozen group reads.
+    judged = [digest for name, digest in report.get("inputs", {}).items()
+              if name.endswith("6_final.def") and not name.startswith("build/base/")]
     if judged != [layout]:
         raise Missing(f"{path} was not made from the final DEF with sha256 {layout[:8]}")
     power = report.get("checks", {}).get("power")
