@@ -6,7 +6,7 @@ Kanjira-DOA integration notes
 ========
 
 Kanjira-DOA is handed to chip integration as one hardened macro. It is a flat ASAP7 block with nine SRAM
-macros, a 1.0 GHz compute clock that enters at the south-west corner and a 250 MHz ring clock that
+macros, a compute clock of 1.0 GHz or, in the faster speed grade, 1.1 GHz that enters at the south-west corner and a 250 MHz ring clock that
 enters on the north edge. Snapshots arrive on the west edge, results leave on the east edge, the
 register ring passes along the north edge, and the clock, compute reset, scan enable and scan pins stand
 on the south edge. Signals use M1 to M7, and the supply pins are M9 straps over the whole core. Every
@@ -39,7 +39,7 @@ specification, and each Liberty view to the port timing that the routed database
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
-checks of ``make signoff`` and passed in run r35.
+checks of ``make signoff`` and passed in run r39 with the constraints of each grade.
 
 The figures of the delivered layout are measured by ``make integration-figures``
 (scripts/integration_figures.py). It reads the final DEF, the cell abstracts of the kit, the Liberty
@@ -49,17 +49,22 @@ include where each figure belongs. It fails, and writes nothing, when any of its
 when the sign-off report was made from another final DEF. After ``make views``, ``make xcheck`` and a
 sign-off run on a new layout, the file is written again with the run's label and the sign-off folder of
 the 1.0 GHz grade, whose report gives the power table, for example ``make integration-figures
-FIGURES_RUN=r37 FIGURES_SIGNOFF=build/signoff/kanjira_doa``.
+FIGURES_RUN=r39 FIGURES_SIGNOFF=build/signoff/kanjira_doa``.
 
 .. include:: integration_figures.rst
    :start-after: .. table sources begins
    :end-before: .. table sources ends
 
-Release 1.4 is a new layout in the same outline and pins, and its LEF is byte for byte that of
-releases 1.2 and 1.3. Its sign-off and own-check figures are those of run r35 (``make signoff`` with
---record from a clean clone of commit 05e6aa4), whose views the release run r36 built again. Its final
-DEF has the sha256 decdbedb, so tables whose sources name this sum were measured on the layout of
-release 1.4. Figures in the text that name run r35 are of that layout and were not generated. The
+Release 1.5 is a new layout in the same outline and pins, and its LEF is byte for byte that of
+releases 1.2 to 1.4. One layout serves both speed grades, 1.0 GHz (signoff/kanjira_doa.toml) and 1.1
+GHz (signoff/kanjira_doa_1100.toml), and nothing at its ports differs between them. The views hold one
+GDS, LEF, netlist, SPEF and Liberty set, and the constraints of each grade and mode
+(kanjira_doa_func.sdc, kanjira_doa_shift.sdc, kanjira_doa_1100_func.sdc and kanjira_doa_1100_shift.sdc).
+The Liberty views were written with the 1.1 GHz grade's constraints, and their arcs do not depend on the
+period. The sign-off and own-check figures are those of run r39 (``make signoff`` with --record from
+clean clones of commit 196c88a, one for each grade). Its final DEF has the sha256 0a3ab7e4, so tables
+whose sources name this sum were measured on the layout of release 1.5. Figures in the text that name
+run r39 are of that layout and were read from its reports. The
 outline, the pins and the power grid (sections 2 and 3.1) are those of release 1.1 and keep the figures
 of run r15. A figure that still names run r20 is one of release 1.2 (``make signoff`` with --record
 from a clean clone of commit f0f5dd5) that no later run measured again.
@@ -161,32 +166,37 @@ VSS   25.76 + 43.2 n, n < 5   25.38, 79.38 and 133.38, each +-6  15     45
 -------------------
 
 The sign-off run measured the static drop on the routed database, with ideal supplies at the feed
-points, at the power of the workload run (29.55 mW at TT, run r35, section 3.4). The SRAMs draw the
+points, at the power of the workload run (29.86 mW at TT at 1.0 GHz and 31.70 mW at 1.1 GHz, run
+r39, section 3.4). The SRAMs draw the
 specification's 1.2 mW for each snapshot macro and 0.8 mW for each other macro on top of what their
 views give. The drop of each rail is listed below against the specification's limit of 3%, which is
 21 mV at 0.7 V.
 
-====  ==============  ===================================  ==============  =====
-rail  drop            worst point, um                      left of the 3%  run
-====  ==============  ===================================  ==============  =====
-VDD   1.21%, 8.5 mV   SRAM clock branch, (102.06, 146.61)  1.79%, 12.5 mV  r35
-VSS   1.17%, 8.2 mV   SRAM clock branch, (102.11, 146.88)  1.83%, 12.8 mV  r35
-====  ==============  ===================================  ==============  =====
+====  =======  ===============  ===================================  ==============  =====
+rail  grade    drop             worst point, um                      left of the 3%  run
+====  =======  ===============  ===================================  ==============  =====
+VDD   1.0 GHz  1.47%, 10.3 mV   clock tree buffer, (101.98, 116.37)  1.53%, 10.7 mV  r39
+VSS   1.0 GHz  1.10%, 7.7 mV    clock tree buffer, (59.08, 55.62)    1.90%, 13.3 mV  r39
+VDD   1.1 GHz  1.57%, 11.0 mV   clock tree buffer, (101.98, 116.37)  1.43%, 10.0 mV  r39
+VSS   1.1 GHz  1.20%, 8.4 mV    clock tree buffer, (59.08, 55.62)    1.80%, 12.6 mV  r39
+====  =======  ===============  ===================================  ==============  =====
 
 The drop is counted from the feed points, and the SoC's own drop up to them (package, bumps and any grid
-of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 1.21% on VDD and 1.17% on
-VSS, and the 3% given to it leaves 1.79 and 1.83 points that the SoC can count toward its own level.
-Release 1.3 took 2.31% and 1.93% at 54.26 mW (run r27).
+of the SoC) adds to it. Of the SoC's drop budget the block therefore takes 1.57% on VDD and 1.20% on
+VSS in the 1.1 GHz part, and the 3% given to it leaves 1.43 and 1.80 points that the SoC can count
+toward its own level. Release 1.4 took 1.21% and 1.17% at 29.55 mW (run r35), release 1.3 2.31% and
+1.93% at 54.26 mW (run r27).
 This holds only for a bump pattern at least as dense as that of section 3.2. In run r06 an earlier
 pattern left the east 58 um of the die without a VSS bump, and the drop on VSS was 3.02%. At the
-workload's power each rail carries about 42 mA (29.55 mW at 0.7 V, run r35). Shared evenly, that is
-about 2.3 mA for each of the 18 VDD bumps and 2.8 mA for each of the 15 VSS bumps.
+workload's power each rail carries about 45 mA at 1.1 GHz (31.70 mW at 0.7 V, run r39). Shared evenly,
+that is about 2.5 mA for each of the 18 VDD bumps and 3.0 mA for each of the 15 VSS bumps.
 
 3.4 Power and the gated SRAM clocks
 -----------------------------------
 
 The sign-off run computes the power of the routed database at TT from the activity of the bench's
-workload run on the final netlist, with the parasitics of the layout, at the 1.0 GHz grade's period.
+workload run on the final netlist, with the parasitics of the layout, at each grade's period. The
+table gives the 1.0 GHz grade; at 1.1 GHz the block draws 31.70 mW (run r39, runs/r39/power_table.txt).
 The SRAM macros' figure holds the specification's assumed power on top of what their views give.
 
 .. include:: integration_figures.rst
@@ -194,9 +204,9 @@ The SRAM macros' figure holds the specification's assumed power on top of what t
    :end-before: .. table power ends
 
 scripts/power_table.py splits the same figures by unit from the run's power report. For the layout of
-release 1.4 (run r35, 29.55 mW in all) it gave 4.07 mW of the SRAMs' 13.67 mW from their views and
-9.60 mW assumed (section 3.1), 8.42 mW in the eight lanes' cells, 3.34 mW in the tree buffers and clock
-gates outside the units, and 1.16 mW of the leakage in the SRAMs.
+release 1.5 at 1.0 GHz (run r39, 29.86 mW in all) it gave 4.05 mW of the SRAMs' 13.65 mW from their
+views and 9.60 mW assumed (section 3.1), 9.14 mW in the eight lanes' cells and 3.25 mW in the tree
+buffers and clock gates outside the units. At 1.1 GHz the lanes draw 10.03 mW and the tree 3.56 mW.
 
 Each SRAM is clocked through a clock gate inside the block, and its clock pin sees an edge only in a
 cycle that reads or writes it. On the workload run that is 20% of the cycles for the three macros of
@@ -279,20 +289,22 @@ block's registers that the sign-off run refers the port budgets to.
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
 corner  conditions     earliest ps  latest ps  skew ps  mean arrival ps  latest sink                          run
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
-SS      0.63 V, 100 C  285.0        342.5      57.5     314.5            u_core.u_seq_solve.r_request[34]     r35
-TT      0.70 V, 25 C   212.9        255.3      42.4     236.4            u_core.u_seq_solve.r_request[34]     r35
-FF      0.77 V, 0 C    172.4        206.1      33.7     192.3            u_core.u_seq_solve.r_request[34]     r35
+SS      0.63 V, 100 C  248.2        301.7      53.5     279.9            u_snapshot_banks.g_macro[4] SRAM     r39
+TT      0.70 V, 25 C   189.3        230.9      41.6     214.6            u_snapshot_banks.g_macro[4] SRAM     r39
+FF      0.77 V, 0 C    156.6        191.8      35.2     178.8            u_snapshot_banks.g_macro[4] SRAM     r39
 ======  =============  ===========  =========  =======  ===============  ===================================  =====
 
-The mean arrival of ring_clk at its registers is 99.3 ps at SS, 73.5 ps at TT and 58.7 ps at FF (run
-r35). The insertion delay at SS is 11.4 ps later than release 1.3's 331.1 ps (README, section 4).
+The mean arrival of ring_clk at its registers is 85.4 ps at SS, 64.5 ps at TT and 52.8 ps at FF (run
+r39). The insertion delay at SS is 40.8 ps earlier than release 1.4's 342.5 ps, since the tree is now
+balanced on estimates that follow the extraction rules (run r38).
 
 ``make clock-breakdown`` (scripts/clock_breakdown.tcl) follows the path of every clk sink at SS with the
-routed parasitics and without derates. In run r35 the tree holds 15,378 sinks, 14,121 of them behind a
-clock gate, and a sink lies 9 to 11 stages from the pin, a clock gate counted as one (12,524 sinks at
-10). A stage, cell and wire, takes about 30 ps at SS. The SRAM clock pins arrive 305.7 to 329.8 ps
-after the pin and the spare flops 315.7 to 332.3 ps, both within the spread of the registers (306.0 to
-342.5 ps by the breakdown's late arrival).
+routed parasitics and without derates. In run r39 the tree holds 15,725 sinks, 14,418 of them behind a
+clock gate, and a sink lies 8 to 11 stages from the pin, a clock gate counted as one (11,049 sinks at
+9). A stage, cell and wire, takes about 30 ps at SS. The registers arrive 271.5 to 297.4 ps after the
+pin by the breakdown's late arrival and the spare flops 275.1 to 285.5 ps. The SRAM clock pins arrive
+257.3 to 301.7 ps, so two snapshot SRAMs are clocked up to 14 ps before the earliest register and one
+4 ps after the latest (README, section 4).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
@@ -343,8 +355,8 @@ The change round on the routed database times setup at SS and hold at SS, TT and
 input port at least 20 ps of hold slack at each corner (17 ps on the SRAMs' data and address pins). The
 margin is kept because the sign-off command picks its own register at the mean clock arrival as the
 reference of the input budgets, and its clock can arrive some picoseconds away from the round's. For the
-layout of release 1.4 the round's log lists 39 input and SRAM endpoints under these margins, which it
-buffered.
+layout of release 1.5 the round's log lists 32 input and SRAM endpoints under these margins, which it
+buffered (39 in release 1.4).
 
 The budgets bound the timing within one cycle, not the cycle in which a result beat leaves. The result
 words are held in the basis macro, which the ring's BASIS_DATA reads and the Lanczos phase of the next
@@ -454,12 +466,12 @@ in operation. The settings of each mode are listed below with the timing that th
 setting            shift                           capture and operation
 =================  ==============================  ==============================================
 scan_en            1                               0
-clk                100 MHz                         up to 1.0 GHz
+clk                100 MHz                         up to 1.1 GHz
 ring_clk           100 MHz                         up to 250 MHz
 rst_n, ring_rst_n  held high                       as in operation
 port budgets       2.0 ns each way                 section 5.1
-signed off as      mode shift, setup +614 ps at    setup +62.7 ps at SS, hold +14.5 ps at FF, the
-                   SS (r20), hold as mode func     worst of both modes at 1.0 GHz (r35)
+signed off as      mode shift, setup +614 ps at    setup +49.9 ps at SS, hold +14.4 ps at FF, the
+                   SS (r20), hold as mode func     worst of both modes at 1.1 GHz (r39)
 =================  ==============================  ==============================================
 
 The kit's scan flops have only an inverted output (QN), so each flop inverts the bit that passes it. A
@@ -475,7 +487,7 @@ at most, and chain 16 takes the flops of the ring domain. Within a chain the flo
 follow each other, so that shift needs a hold buffer about once a gate rather than at nearly every flop.
 Each clk chain starts and ends at the south end of its group, above its scan_in and scan_out pins, and
 the pins of chain 16 stand at the south-east corner. ``make scan-shift`` traces the same chains and
-shifts a pattern through each of them, and in run r35 every pattern bit arrived.
+shifts a pattern through each of them, and in run r39 every pattern bit arrived.
 
 .. include:: integration_figures.rst
    :start-after: .. table scan-chains begins
@@ -567,7 +579,7 @@ The layout of run r16 spares trial, built with the clock tree of release 1.1, pa
 group that it ran, with setup +44.5 ps at SS and hold +12.3 ps at FF in mode func. Its clock tree came
 out one level deeper than that of run r15, and the insertion delay of clk at SS reached 354.7 ps, over
 the specification's 350 ps, also with the spare flops off the tree. The clock tree of release 1.2 (run
-r17) was built with the spares in place and met the limit. Section 4.2 gives that of release 1.4.
+r17) was built with the spares in place and met the limit. Section 4.2 gives that of release 1.5.
 
 8.4 Use in a metal-only fix
 ---------------------------
@@ -638,7 +650,7 @@ SRAM timing            typical-only SRAM views, used at every corner with a 10% 
 SRAM power, IR drop    the specification's power of each macro and what the SRAM views state, so
                        the power of section 3.4 and the drop of section 3.3 are estimates
 feed points            the project's bump grid of section 3.2, not the SoC's bump plan
-switching activity     the workload run without cell delays, which leaves out glitch power (r35)
+switching activity     the workload run without cell delays, which leaves out glitch power (r39)
 =====================  ==========================================================================
 
 The items listed below were not checked, or only in part.
@@ -647,19 +659,20 @@ The items listed below were not checked, or only in part.
 item                   state
 =====================  ==========================================================================
 SRAM layout            the kit's SRAMs are abstracts, so the GDS holds them as empty cells, and DRC
-                       and LVS took them as their LEF pins (r35)
-DRC                    the deck ran on 77 of the die's 384 windows, and 40,036 markers in 15 rules
-                       that stock blocks break too were not judged (r35)
+                       and LVS took them as their LEF pins (r39)
+DRC                    the deck ran on 77 of the die's 384 windows, and 41,275 markers in 14 rules
+                       that stock blocks break too were not judged (r39, 1.0 GHz grade)
 LVS                    metal and vias were traced to the cells' pins, since the kit has no LVS
-                       deck, and no device was extracted (r35)
+                       deck, and no device was extracted (r39)
 antennas               the kit has no antenna rules, and the LEF pins carry no antenna figures
 IR drop                static only, with no dynamic drop or electromigration
 equivalence            with scan_en at 0 only. The sign-off's comparison of the netlist with the
-                       RTL passed in run r35, where 351 of the 47,493 compare points rest on
+                       RTL passed in run r39, where 440 of the 48,534 compare points rest on
                        20,000 random cycles rather than proof. The view check proved the
-                       hand-off netlist equal to the RTL from reset (r35). Run r35 gave SIGNOFF
-                       PASS with the layout of release 1.4 and passed all six own checks
-clock crossings        searched in mode func only (r35)
+                       hand-off netlist equal to the RTL from reset (r39). Run r39 gave SIGNOFF
+                       PASS in both grades with the layout of release 1.5 and passed all six own
+                       checks in each
+clock crossings        searched in mode func only (r39)
 test patterns          none generated, so there is no fault coverage figure, and capture is timed
                        only as mode func
 timing views           not yet used to time the SoC. The view writer leaves out exceptions given
