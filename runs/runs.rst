@@ -65,6 +65,14 @@ r34    18232a6     full sign-off (record   +69.3       0           +14.8       0
                    FAIL, figures moved)
 r35    05e6aa4     full sign-off, record   +62.7       0           +14.5       0         0      11,934
 r36    a2a0914     release 1.4, PASS       +62.7       0           +14.5       0         0      11,934
+r37    5c61502     1.4 timed at 909 ps     -28.3       -505.3      +14.5       0         0      11,934
+                   (FAIL, 63 endpoints)
+r38    df7aa6b     clock tree trials at    +32.9       0           +14.4       0         0      n/a
+                   909 ps, GDS
+r39    196c88a     full sign-off of both   +49.9       0           +14.4       0         0      12,164
+                   grades, record          (1.1 GHz)
+r40    48911f6     release 1.5, both       (pending)   (pending)   (pending)   0         0      12,164
+                   grades
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -131,12 +139,20 @@ r36    a2a0914     release 1.4, PASS       +62.7       0           +14.5       0
   power of releases 1.3 and 1.4 by group and unit; r35/signoff.log and r35/checks.log.
 - r36_release.rst: release 1.4 from a clean clone with the release bars, SIGNOFF PASS;
   r36/signoff.log and r36/checks.log.
-- layout_routed.png and layout_units.png: the final layout of run r35 (release 1.4), drawn by
+- r37_release_1_4_at_1_1_ghz.rst: the layout of release 1.4 timed at 909 ps, its failing endpoints by
+  class and the clock's cost on its worst paths; r37/signoff.log, slack_classes.txt, clock_cost.txt.
+- r38_clock_tree_trials.rst: six trees on one placement at 909 ps, and the extraction rules in the
+  tree's estimates; r38/.
+- r39_record.rst: release 1.5's layout from clean clones with --record, SIGNOFF PASS in both grades,
+  with the power of release 1.4 and of both grades by group and unit; r39/signoff_GRADE.log,
+  checks_GRADE.log, power_table.txt, clock_cost.txt.
+- r40_release.rst: release 1.5 from clean clones with the release bars.
+- layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
   so that the path from the snapshot input through the lanes and the spine to the result output can be
   followed.
-- clock_tree.png and clock_latency.png: the clock tree of run r35 (trunk, upper-level and leaf
+- clock_tree.png and clock_latency.png: the clock tree of run r39 (trunk, upper-level and leaf
   buffers, clock gates and SRAM clock buffers, with a line from each cell to the cells it drives) and
   the latency of each of its sinks at SS, drawn by scripts/clock_pictures.py (``make clock-pictures``)
   from that run's DEF and the clock breakdown of the same layout.
