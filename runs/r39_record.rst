@@ -60,3 +60,22 @@ complement is exactly 43 bits long, rounded in the wide format at a shift of at 
 fails. The design itself is right there: the review proved the new shift stage's logic equal to release
 1.4's (design review, section 9). Mutant 19 survives as in release 1.4. The target of 29 of 30 is
 therefore missed by one, and the locked bench cannot be given the case.
+
+The classes of run r37 at 909 ps are listed below against this run, from the sign-off command's timing
+table of the 1.1 GHz grade (``make slack-classes``, runs/r39/slack_classes_1100.txt). The fixes were
+judged on the way after the clock tree with the flow's parasitics, each in a layout of its own, and
+those figures are in the commit messages of the RTL changes; the sign-off figures below are the ones
+that hold.
+
+==================================  ================================  ==============  ==============
+class at 909 ps                     fix                               r37 worst       r39 worst
+==================================  ================================  ==============  ==============
+lane operands into multiplier       two 18 x 9 half products          -28.3 ps        +49.9 ps
+reciprocal step                     one non-restoring sum a cycle     -5.7 ps         +62.8 ps
+lane shift stage saturation         masks from a registered code      -5.9 ps         over +80 ps
+Lanczos sequencer into lane base    operand fields registered ahead   -2.6 ps         +66.6 ps
+main sequencer into weight table    read select registered ahead      +2.8 ps         +71.1 ps
+==================================  ================================  ==============  ==============
+
+In run r39 the sequencers' paths start at the new registers (u_sequencer.solve_selected, operands and
+phase), and the reciprocal's at its partial remainder.
