@@ -642,8 +642,8 @@ gate                       count   enable                                       
 SRAM wrapper               9       the SRAM's ce                                one SRAM
 lane file                  8       the lane's file write enable                 the lane file
 weight table               1       a table write                                the weight table
-synthesis, enables of 12   1,278   the register group's load enable             one group
-bits or more                                                                    (run r35)
+synthesis, enables of 12   1,296   the register group's load enable             one group
+bits or more                                                                    (run r39)
 =========================  ======  ===========================================  ================
 
 Each SRAM is clocked only in the cycles that access it. Its gate is taken off the clock before the tree
@@ -831,9 +831,9 @@ ICG with a simulation model in the kit. The clock-tree stage swaps every gate to
 Regular Vt is allowed for flops because they leak less than the LVT ones, and the repairs choose it
 only where a flop's paths have slack. The floorplan repair swapped most flops of releases 1.2 and 1.3
 to regular Vt in the pass that mended a setup miss, and a trial that forbade that (run r26) lost 36 ps
-of setup at SS and drew 0.34 mW more at TT. In release 1.4 the floorplan repair found no setup miss
-and swapped nothing, so the flops stay LVT, and only the 46 spare flops end at regular Vt. The layout
-holds no cell that the list forbids, with SLVT at the share given in the README (run r35). The own
+of setup at SS and drew 0.34 mW more at TT. In releases 1.4 and 1.5 the floorplan repair found no setup
+miss and swapped nothing, so the flops stay LVT, and only the 46 spare flops end at regular Vt. The
+layout holds no cell that the list forbids, with SLVT at the share given in the README (run r39). The own
 check vt_mix.py holds the placed design in CI and the final layout to the policy.
 
 13 Derivations
