@@ -90,7 +90,15 @@ $(BUILD)/bench/unit.f:
 	mkdir -p $(dir $@)
 	printf '%s\n' rtl/kdoa_coefficient.sv tb/$(UNIT_BENCH).sv > $@
 
-bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f
+# The lane's round bench follows it, on one lane and the kit's clock-gate model.
+LANE_BENCH   = kdoa_lane_tb
+
+$(BUILD)/bench/lane.f:
+	mkdir -p $(dir $@)
+	printf '%s\n' rtl/kdoa_core_pkg.sv rtl/kdoa_lane_file.sv rtl/kdoa_multiplier.sv rtl/kdoa_lane.sv rtl/kdoa_clock_gate.sv \
+	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/benches/lane/$(LANE_BENCH).sv > $@
+
+bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f $(BUILD)/bench/lane.f
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
 	  { failed=0; while read -r plusargs; do \
 	      echo "== $$plusargs"; \
@@ -102,6 +110,10 @@ bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f
 	    $(call SIMULATE,$(UNIT_BENCH),$(BUILD)/bench/unit.f,1,+seed=1 +period_ns=1) > $(BUILD)/bench/unit.log 2>&1; \
 	    tail -n 3 $(BUILD)/bench/unit.log; \
 	    tail -n 1 $(BUILD)/bench/unit.log | grep -q '^BENCH PASS' || failed=1; \
+	    echo "== $(LANE_BENCH) +seed=1"; \
+	    $(call SIMULATE,$(LANE_BENCH),$(BUILD)/bench/lane.f,1,+seed=1 +period_ns=1) > $(BUILD)/bench/lane.log 2>&1; \
+	    tail -n 3 $(BUILD)/bench/lane.log; \
+	    tail -n 1 $(BUILD)/bench/lane.log | grep -q '^BENCH PASS' || failed=1; \
 	    exit $$failed; }
 
 # ============================================================================

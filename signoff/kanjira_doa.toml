@@ -46,3 +46,10 @@ reason = "releases 1.3 and 1.4 are new layouts inside the outline and pins of re
 top      = "kdoa_coefficient_tb"
 files    = ["tb/kdoa_coefficient_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The lane's saturation at the bottom of the wide format needs accumulator
+# words that the block's bench does not build, so they are made on one lane.
+[[extra_bench]]
+top      = "kdoa_lane_tb"
+files    = ["tests/benches/lane/kdoa_lane_tb.sv"]
+plusargs = ["+seed=1"]
