@@ -426,7 +426,10 @@ base in every cycle. All eleven bench runs, one-cycle compute resets injected in
 sequencer, scan_en pulses and random start values gave no difference after reset. The multiplier ran
 against the old one for 2,000,000 cycles with every pair of extreme operands, the reciprocal over all
 262,144 mantissas, and the lane shift stage's logic was proven equal to the old one by a SAT check.
-Each of these checks failed on a deliberately broken copy. The review found the faults listed below.
+Each of these checks failed on a deliberately broken copy. A unit bench of the lane's round path
+(tests/benches/lane/kdoa_lane_tb.sv, after release 1.5) builds words through the lane's own ports,
+rounds them in both formats and checks the results against the rounding rule, with directed cases at
+the boundary of sign-off mutant 3, which it catches. The review found the faults listed below.
 
 ===  ========  ========================================  ========================================  ========================
 id   severity  failing case                              fix                                       covered by
@@ -446,6 +449,11 @@ F3   minor     The change's own formal evidence for the  The lockstep run of the
                sequencers stops short: a bounded check   for it. A formal proof of the
                of 32 cycles never leaves setup, and the  sequencers is not done.
                induction matches no new register.
+F4   minor     A negative word rounded at a shift of 49  Not changed. Release 1.4 gives the same   lane unit bench
+               to 63 comes out -1 where the rounding     result. Read from the sequencers' RTL,    (tests/benches/lane),
+               rule of section 3.2 gives 0. The new      their shifts stay far below 49, but the   which draws shifts up
+               lane unit bench found it; shift 48 is     specification does not bound k, and no    to 48 alone
+               right.                                    proof covers every sequence.
 ===  ========  ========================================  ========================================  ========================
 
 10 Checked and held
