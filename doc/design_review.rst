@@ -429,7 +429,9 @@ against the old one for 2,000,000 cycles with every pair of extreme operands, th
 Each of these checks failed on a deliberately broken copy. A unit bench of the lane's round path
 (tests/benches/lane/kdoa_lane_tb.sv, after release 1.5) builds words through the lane's own ports,
 rounds them in both formats and checks the results against the rounding rule, with directed cases at
-the boundary of sign-off mutant 3, which it catches. The review found the faults listed below.
+the boundary of sign-off mutant 3, and fails on a copy of the lane with that mutant's change. The
+sign-off command's mutant run still lists mutant 3, whose change lies in the block's lane 3 and not in
+the unit bench's own lane. The review found the faults listed below.
 
 ===  ========  ========================================  ========================================  ========================
 id   severity  failing case                              fix                                       covered by
