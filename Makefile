@@ -57,7 +57,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
                WORK_HOME=$(CURDIR)/$(FLOW_DIR) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
                -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all rtl-lint bench synth unit-table outline floorplan place cts route eco eco-test final gds pictures views view-check
+.PHONY: all rtl-lint bench synth unit-table outline floorplan place cts route eco eco-test final gds new-layout pictures views view-check
 .PHONY: signoff ci clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 all: gds
@@ -137,7 +137,7 @@ $(SYNTH_DIR)/$(TOP).v: design.json $(RTL) $(SDC) tools/synth.tcl $(BUILD)/period
 # and, once built, the final layout.
 unit-table: ci-place
 	python3 scripts/unit_table.py synth=$(SYNTH_DIR)/$(TOP).v placed=$(CI_DIR)/placed.def \
-	  $(if $(wildcard $(RESULTS)/6_final.def),final=$(RESULTS)/6_final.def) $(CELL_LEFS) | tee $(BUILD)/unit_table.txt
+	  $(if $(wildcard $(FINAL_DEF)),final=$(FINAL_DEF)) $(CELL_LEFS) | tee $(BUILD)/unit_table.txt
 
 # ============================================================================
 # Floorplan to final layout
@@ -213,15 +213,16 @@ eco-test:
 	grep -q '^eco: database written with the edits, 0 setup and 0 hold' $(ECO_TEST_DIR)/eco.log
 
 # ============================================================================
-# Base layout of release 1.2
+# Base layout of release 1.5
 # ============================================================================
-# Later releases are changes on the layout of release 1.2, so that layout is
-# built again from its own commit with that tree's own Makefile, and its final
-# DEF and netlist must match the sums in eco/base.sha256. Those sums hold for
-# a build at 8 threads, so the build runs at 8 whatever THREADS is. It is
-# skipped while the pinned files hold those sums, and a file whose content
-# differs brings a clean build from the commit.
-BASE_COMMIT  = 290f57eccb4cb18a4083bcbe1168fa7577b39ea9
+# Release 1.6 is a change in the metal layers of the layout of release 1.5,
+# so that layout is built again from its own commit with that tree's own
+# Makefile, and its final DEF and netlist must match the sums in
+# eco/base.sha256. Those sums hold for a build at 8 threads, so the build runs
+# at 8 whatever THREADS is. It is skipped while the pinned files hold those
+# sums, and a file whose content differs brings a clean build from the commit.
+BASE_RELEASE = 1.5
+BASE_COMMIT  = 48911f6128038f71c7e5c0ab3d3d7dcf8c7bd848
 BASE_TREE    = $(BUILD)/base
 BASE_RESULTS = $(BASE_TREE)/$(RESULTS)
 BASE_SUMS    = eco/base.sha256
@@ -234,29 +235,28 @@ BASE_ODB     = $(BASE_RESULTS)/6_final.odb
 # otherwise reach its Makefile and change the layout.
 base:
 	@if $(MAKE) --no-print-directory base-check > /dev/null 2>&1; then \
-	  echo "base: $(BASE_RESULTS) holds the pinned layout of release 1.2"; exit 0; \
+	  echo "base: $(BASE_RESULTS) holds the pinned layout of release $(BASE_RELEASE)"; exit 0; \
 	fi; \
 	git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || \
-	  { echo "FAIL: commit $(BASE_COMMIT) of release 1.2 is not in this repository"; exit 1; }; \
+	  { echo "FAIL: commit $(BASE_COMMIT) of release $(BASE_RELEASE) is not in this repository"; exit 1; }; \
 	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
 	git archive -o $(BASE_TREE).tar $(BASE_COMMIT) && tar -xf $(BASE_TREE).tar -C $(BASE_TREE) && \
 	rm $(BASE_TREE).tar || exit 1; \
-	echo "base: building release 1.2 in $(BASE_TREE) with $(BASE_THREADS) threads, log $(BASE_TREE)/gds.log"; \
+	echo "base: building release $(BASE_RELEASE) in $(BASE_TREE) with $(BASE_THREADS) threads, log $(BASE_TREE)/gds.log"; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
 	  $(MAKE) -C $(BASE_TREE) gds THREADS=$(BASE_THREADS) > $(BASE_TREE)/gds.log 2>&1 || \
-	  { tail -n 20 $(BASE_TREE)/gds.log; echo "FAIL: the layout of release 1.2 did not build"; exit 1; }; \
+	  { tail -n 20 $(BASE_TREE)/gds.log; echo "FAIL: the layout of release $(BASE_RELEASE) did not build"; exit 1; }; \
 	$(MAKE) --no-print-directory base-check
 
 base-check:
 	@grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RESULTS) && sha256sum --check --strict -) || \
-	  { echo "FAIL: $(BASE_RESULTS) differs from the release 1.2 layout pinned in $(BASE_SUMS)"; exit 1; }
+	  { echo "FAIL: $(BASE_RESULTS) differs from the release $(BASE_RELEASE) layout pinned in $(BASE_SUMS)"; exit 1; }
 
 # ============================================================================
-# Metal-only attempt
+# Spares counted for the change
 # ============================================================================
-# The cells that the fixes of release 1.3 need, counted against the free
-# spares of the base. The fixes were made in a new layout because this fails
-# (run r24); it is not part of gds, signoff or ci.
+# The cells that the change needs, counted against the free spares of the
+# base within reach of the instances that they join, before any edit.
 ATTEMPT_DIR   = $(BUILD)/eco_attempt
 ATTEMPT_REACH = 40
 
@@ -269,74 +269,47 @@ eco-metal-attempt: base
 	  status=$$?; grep '^metal_attempt:' $(ATTEMPT_DIR)/metal_attempt.log; exit $$status
 
 # ============================================================================
-# Metal-only change trial
+# Layout of release 1.6: the base with the change in the metal layers
 # ============================================================================
-# One control gate rebuilt from a spare on a copy of the release 1.2 base,
-# with only its nets routed again. The finish stage and the GDS merge then run
-# on it with the base's own settings, as a variant of the flow in a folder of
-# its own. Its own sign-off configuration judges it against the unchanged base,
-# and the equivalence check proves its netlist equal to the RTL of release
-# 1.2. None of this is part of gds, signoff or ci.
-ECO_TRIAL_DIR     = $(BUILD)/eco_metal
-ECO_TRIAL_VARIANT = metal_only
-ECO_TRIAL_MOVE    =
-ECO_TRIAL_CFG     = signoff/$(TOP)_eco.toml
-ECO_TRIAL_GROUPS  = frozen,equiv,slack,electrical,routing,antenna,lvs,drc
-ECO_TRIAL_RESULTS = $(ECO_TRIAL_DIR)/results/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
-ECO_TRIAL_LOGS    = $(ECO_TRIAL_DIR)/logs/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
-ECO_TRIAL_MOVED   = metal_only_moved
-BASE_RTL          = $(addprefix $(BASE_TREE)/,$(shell python3 -c 'import json, sys; \
-                      print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_TREE)/design.json))
+# The rounding fix of each lane is built from spares near its round register,
+# and only the nets that it touches are routed again (eco/metal_fix.tcl).
+# The finish stage and the GDS merge then run on it with the base's own
+# settings, as a variant of the flow in a folder of its own.
+FIX_VARIANT  = metal_fix
+FIX_RESULTS  = $(FLOW_DIR)/results/asap7/$(TOP)/$(FIX_VARIANT)
+FIX_LOGS     = $(FLOW_DIR)/logs/asap7/$(TOP)/$(FIX_VARIANT)
+FIX_REACH    = $(ATTEMPT_REACH)
+FIX_THREADS  = 4
 
-.PHONY: eco-metal-layout eco-metal-trial eco-metal-equiv eco-metal-trial-moved
+final: base
+	$(MAKE) --no-print-directory $(FIX_RESULTS)/6_final.gds
 
-eco-metal-layout: base
-	rm -rf $(ECO_TRIAL_DIR)/*/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
-	mkdir -p $(ECO_TRIAL_RESULTS) $(ECO_TRIAL_LOGS)
-	cp $(BASE_ODB) $(ECO_TRIAL_RESULTS)/start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_1_fill.sdc
-	ECO_ODB=$(ECO_TRIAL_RESULTS)/start.odb ECO_SPEF=$(BASE_RESULTS)/6_final.spef \
-	  ECO_OUT=$(ECO_TRIAL_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_TRIAL_LOGS) ECO_MOVE_CELL=$(ECO_TRIAL_MOVE) \
-	  KDOA_SDC=$(BASE_TREE)/$(SDC) $(call LAYOUT_SCRIPT,eco/metal_only.tcl) > $(ECO_TRIAL_LOGS)/6_0_metal_only.log 2>&1 || \
-	  { tail -n 20 $(ECO_TRIAL_LOGS)/6_0_metal_only.log; exit 1; }
-	grep '^metal_only:' $(ECO_TRIAL_LOGS)/6_0_metal_only.log
-	$(FLOW) DESIGN_CONFIG=$(CURDIR)/$(BASE_TREE)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_TRIAL_DIR) \
-	  FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
+# The router's result depends on its thread count, so the stage pins it.
+$(FIX_RESULTS)/6_1_fill.odb: override THREADS = $(FIX_THREADS)
+$(FIX_RESULTS)/6_1_fill.odb: $(BASE_ODB) eco/metal_fix.tcl eco/spare_cells.tcl scripts/routed_ss.tcl $(SDC)
+	rm -rf $(FIX_RESULTS) $(FIX_LOGS) $(FLOW_DIR)/reports/asap7/$(TOP)/$(FIX_VARIANT)
+	mkdir -p $(FIX_RESULTS) $(FIX_LOGS)
+	cp $(BASE_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
+	ECO_ODB=$(BASE_ODB) ECO_SPEF=$(BASE_RESULTS)/6_final.spef ECO_OUT=$(FIX_RESULTS)/6_0_metal_fix.odb \
+	  ECO_REPORTS=$(FIX_LOGS) ECO_REACH=$(FIX_REACH) KDOA_SDC=$(SDC) \
+	  $(call LAYOUT_SCRIPT,eco/metal_fix.tcl) > $(FIX_LOGS)/6_0_metal_fix.log 2>&1 || \
+	  { tail -n 20 $(FIX_LOGS)/6_0_metal_fix.log; exit 1; }
+	grep '^metal_fix:' $(FIX_LOGS)/6_0_metal_fix.log
+	cp $(FIX_RESULTS)/6_0_metal_fix.odb $@
 
-# The sign-off groups that a metal-only change can break, and the project's
-# own equivalence job on the changed netlist. Both run, and either failing
-# fails the trial.
-eco-metal-trial: eco-metal-layout
-	@failed=0; \
-	signoff run $(ECO_TRIAL_CFG) -j $(THREADS) -D variant=$(ECO_TRIAL_VARIANT) --out $(BUILD)/so_eco \
-	  --only $(ECO_TRIAL_GROUPS) || failed=1; \
-	if $(MAKE) --no-print-directory eco-metal-equiv > $(ECO_TRIAL_DIR)/equiv.log 2>&1; then \
-	  echo "eco-metal-trial: changed netlist proven equal to the RTL of release 1.2 with scan_en at 0"; \
-	else \
-	  failed=1; echo "FAIL: changed netlist not proven equal to the RTL of release 1.2, see $(ECO_TRIAL_DIR)/equiv.log"; \
-	fi; \
-	exit $$failed
-
-eco-metal-equiv:
-	$(call EQUIVALENCE,$(ECO_TRIAL_RESULTS)/6_final.v,$(BASE_TREE)/$(SYNTH_DIR)/stages,$(BASE_RTL),$(ECO_TRIAL_DIR)/equiv)
-
-# Bad case: the same trial with the old gate one site east. The frozen group
-# must fail on it (exit 1, not 2 for a configuration it cannot read).
-eco-metal-trial-moved:
-	$(MAKE) --no-print-directory eco-metal-layout ECO_TRIAL_VARIANT=$(ECO_TRIAL_MOVED) ECO_TRIAL_MOVE=1
-	status=0; signoff run $(ECO_TRIAL_CFG) -j $(THREADS) -D variant=$(ECO_TRIAL_MOVED) --out $(BUILD)/so_eco_moved \
-	  --only frozen || status=$$?; \
-	  echo "frozen group on the moved cell: exit $$status"; \
-	  test $$status -eq 1
-
-final: eco
-	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
+$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_1_fill.odb
+	$(FLOW) DESIGN_CONFIG=$(CURDIR)/$(BASE_TREE)/flow/config.mk FLOW_VARIANT=$(FIX_VARIANT) do-6_report do-gds
 
 gds: final
 
+# A new layout of the RTL, from synthesis to the finish stage, in the flow's
+# own folder. CI places it; release 1.6 does not use it.
+new-layout: eco
+	$(FLOW) finish $(CURDIR)/$(RESULTS)/6_final.def
+
 # Pictures of the final layout for the README and the run records
 pictures: final
-	python3 scripts/layout_pictures.py $(RESULTS)/6_final.def \
+	python3 scripts/layout_pictures.py $(FINAL_DEF) \
 	  --routed runs/layout_routed.png --units runs/layout_units.png
 
 # Clock latency of every sink at SS, and the clock tree for the run records
@@ -381,7 +354,7 @@ clock-pictures: clock-breakdown
 # cell on the ports, so that the integrator's timing counts its own drivers.
 # The constraints are written for each grade and mode.
 VIEW_ODB     = $(FINAL_ODB)
-VIEW_GDS     = $(RESULTS)/6_final.gds
+VIEW_GDS     = $(FIX_RESULTS)/6_final.gds
 VIEW_LAYOUT  = VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS_DIR) KDOA_SDC=$(SDC)
 
 views: gds
@@ -475,16 +448,16 @@ integration-figures-test:
 # ============================================================================
 # For each grade, the sign-off command, then the project's own checks of the
 # targets that it does not judge; all run, and any failing fails the target. The
-# frozen group compares the layout with the release 1.2 base, which is built
-# first.
+# frozen group compares the layout with the release 1.5 base, and equivalence
+# the layout's netlist with the synthesis of the RTL, so both are built first.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures, and
 # --release for a release. GRADES can name one grade, so that two clones run
-# the grades side by side, each with SIGNOFF_THREADS; the layout itself is
-# built with THREADS, whose count it depends on.
+# the grades side by side, each with SIGNOFF_THREADS; the base is built with 8
+# threads, whose count it depends on.
 SIGNOFF_FLAGS   =
 SIGNOFF_THREADS = $(THREADS)
 
-signoff: base views
+signoff: base synth views
 	@failed=0; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
@@ -569,7 +542,7 @@ ci-floorplan:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved $(BASE_TREE) $(BASE_TREE).tar
+	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
 # Own checks
@@ -581,10 +554,10 @@ clean:
 GRADE         = $(FLOW_GRADE)
 GRADE_PERIOD  = $(PERIOD.$(GRADE))
 CHECKS_DIR    = $(BUILD)/checks/$(GRADE)
-FINAL_ODB     = $(RESULTS)/6_final.odb
-FINAL_SPEF    = $(RESULTS)/6_final.spef
-FINAL_DEF     = $(RESULTS)/6_final.def
-FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_ODB     = $(FIX_RESULTS)/6_final.odb
+FINAL_SPEF    = $(FIX_RESULTS)/6_final.spef
+FINAL_DEF     = $(FIX_RESULTS)/6_final.def
+FINAL_NETLIST = $(FIX_RESULTS)/6_final.v
 XCHECK_PATCH  =
 CHECK_LAYOUT  = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) KDOA_SDC=$(SDC) KDOA_CLK_PERIOD_PS=$(GRADE_PERIOD)
 CHECKS        = lane-report clock-report vt-mix scan-shift xcheck view-check

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# base.sha256 : sums of the release 1.2 layout
+# base.sha256 : sums of the release 1.5 layout
 # ----------------------------------------------------------------------------
-# Final DEF and netlist of commit 290f57e (release 1.2) as make gds THREADS=8
-# builds them from a clean clone. Clean builds on two machines gave these sums.
-5ce9fde384d1af63d34be4d000b799a558d1c0eea58f34d4b713d8cdd3f7a07f  6_final.def
-76f82c7b7b91bc33429240a7b791f62016139335095c98d1c81da0ed21e5ea99  6_final.v
+# Final DEF and netlist of commit 48911f6 (release 1.5) as make gds THREADS=8
+# builds them from a clean clone; the sign-off runs r39 and r40 built these.
+0a3ab7e40331f196d3a80d22a8ea8fa59fe9fbebe0831c4eaee9b6a9b5a0c740  6_final.def
+d333dfcf5c4e428c0d6b5226b315cb6f0ee3de8bd1e564dd301f9dbb1db21800  6_final.v

@@ -1,25 +1,33 @@
 # ----------------------------------------------------------------------------
-# fix_cells.txt : cells that the fixes of release 1.3 need, by function
+# fix_cells.txt : cells that the rounding fix of release 1.6 needs, by function
 # ----------------------------------------------------------------------------
-# Counted by hand from the RTL change, for a spare mix of plain flops with QN
-# alone and no MUX2. Each line gives the function, the count, the instances
-# whose centre the cells must be near, and their role. An AO32 with one input
-# tied high stands in for an AO22.
-
-# Fault records in the snapshot input, one for each bank
-DFFHQN    62   u_snapshot_input.bank_id*        record fields and valid bits of both banks
-AO22,AO32 62   u_snapshot_input.bank_id*        scan multiplexer of each added flop
-AO22,AO32 60   u_snapshot_input.bank_id*        load or hold of each field
-INV       61   u_snapshot_input.bank_id*        Q from QN on the hold path, inverted scan enable
-AND2       4   u_snapshot_input.claimed*        failed packet waiting in each bank
-NOR2       6   u_snapshot_input.claimed*        flags, freed banks, claims kept from a taken bank
-AOI21      2   u_snapshot_input.claimed*        valid bits set and cleared
-OR2        2   u_snapshot_input.claimed*        full flags towards the core
-
-# Record view at the sequencer
-AO22,AO32 60   u_snapshot_input.bank_id*        fault record in place of the bank record
-
-# Coefficient former
-XNOR2      7   u_core.u_coefficient.stage_length*   length one above the fit
-AND2       6   u_core.u_coefficient.stage_total*    window one below the smallest word
-NAND2      3   u_core.u_coefficient.stage_total*    saturation kept from that case
+# Each lane's round register takes the OR of its old input and a negative
+# word at a shift past 48. The flops give their values inverted (QN), so the
+# term is built as NOR2(sign, high 5) and NAND2(high 6, low 0) into an AO22
+# whose second product is the old input on both pins (eco/metal_fix.tcl).
+# Each line gives the function, the count, the instances whose centre the
+# cells must be near, and their role.
+NOR2  1  u_core.g_lane*0*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 0
+NAND2 1  u_core.g_lane*0*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 0
+AO22  1  u_core.g_lane*0*.u_lane.shifted_up*   old round-up input or the new term in lane 0
+NOR2  1  u_core.g_lane*1*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 1
+NAND2 1  u_core.g_lane*1*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 1
+AO22  1  u_core.g_lane*1*.u_lane.shifted_up*   old round-up input or the new term in lane 1
+NOR2  1  u_core.g_lane*2*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 2
+NAND2 1  u_core.g_lane*2*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 2
+AO22  1  u_core.g_lane*2*.u_lane.shifted_up*   old round-up input or the new term in lane 2
+NOR2  1  u_core.g_lane*3*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 3
+NAND2 1  u_core.g_lane*3*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 3
+AO22  1  u_core.g_lane*3*.u_lane.shifted_up*   old round-up input or the new term in lane 3
+NOR2  1  u_core.g_lane*4*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 4
+NAND2 1  u_core.g_lane*4*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 4
+AO22  1  u_core.g_lane*4*.u_lane.shifted_up*   old round-up input or the new term in lane 4
+NOR2  1  u_core.g_lane*5*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 5
+NAND2 1  u_core.g_lane*5*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 5
+AO22  1  u_core.g_lane*5*.u_lane.shifted_up*   old round-up input or the new term in lane 5
+NOR2  1  u_core.g_lane*6*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 6
+NAND2 1  u_core.g_lane*6*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 6
+AO22  1  u_core.g_lane*6*.u_lane.shifted_up*   old round-up input or the new term in lane 6
+NOR2  1  u_core.g_lane*7*.u_lane.shifted_up*   negative word, shift of 48 or more in lane 7
+NAND2 1  u_core.g_lane*7*.u_lane.shifted_up*   shift of 56 or more, or low bits set, in lane 7
+AO22  1  u_core.g_lane*7*.u_lane.shifted_up*   old round-up input or the new term in lane 7

@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/kanjira_doa.v"
-def   = "build/flow/results/asap7/kanjira_doa/base/6_final.def"
-gds   = "build/flow/results/asap7/kanjira_doa/base/6_final.gds"
+def   = "build/flow/results/asap7/kanjira_doa/metal_fix/6_final.def"
+gds   = "build/flow/results/asap7/kanjira_doa/metal_fix/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -33,15 +33,16 @@ workload = "test=workload +period_ns=0.909"
 # ============================================================================
 # Frozen layout
 # ============================================================================
-# Against the layout of release 1.2, which make base builds again from its
-# commit. A new layout of changed RTL must keep the outline, the ports, and
-# the shapes and order of the pins. A change in the metal layers alone keeps
-# ["base_layers", "pins", "outline"] instead, and adds
-# layers = ["V7", "M8", "V8", "M9"] to hold the supply layers.
+# Against the layout of release 1.5, which make base builds again from its
+# commit: the same cells in the same places, fill included, the same pins and
+# outline. The supply layers V7 to M9 are held as well, so that only the
+# signal wires of M1 to M7 and their vias may change. M1 cannot be held,
+# since every via onto a cell pin that the change reaches lands on it.
 [frozen]
 start  = "build/base/build/flow/results/asap7/kanjira_doa/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.3 and 1.4 are new layouts inside the outline and pins of release 1.2, so the block's LEF stays put"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.6 makes the rounding fix of each lane from spares of release 1.5 by signal wires alone"
 
 # ============================================================================
 # Unit bench
