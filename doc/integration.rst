@@ -304,7 +304,7 @@ clock gate, and a sink lies 8 to 11 stages from the pin, a clock gate counted as
 9). A stage, cell and wire, takes about 30 ps at SS. The registers arrive 271.5 to 297.4 ps after the
 pin by the breakdown's late arrival and the spare flops 275.1 to 285.5 ps. The SRAM clock pins arrive
 257.3 to 301.7 ps, so two snapshot SRAMs are clocked up to 14 ps before the earliest register and one
-4 ps after the latest (README, section 4).
+4 ps after the latest (known weaknesses, section 5.1).
 
 The SoC balances clk so that its registers at the block's ports are clocked when the block's registers
 are, which means that the clk pin sees each edge earlier by the insertion delay. The port budgets of
