@@ -1,0 +1,111 @@
+=========================
+Kanjira-DOA make targets
+=========================
+
+1 Build and sign-off
+====================
+
+The Makefile builds Kanjira-DOA from the RTL of design.json to the final layout and the hand-off views,
+and runs the sign-off. ``make gds`` (the default target) runs synthesis and the layout stages into
+build/flow/results/. ``make views`` writes the GDS, the LEF abstract, Liberty at SS, TT and FF, the
+scan netlist, SPEF and the SDC of each grade and mode into build/views/. ``make signoff`` builds the base
+and the views, then runs, for each grade of GRADES, the whole sign-off command and the project's own
+checks at that grade's period. SIGNOFF_FLAGS takes --record after a change that moves the figures and
+--release for a release. GRADES can name one grade, so that two clones run the grades side by side,
+each with SIGNOFF_THREADS. The layout is built with THREADS, on whose count it depends.
+
+build/ is not kept in the repository. A link to a cache folder is convenient for long runs.
+
+2 Continuous integration
+========================
+
+The test command is ``make ci``, which .ci/run calls. It runs the sign-off command on the locked limits,
+the design files, the bench with its line and branch coverage (at least 90% each) and its mutants, the
+flow through placement with its checks, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed layout in both speed grades, and the floorplan check, which also holds the
+placed design to the Vt policy. The sign-off group runs beside the layout through placement, and the
+checks of the placed design follow it. The Makefile sets each step's threads so that the steps running
+together use at most the machine's 15 cores. Each step writes build/ci/STEP.log, and the output ends
+with each step's exit status, time and last lines, then the tally.
+
+From a fresh clone of the tree of commit 1309db6, .ci/run took 20 min 31 s with an empty HOME, with 5
+steps passed, while the two release runs of run r40 used 12 other threads. On commit b1c3811, beside the
+record runs of run r39, it took 15 min 37 s. The longest steps were the early sign-off of both grades
+(852 s) and the bench group with its coverage and mutant runs (815 s). Alone on the machine, the CI of
+release 1.4 took 5 min 11 s (run r35).
+
+3 Targets
+=========
+
+The targets of the build, the views and the sign-off are listed below.
+
+=======================  ==========================================================================
+target                   does
+=======================  ==========================================================================
+rtl-lint                 the RTL rules, then a second reading of the RTL. A file of rtl/ that
+                         design.json does not list fails it
+bench                    every run of the testbench in the simulator, then the unit benches of the
+                         coefficient former and of the lane's round path
+synth                    synthesis at the slow corner into build/synth/
+floorplan ... gds        the layout stages, each saved in build/flow/results/
+eco                      timing check and repair of the routed database, before finish
+eco-test                 the repair on a copy of the routed database whose closest hold paths lost
+                         their hold buffers, which must find every miss and repair it
+pictures                 the routed layout and the unit map under runs/
+views                    GDS, LEF abstract, Liberty at SS, TT and FF, scan netlist, SPEF, SDC
+view-check               the views against the RTL's ports and the layout's own port timing, and the
+                         hand-off netlist against the RTL by equivalence with scan_en at 0
+base                     the layout of release 1.2 built again from commit 290f57e in build/base at 8
+                         threads, and its final DEF and netlist held to the sums in eco/base.sha256
+base-check               the base's final DEF and netlist against those sums alone
+signoff                  the base, then for each grade of GRADES the whole sign-off run and the
+                         project's own checks at that grade's period (``make checks GRADE=...``)
+checks                   the six own checks at the period of GRADE (lane-report, clock-report,
+                         vt-mix, scan-shift, xcheck, view-check)
+checks-test              each own check on a bad input, which it must fail
+unit-table               cells, flops and area by unit for synthesis, placement and the final layout
+outline                  derives flow/outline.toml from a synthesis (done once, at release 1.1)
+clock-breakdown          latency of every clock sink at SS, and the earliest and latest sinks by stage
+clock-pictures           the clock tree and the sink latency map under runs/
+clock-cost               what the tree costs the 200 worst setup paths of a grade at SS
+slack-classes            setup endpoints by path class from a sign-off run's timing table
+integration-figures      the integration notes' tables of the final layout, written into
+                         doc/integration_figures.rst from the layout, the views and a sign-off report
+integration-figures-     the generator on views whose SS Liberty lost its clk pin, on which it must
+test                     fail and write nothing
+eco-metal-attempt        the cells of the 1.3 fixes (eco/fix_cells.txt) counted against the free spares
+                         of the base, failing when a cell has none within 40 um (run r24)
+eco-metal-trial          a control gate rebuilt from a spare on a copy of the base, routed in the metal
+                         layers alone and judged by signoff/kanjira_doa_eco.toml (not part of signoff)
+eco-metal-equiv          the trial's changed netlist against the RTL of release 1.2 by equivalence,
+                         part of eco-metal-trial
+eco-metal-trial-moved    the same with the old gate moved one site, which the frozen group must refuse
+ci                       the CI steps ci-bench, ci-place, ci-equiv, ci-floorplan and ci-early
+clean                    removes the build's folders, the base included
+=======================  ==========================================================================
+
+4 Benches
+=========
+
+The benches stand in two folders. tb/ holds the benches and models that are locked, which the sign-off
+command's lock check holds to their locked copies, so they change only with the lock. tests/benches/
+holds the project's own unit benches, which are free to change with the RTL. The table below lists
+each bench with the targets that run it.
+
+===================================  ======  ===============================================================
+bench                                locked  run by
+===================================  ======  ===============================================================
+tb/kanjira_doa_tb.sv                 yes     ``make bench`` (every run of design.json), the sign-off's
+                                             bench, gatesim, coverage and mutant groups
+tb/kdoa_coefficient_tb.sv            yes     ``make bench``, the sign-off's coverage and mutant groups as an
+                                             extra bench of both grades
+tb/scan_shift_tb.sv                  yes     ``make scan-shift``
+tb/xcheck_tb.sv                      yes     ``make xcheck``
+tb/models/                           yes     the SRAM models of every simulation of the block
+tests/benches/lane/kdoa_lane_tb.sv   no      ``make bench``, the sign-off's coverage and mutant groups as an
+                                             extra bench of both grades
+===================================  ======  ===============================================================
+
+tests/ also holds the case generator (tests/gen_cases.py) and its vectors in tests/cases/, whose .hex
+files the lock check holds to their locked copies as well, weight_table.hex apart. The bad inputs of the
+own checks (the .def, .tcl, .sdc, .patch and .v files and view_faults.py) stand in tests/cases/ too.
