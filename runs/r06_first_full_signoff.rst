@@ -3,8 +3,8 @@ Run r06: first full sign-off run (r05 layout)
 =============================================
 
 ``signoff run signoff/kanjira_doa.toml -j 8 --record`` on the r05 layout of commit 106358c, in the
-clean clone that built it, took about 45 minutes. Its logs lay in that clone's build folder and did
-not outlast the session; the figures here were read from its report.json at the time.
+clean clone that built it, took about 45 minutes. Its logs lay in that clone's build folder and were
+not kept, so the figures here were read from its report.json at the time.
 
 Every group passed but four:
 

@@ -6,10 +6,10 @@ Two clean clones of commit 48911f6, which holds the record of run r39 in runs/si
 the locked limits with an empty build folder, ran ``make signoff THREADS=8 SIGNOFF_THREADS=6
 SIGNOFF_FLAGS=--release`` side by side, one with ``GRADES=kanjira_doa`` and one with
 ``GRADES=kanjira_doa_1100``, from 02:48 UTC. Both rebuilt the base and the layout and wrote the views.
-When this record was committed, at 03:59 UTC, 20 groups of each grade had passed and none had failed;
-the rest (among them drc, mutants, gatesim, rtl, goals and the record check against run r39) and the own
-checks had not ended. The session ended before the runs did, which ends them, so run r40 gives no
-verdict. runs/r40 holds the verdict lines that each run had printed by then.
+The run was stopped at 03:59 UTC, 71 minutes after it started, after 20 groups of each grade had passed
+and none had failed, and before its verdict. The other groups (among them drc, mutants, gatesim, rtl,
+goals and the record check against run r39) and the own checks had not ended, so run r40 gives no
+verdict. runs/r40 holds the verdict lines that each grade had printed by then.
 
 .. code-block:: text
 

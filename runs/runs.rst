@@ -71,10 +71,10 @@ r38    df7aa6b     clock tree trials at    +32.9       0           +14.4       0
                    909 ps, GDS
 r39    196c88a     full sign-off of both   +49.9       0           +14.4       0         0      12,164
                    grades, record          (1.1 GHz)
-r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0         0      12,164
-                   grades, release bars    20 groups
-                                           of each
-                                           passed
+r40    48911f6     release 1.5, both       no verdict  n/a         n/a         0         0      12,164
+                   grades, release bars,   20 groups
+                   stopped at 03:59 UTC    of each
+                   before its verdict      passed
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -148,8 +148,8 @@ r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0
 - r39_record.rst: release 1.5's layout from clean clones with --record, SIGNOFF PASS in both grades,
   with the power of release 1.4 and of both grades by group and unit; r39/signoff_GRADE.log,
   checks_GRADE.log, power_table.txt, clock_cost.txt.
-- r40_release.rst: release 1.5 from clean clones with the release bars, ended with the session
-  before its verdict; r40/signoff_GRADE_partial.log.
+- r40_release.rst: release 1.5 from clean clones with the release bars, stopped at 03:59 UTC before
+  its verdict; r40/signoff_GRADE_partial.log.
 - layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
