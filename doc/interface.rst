@@ -23,6 +23,13 @@ detections per second grows with the clock, to 39,818 at 1.1 GHz at the 27,626 c
 detection of order 8. The locked bench of release 1.4 passes unchanged on the RTL of release 1.5, with
 every interval equal (run r39).
 
+Release 1.6 changes nothing at the ports. Its fix makes a lane round a negative word at a shift of 49 to
+63 to 0, as the rounding rule of the specification gives. The sequencers' shifts stay far below 49, so
+every port, register, result word and cycle count of this document holds unchanged, and the locked
+bench of release 1.5 is to pass on release 1.6 with every interval equal (run r45). The fix is made in
+the metal layers alone on the layout of release 1.5, which keeps the outline, pins and pin order of
+release 1.2. The LEF of release 1.6 is to be byte-identical to that of release 1.5.
+
 2 Ports
 =======
 
