@@ -131,6 +131,11 @@ subscript is W_18. bitlen(x) is the number of bits of ``|x|`` (bitlen(0) = 0). S
 a rounding point are exact, because no accumulator or reduction sum reaches 2^47 for any input. The
 results therefore do not depend on LANES.
 
+Every rounding point follows this rule at every shift that its field can carry, and not only at the
+shifts that the sequencers issue. The lane's shift field carries 0 to 63. At a shift of 49 to 63 the
+rule gives 0 for every 48-bit word, negative words included, since no such word exceeds 2^47 in
+magnitude. The design review, section 11, lists each rounding point with the range of its shift field.
+
 3.3 Weights and phases
 ----------------------
 
