@@ -43,7 +43,10 @@ The power by group and unit of release 1.4 and of both grades is in runs/r39/pow
 lanes draw 0.72 mW more at 1.0 GHz, for the 144 flops of the half products, the 112 of the shift
 stage's code and the wider second stage of the multipliers. The timing repair's buffers draw 0.38 mW
 less, since synthesis now builds the paths for 909 ps. At 1.1 GHz the dynamic power grows with the
-clock, and leakage and the assumed 9.6 mW of macro power stay.
+clock, and leakage and the assumed 9.6 mW of macro power stay. At 1.1 GHz the standard cells draw 10%
+more dynamic power. Release 1.5 at 1.0 GHz draws 0.31 mW more than release 1.4, and its RTL changes add
+347 flops (144 in the multipliers, 171 in the reciprocal and the lanes' shift stage, 32 in the
+sequencers).
 
 .. code-block:: text
 
