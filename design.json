@@ -18,7 +18,6 @@
     "rtl/kdoa_seq_lanczos.sv",
     "rtl/kdoa_seq_solve.sv",
     "rtl/kdoa_sequencer.sv",
-    "rtl/kdoa_shift_round.sv",
     "rtl/kdoa_snapshot_banks.sv",
     "rtl/kdoa_snapshot_input.sv",
     "rtl/kdoa_sram_128x64.sv",
