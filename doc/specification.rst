@@ -61,7 +61,6 @@ multiplier          kdoa_multiplier      18 x 18 signed product as two 18 x 9 ha
                                          their sum with its sign in the next
 lane file           kdoa_lane_file       clock-gated lane registers holding Y rows, then the lane's
                                          slice of the basis, two read ports
-shift and round     kdoa_shift_round     48 to 18 bits, round to nearest even, saturate
 weight table        kdoa_weight_table    97 x 18-bit registers, one read port for the projection and
                                          one for the register ring, the 16 beam weight pairs of the
                                          solve
