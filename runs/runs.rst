@@ -75,6 +75,10 @@ r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0
                    grades, release bars    20 groups
                                            of each
                                            passed
+r43    6d9496c,    synthesis before and    n/a         n/a         n/a         n/a       n/a    n/a
+       3645f53     after removing an
+                   unused module, same
+                   netlist
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -150,6 +154,8 @@ r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0
   checks_GRADE.log, power_table.txt, clock_cost.txt.
 - r40_release.rst: release 1.5 from clean clones with the release bars, ended with the session
   before its verdict; r40/signoff_GRADE_partial.log.
+- r43_shift_round_removed.rst: the block synthesized with and without the unused kdoa_shift_round,
+  with equal netlist sums and cell counts.
 - layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
