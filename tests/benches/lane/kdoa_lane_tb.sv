@@ -9,17 +9,14 @@ module kdoa_lane_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam int CASES           = 4096;
-  localparam int WATCHDOG_CYCLES = 60_000;
-  localparam int SCALE_SLOT      = 1;
-  localparam int BASE_SLOT       = 2;
-  localparam int BASE_SHIFT      = 30;
-  localparam int MIDDLE_SHIFT    = 13;
-
-  // The lane floors a negative word at a shift of 49 or more to -1, where the
-  // rounding rule gives 0, so the draw stops at 48. The sequences issue far
-  // smaller shifts.
-  localparam int MAX_SHIFT       = 48;
+  localparam int CASES            = 8192;
+  localparam int WATCHDOG_CYCLES  = 10 * CASES;
+  localparam int SCALE_SLOT       = 1;
+  localparam int BASE_SLOT        = 2;
+  localparam int BASE_SHIFT       = 30;
+  localparam int MIDDLE_SHIFT     = 13;
+  localparam int SHIFTS           = 64;
+  localparam int RANDOM_PER_SHIFT = 6;
 
   // ==========================================================================
   // Clock and the lane
@@ -126,7 +123,8 @@ module kdoa_lane_tb;
   } round_case_t;
 
   round_case_t cases [CASES];
-  int          case_count = 0;
+  int          case_count  = 0;
+  int          shift_cases = 0;
 
   function automatic round_case_t reference(logic signed [47:0] word, int shift, bit narrow);
     logic signed [71:0] x;
@@ -167,6 +165,15 @@ module kdoa_lane_tb;
   // ==========================================================================
   int errors     = 0;
   bit keep_going = 1'b0;
+  int wrong      = 0;
+  int wrong_low  = SHIFTS;
+  int wrong_high = -1;
+
+  function automatic void wrong_at(int shift);
+    wrong++;
+    if (shift < wrong_low) wrong_low = shift;
+    if (shift > wrong_high) wrong_high = shift;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -214,6 +221,7 @@ module kdoa_lane_tb;
       if (in_flight[5] >= 0) begin
         expected = cases[in_flight[5]];
         if (round_saturated !== expected.saturated) begin
+          wrong_at(expected.shift);
           fail($sformatf("case %0d: word %h shift %0d narrow %0d saturated %b, expected %b", in_flight[5],
                          expected.word, expected.shift, expected.narrow, round_saturated, expected.saturated));
         end
@@ -224,6 +232,7 @@ module kdoa_lane_tb;
       if (in_flight[6] >= 0) begin
         expected = cases[in_flight[6]];
         if (round_value !== expected.value) begin
+          wrong_at(expected.shift);
           fail($sformatf("case %0d: word %h shift %0d narrow %0d gave %0d, expected %0d", in_flight[6],
                          expected.word, expected.shift, expected.narrow, round_value, expected.value));
         end
@@ -391,6 +400,55 @@ module kdoa_lane_tb;
     end
   endfunction
 
+  // A word that the accumulator can hold, else nothing
+  function automatic void add_held(logic signed [71:0] word, int shift, bit narrow);
+    if (word <= 72'sh7FFF_FFFF_FFFF && word >= -72'sh8000_0000_0000) begin
+      add_case(48'(word), shift, narrow);
+    end
+  endfunction
+
+  // At every shift in both formats: zero, one, the accumulator's extremes,
+  // words at and beside half a unit above small quotients of either parity,
+  // and words around the largest and smallest results of the format
+  function automatic void add_shift_cases();
+    logic signed [71:0] unit;
+    logic signed [71:0] half;
+    logic signed [71:0] top;
+    logic signed [71:0] bottom;
+    logic signed [71:0] extremes [7];
+
+    extremes = '{72'sd0, 72'sd1, -72'sd1, 72'sh7FFF_FFFF_FFFF, 72'sh7FFF_FFFF_FFFE,
+                 -72'sh8000_0000_0000, -72'sh7FFF_FFFF_FFFF};
+
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      for (int format = 0; format < 2; format++) begin
+        unit = 72'sd1 <<< shift;
+        half = unit >>> 1;
+        top = format == 1 ? 72'sd65535 : 72'sd131071;
+        bottom = -top - 72'sd1;
+
+        foreach (extremes[i]) add_held(extremes[i], shift, format == 1);
+
+        for (int quotient = -3; quotient <= 2; quotient++) begin
+          for (int step = -1; step <= 1; step++) begin
+            add_held(quotient * unit + half + step, shift, format == 1);
+          end
+        end
+
+        for (int step = -1; step <= 1; step++) begin
+          add_held(top * unit + half + step, shift, format == 1);
+          add_held(bottom * unit - half + step, shift, format == 1);
+          add_held((top + 1) * unit + step, shift, format == 1);
+          add_held((bottom - 1) * unit + step, shift, format == 1);
+        end
+
+        for (int draw = 0; draw < RANDOM_PER_SHIFT; draw++) begin
+          add_held(72'($signed(random_word())), shift, format == 1);
+        end
+      end
+    end
+  endfunction
+
   // Words of every length, at shifts that put their top bits around the
   // window, with ties and all-ones windows now and then
   function automatic void add_random_cases();
@@ -404,11 +462,10 @@ module kdoa_lane_tb;
       length = $urandom_range(0, 47);
       word = length < 47 ? random_below(length) : random_word();
       case ($urandom_range(0, 3))
-        0:       shift = $urandom_range(0, MAX_SHIFT);
+        0:       shift = $urandom_range(0, SHIFTS - 1);
         default: shift = length - 16 - int'(!narrow) + $urandom_range(0, 4) - 2;
       endcase
       if (shift < 0) shift = 0;
-      if (shift > MAX_SHIFT) shift = MAX_SHIFT;
       if ($urandom_range(0, 3) == 0 && shift > 0 && shift <= 47) begin
         word[shift - 1] = 1'b1;
         if (shift > 1) word = word & ~((48'sd1 <<< (shift - 1)) - 48'sd1);
@@ -434,9 +491,12 @@ module kdoa_lane_tb;
     keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
 
+    add_shift_cases();
+    shift_cases = case_count;
     add_boundary_cases();
     add_random_cases();
-    $display("lane round path: %0d cases, seed %0d, clk period %0.3f ns", case_count, seed, period_ns);
+    $display("lane round path: %0d cases, %0d of them drawn at every shift from 0 to %0d in both formats, seed %0d, clk period %0.3f ns",
+             case_count, shift_cases, SHIFTS - 1, seed, period_ns);
 
     repeat (4) idle();
     @(negedge clk);
@@ -450,6 +510,9 @@ module kdoa_lane_tb;
     @(negedge clk);
 
     $display("lane round path: %0d cases checked, %0d of them saturated", checked, saturations);
+    if (wrong > 0) begin
+      $display("lane round path: %0d results wrong, at shifts %0d to %0d", wrong, wrong_low, wrong_high);
+    end
     if (checked != case_count) fail($sformatf("%0d of %0d cases checked", checked, case_count));
     if (errors == 0) begin
       $display("BENCH PASS");
