@@ -116,6 +116,35 @@ bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f $(BUILD)/bench/lane.f
 	    tail -n 1 $(BUILD)/bench/lane.log | grep -q '^BENCH PASS' || failed=1; \
 	    exit $$failed; }
 
+# The lane bench is run on other lanes, and must fail on each at a shift of
+# 49 or more and at no smaller shift: release 1.5's lane, which keeps -1 for
+# a negative word there, and the fixed lane with its fix in the narrow format
+# alone. $(1): folder of the lane under test
+LANE_1_5       = 48911f6
+LANE_MISS_DIR  = $(BUILD)/bench/lane_miss
+LANE_HIGH      = (49|5[0-9]|6[0-3])
+LANE_BENCH_MISS = sed 's|^rtl/kdoa_lane.sv$$|$(1)/kdoa_lane.sv|' $(BUILD)/bench/lane.f > $(1)/lane.f; \
+	$(call SIMULATE,$(LANE_BENCH),$(1)/lane.f,1,+seed=1 +period_ns=1 +keep_going) > $(1)/lane.log 2>&1; \
+	grep -m 1 '^BENCH FAIL at' $(1)/lane.log; \
+	grep 'results wrong' $(1)/lane.log; \
+	grep -q 'BENCH FAIL: [0-9]* errors' $(1)/lane.log && \
+	grep -m 1 '^BENCH FAIL at' $(1)/lane.log | grep -Eq ' shift $(LANE_HIGH) ' && \
+	grep -Eq 'results wrong, at shifts $(LANE_HIGH) to' $(1)/lane.log
+
+.PHONY: lane-bench-1-5 lane-bench-narrow
+lane-bench-1-5: $(BUILD)/bench/lane.f
+	rm -rf $(LANE_MISS_DIR)/1_5
+	mkdir -p $(LANE_MISS_DIR)/1_5
+	git show $(LANE_1_5):rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/1_5/kdoa_lane.sv
+	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/1_5) && echo "lane-bench-1-5: PASS, the bench fails on the lane of $(LANE_1_5) at shifts of 49 and more alone"
+
+lane-bench-narrow: $(BUILD)/bench/lane.f
+	rm -rf $(LANE_MISS_DIR)/narrow
+	mkdir -p $(LANE_MISS_DIR)/narrow
+	sed 's/| (input_sign & shift_below\[48\]);/| (input_sign \& shift_below[48] \& round_narrow_4);/' rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
+	! cmp -s rtl/kdoa_lane.sv $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
+	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/narrow) && echo "lane-bench-narrow: PASS, the bench fails on the narrow-only fix at shifts of 49 and more alone"
+
 # ============================================================================
 # Synthesis
 # ============================================================================
