@@ -145,6 +145,28 @@ lane-bench-narrow: $(BUILD)/bench/lane.f
 	! cmp -s rtl/kdoa_lane.sv $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
 	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/narrow) && echo "lane-bench-narrow: PASS, the bench fails on the narrow-only fix at shifts of 49 and more alone"
 
+# The fixed lane equals release 1.5's in every register's next value and
+# every output while round_shift_4 is at most 48. Without that bound the same
+# check finds a difference.
+LANE_EQUIV_DIR = $(BUILD)/lane_equiv
+
+.PHONY: lane-equiv-48
+lane-equiv-48:
+	rm -rf $(LANE_EQUIV_DIR)
+	mkdir -p $(LANE_EQUIV_DIR)
+	git show $(LANE_1_5):rtl/kdoa_lane.sv | sed 's/^module kdoa_lane$$/module kdoa_lane_1_5/' > $(LANE_EQUIV_DIR)/kdoa_lane_1_5.sv
+	grep -q '^module kdoa_lane_1_5$$' $(LANE_EQUIV_DIR)/kdoa_lane_1_5.sv
+	printf 'module ICGx1_ASAP7_75t_R (input logic ENA, input logic SE, input logic CLK, output logic GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $(LANE_EQUIV_DIR)/cells.sv
+	@for limit in 48 63; do \
+	  TMPDIR=/tmp LANE_EQUIV_DIR=$(LANE_EQUIV_DIR) LANE_SHIFT_LIMIT=$$limit \
+	    yosys -c scripts/lane_equiv.tcl > $(LANE_EQUIV_DIR)/limit_$$limit.log 2>&1; \
+	  echo "round_shift_4 at most $$limit: $$(grep 'SAT proof finished' $(LANE_EQUIV_DIR)/limit_$$limit.log)"; \
+	done; \
+	grep -E '^ +\\(shift|u_miter.in_round_input.q|u_miter.in_round_narrow_4.q) ' $(LANE_EQUIV_DIR)/limit_63.log; \
+	grep -q 'no model found: SUCCESS' $(LANE_EQUIV_DIR)/limit_48.log && \
+	grep -q 'model found: FAIL' $(LANE_EQUIV_DIR)/limit_63.log && \
+	echo "lane-equiv-48: PASS, equal at shifts up to 48, a difference found up to 63"
+
 # ============================================================================
 # Synthesis
 # ============================================================================
