@@ -471,3 +471,78 @@ against 21 mV, and about 11,000 flops in 16 chains of about 700.
 Two of these figures do not hold for the built design. It has 17,097 flops, so its 16 compute chains
 hold 1,059 or 1,060 flops each (run r10), and its placed cell count is about twice the plan's (run
 r01). The IR drop is the sign-off run's figure, 2.04% or 14.3 mV (run r10).
+
+11 Release 1.6: rounding at every shift
+=======================================
+
+Release 1.6 changes the lane's round path alone. At a shift of 49 to 63 no guard bit is left in the
+48-bit word, and a negative word kept the shifter's -1 where the rounding rule of section 3.2 of the
+specification gives 0. The round-up term now also holds for a negative word at those shifts, which
+fixes finding F4 of section 9. The change is listed below with the run that covers it.
+
+================================  ============================================  ==========================================
+change                            reason                                        covered by
+================================  ============================================  ==========================================
+round_up also set by input_sign   a negative word rounded at a shift of 49 to   lane unit bench at every shift from 0 to
+and shift_below[48]               63 came out -1 (F4)                           63 in both formats, its failure on the
+                                                                                lane of release 1.5, and the equivalence
+                                                                                below 49 (run r42)
+================================  ============================================  ==========================================
+
+The fixed lane gives the same outputs and the same next value in every register as the lane of release
+1.5 whenever round_shift_4 is at most 48 and round_above_high_4 and round_above_low_4 hold its code
+(run r42). The three registers are loaded together from the broadcast shift, and the registers after
+them load only in the cycle that follows such a load. A block whose shifts stay at 48 or below
+therefore behaves exactly as release 1.5, which is why the locked bench cannot see the change.
+
+Every other place where the RTL shifts a value and rounds it was checked against the same rule at the
+shifts that its field can carry. The table below gives those shifts, with the shifts that the sequences
+issue in parentheses, derived from the field widths and the formulas of the specification. The rule
+column says whether the rule holds at every shift that the field can carry.
+
+========================  =======================  ========================  =======  ==================================
+rounding point            field and width          shifts carried (issued)   rule     evidence
+========================  =======================  ========================  =======  ==================================
+lane round path           round_shift, 6 bits,     0 to 63 (covariance 0 to  yes      lane unit bench, 8,192 cases at
+(kdoa_lane)               through the broadcast    22, Lanczos 0 to 33, 17,           every shift in both formats;
+                          pipeline                 15 to 29, solve 17, 0 to           equivalence below 49 (run r42)
+                                                   29, 13, 4 to 20)
+lane base operand         round_shift_2, 6 bits,   0 to 63 (13, 0 to 29)     exact    an 18-bit word shifted by at most
+(kdoa_lane)               left shift, no rounding                                     30 fits in 48 bits; f is at most
+                                                                                      29 by section 3.6
+coefficient former        right, 9 bits signed,    -256 to 255 (at most 51)  no       former unit bench, 6,550 vectors
+(kdoa_coefficient)        from scale, f_min and                                       against the model; probe at 50 to
+                          f_max, 8 bits each                                          56, 100 and 115 (run r42); G1
+Y words, through the      right = e_Y, 6 bits      0 to 63 (0 to 25)         yes      as above, and the block bench,
+former                                                                                bit-exact against the model
+reciprocal                one round bit below the  fixed                     yes      a set round bit never meets a
+(kdoa_reciprocal)         18-bit quotient                                             tie, since 2^34 / N is never an
+                                                                                      odd integer for N from 2^16 to
+                                                                                      2^17 - 1; block bench
+peak magnitude            (key + 1) >> 1           fixed                     exact    decodes the sort key of a sample
+(kdoa_snapshot_input)                                                                 back to its magnitude exactly
+reduction, broadcast,     none; the broadcast      n/a                       n/a      the reduction sum is exact, and
+result output, c_shift    carries round_shift,                                        c_shift is carried on the bus and
+                          c_shift is unread                                           read by no unit
+========================  =======================  ========================  =======  ==================================
+
+The former's shift is the right shift of the total that its clamp gives. Inside the clamp it is
+bitlen(g) - 17, at most 35 for a 52-bit total, and at the lower clamp it is smaller still. At the upper
+clamp it is -(e + f_max), at most 25 for the Y words, 35 for the M words and 4 for the elimination,
+and zero or below for the norms and the back substitution. For the Lanczos dot products e is a_i, whose
+fields allow -80 and so a shift of 51, while the norm's own bound of 2^38 keeps a_i at -38 or above and
+the shift at 9 or below. The lane's shift for the Psi words is 20 - s_k with s_k at most 16, so the
+wrap of the 6-bit field at s_k above 20 is never reached.
+
+The review of the change found the fault listed below.
+
+===  ========  ========================================  ========================================  ========================
+id   severity  failing case                              fix                                       covered by
+===  ========  ========================================  ========================================  ========================
+G1   minor     The coefficient former rounds a negative  Not changed in release 1.6, which is a    probe of run r42, former
+               total at a right shift of 53 or more to   fix in the metal layers of the lane       unit bench (shifts up
+               -1 where the rule gives 0, because its    alone. No sequence gives the former a     to 35)
+               round bit is masked there, and above 110  shift above 51.
+               its 7-bit window shift wraps. Shift 52
+               is right.
+===  ========  ========================================  ========================================  ========================
