@@ -75,6 +75,9 @@ r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0
                    grades, release bars    20 groups
                                            of each
                                            passed
+r42    6264bbe     lane rounding: unit     n/a         n/a         n/a         n/a       n/a    n/a
+                   bench at every shift,
+                   equivalence below 49
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -150,6 +153,9 @@ r40    48911f6     release 1.5, both       not ended,  n/a         n/a         0
   checks_GRADE.log, power_table.txt, clock_cost.txt.
 - r40_release.rst: release 1.5 from clean clones with the release bars, ended with the session
   before its verdict; r40/signoff_GRADE_partial.log.
+- r42_lane_rounding.rst: the lane unit bench at every shift from 0 to 63 in both formats, its failure
+  on the lane of release 1.5, the fixed lane proven equal to release 1.5's at shifts up to 48, and the
+  former's rounding at shifts of 53 and more.
 - layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
