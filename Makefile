@@ -619,7 +619,7 @@ ci-floorplan:
 	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(LANE_EQUIV_DIR) $(BUILD)/lint $(BUILD)/checks \
 	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(ECO_TRIAL_DIR) $(BUILD)/so_eco $(BUILD)/so_eco_moved $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
