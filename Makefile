@@ -116,6 +116,57 @@ bench: $(BUILD)/bench/files.f $(BUILD)/bench/unit.f $(BUILD)/bench/lane.f
 	    tail -n 1 $(BUILD)/bench/lane.log | grep -q '^BENCH PASS' || failed=1; \
 	    exit $$failed; }
 
+# The lane bench is run on other lanes, and must fail on each at a shift of
+# 49 or more and at no smaller shift: release 1.5's lane, which keeps -1 for
+# a negative word there, and the fixed lane with its fix in the narrow format
+# alone. $(1): folder of the lane under test
+LANE_1_5       = 48911f6
+LANE_MISS_DIR  = $(BUILD)/bench/lane_miss
+LANE_HIGH      = (49|5[0-9]|6[0-3])
+LANE_BENCH_MISS = sed 's|^rtl/kdoa_lane.sv$$|$(1)/kdoa_lane.sv|' $(BUILD)/bench/lane.f > $(1)/lane.f; \
+	$(call SIMULATE,$(LANE_BENCH),$(1)/lane.f,1,+seed=1 +period_ns=1 +keep_going) > $(1)/lane.log 2>&1; \
+	grep -m 1 '^BENCH FAIL at' $(1)/lane.log; \
+	grep 'results wrong' $(1)/lane.log; \
+	grep -q 'BENCH FAIL: [0-9]* errors' $(1)/lane.log && \
+	grep -m 1 '^BENCH FAIL at' $(1)/lane.log | grep -Eq ' shift $(LANE_HIGH) ' && \
+	grep -Eq 'results wrong, at shifts $(LANE_HIGH) to' $(1)/lane.log
+
+.PHONY: lane-bench-1-5 lane-bench-narrow
+lane-bench-1-5: $(BUILD)/bench/lane.f
+	rm -rf $(LANE_MISS_DIR)/1_5
+	mkdir -p $(LANE_MISS_DIR)/1_5
+	git show $(LANE_1_5):rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/1_5/kdoa_lane.sv
+	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/1_5) && echo "lane-bench-1-5: PASS, the bench fails on the lane of $(LANE_1_5) at shifts of 49 and more alone"
+
+lane-bench-narrow: $(BUILD)/bench/lane.f
+	rm -rf $(LANE_MISS_DIR)/narrow
+	mkdir -p $(LANE_MISS_DIR)/narrow
+	sed 's/| (input_sign & shift_below\[48\]);/| (input_sign \& shift_below[48] \& round_narrow_4);/' rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
+	! cmp -s rtl/kdoa_lane.sv $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
+	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/narrow) && echo "lane-bench-narrow: PASS, the bench fails on the narrow-only fix at shifts of 49 and more alone"
+
+# The fixed lane equals release 1.5's in every register's next value and
+# every output while round_shift_4 is at most 48. Without that bound the same
+# check finds a difference.
+LANE_EQUIV_DIR = $(BUILD)/lane_equiv
+
+.PHONY: lane-equiv-48
+lane-equiv-48:
+	rm -rf $(LANE_EQUIV_DIR)
+	mkdir -p $(LANE_EQUIV_DIR)
+	git show $(LANE_1_5):rtl/kdoa_lane.sv | sed 's/^module kdoa_lane$$/module kdoa_lane_1_5/' > $(LANE_EQUIV_DIR)/kdoa_lane_1_5.sv
+	grep -q '^module kdoa_lane_1_5$$' $(LANE_EQUIV_DIR)/kdoa_lane_1_5.sv
+	printf 'module ICGx1_ASAP7_75t_R (input logic ENA, input logic SE, input logic CLK, output logic GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $(LANE_EQUIV_DIR)/cells.sv
+	@for limit in 48 63; do \
+	  TMPDIR=/tmp LANE_EQUIV_DIR=$(LANE_EQUIV_DIR) LANE_SHIFT_LIMIT=$$limit \
+	    yosys -c scripts/lane_equiv.tcl > $(LANE_EQUIV_DIR)/limit_$$limit.log 2>&1; \
+	  echo "round_shift_4 at most $$limit: $$(grep 'SAT proof finished' $(LANE_EQUIV_DIR)/limit_$$limit.log)"; \
+	done; \
+	grep -E '^ +\\(shift|u_miter.in_round_input.q|u_miter.in_round_narrow_4.q) ' $(LANE_EQUIV_DIR)/limit_63.log; \
+	grep -q 'no model found: SUCCESS' $(LANE_EQUIV_DIR)/limit_48.log && \
+	grep -q 'model found: FAIL' $(LANE_EQUIV_DIR)/limit_63.log && \
+	echo "lane-equiv-48: PASS, equal at shifts up to 48, a difference found up to 63"
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -541,8 +592,8 @@ ci-floorplan:
 	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(BUILD)/lint $(BUILD)/checks \
-	  $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(BASE_TREE) $(BASE_TREE).tar
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(LANE_EQUIV_DIR) $(BUILD)/lint \
+	  $(BUILD)/checks $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
 # Own checks

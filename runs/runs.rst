@@ -75,6 +75,9 @@ r40    48911f6     release 1.5, both       no verdict  n/a         n/a         0
                    grades, release bars,   20 groups
                    stopped at 03:59 UTC    of each
                    before its verdict      passed
+r42    6264bbe     lane rounding: unit     n/a         n/a         n/a         n/a       n/a    n/a
+                   bench at every shift,
+                   equivalence below 49
 r43    6d9496c,    synthesis before and    n/a         n/a         n/a         n/a       n/a    n/a
        3645f53     after removing an
                    unused module, same
@@ -154,6 +157,9 @@ r43    6d9496c,    synthesis before and    n/a         n/a         n/a         n
   checks_GRADE.log, power_table.txt, clock_cost.txt.
 - r40_release.rst: release 1.5 from clean clones with the release bars, stopped at 03:59 UTC before
   its verdict; r40/signoff_GRADE_partial.log.
+- r42_lane_rounding.rst: the lane unit bench at every shift from 0 to 63 in both formats, its failure
+  on the lane of release 1.5, the fixed lane proven equal to release 1.5's at shifts up to 48, and the
+  former's rounding at shifts of 53 and more.
 - r43_shift_round_removed.rst: the block synthesized with and without the unused kdoa_shift_round,
   with equal netlist sums and cell counts.
 - layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
