@@ -7,13 +7,13 @@
 #
 # Each lane's round register shifted_up loads round_up. A negative word at a
 # shift past 48 must round up as well, and the shift's thermometer registers
-# tell that: high[5] & (high[6] | low[0]). The registers give their values
-# inverted on QN, so each lane takes three spares:
-#   u = NOR2(sign_n, high5_n)            negative word, shift of 48 or more
-#   v = NAND2(high6_n, low0_n)           shift of 56 or more, or low bits set
-#   D = AO22(u, v, round_up, round_up)   into the round register alone
-# The old net keeps its other loads, the saturation terms, which a shift past
-# 48 cannot reach.
+# tell that: shift_below[48] = high[6] | (high[5] & low[0]). The registers
+# give their values inverted on QN, so each lane takes three spares:
+#   sign = INV(sign_n)
+#   past = OAI21(high5_n, low0_n, high6_n)     shift_below[48]
+#   D    = AO22(sign, past, round_up, round_up) into the round register alone
+# The old net keeps its other loads, the saturation terms, which the RTL
+# leaves as they were.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports  $::env(ECO_REPORTS)
 
@@ -145,26 +145,26 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set round_up [$d_iterm getNet]
   lassign [centre $flop] x y
 
-  lassign [nearest_spare NOR2 $x $y] nor nor_distance
-  lassign [nearest_spare NAND2 $x $y] nand nand_distance
+  lassign [nearest_spare INV $x $y] inv inv_distance
+  lassign [nearest_spare OAI21 $x $y] oai oai_distance
   lassign [nearest_spare AO22 $x $y] ao ao_distance
 
-  set u [take_spare $nor [dict create \
-           A [register_qn $lane round_input\\\[47\\\]] B [register_qn $lane round_above_high_4\\\[5\\\]]] \
-           metal_fix_lane${lane}_negative_past_48]
-  set v [take_spare $nand [dict create \
-           A [register_qn $lane round_above_high_4\\\[6\\\]] B [register_qn $lane round_above_low_4\\\[0\\\]]] \
-           metal_fix_lane${lane}_shift_beyond_48]
+  set sign [take_spare $inv [dict create A [register_qn $lane round_input\\\[47\\\]]] \
+              metal_fix_lane${lane}_sign]
+  set past [take_spare $oai [dict create \
+              A1 [register_qn $lane round_above_high_4\\\[5\\\]] A2 [register_qn $lane round_above_low_4\\\[0\\\]] \
+              B [register_qn $lane round_above_high_4\\\[6\\\]]] \
+              metal_fix_lane${lane}_shift_past_48]
   set d_net "metal_fix_lane${lane}_round_up"
   $flop setDoNotTouch 0
   $d_iterm disconnect
-  set d [take_spare $ao [dict create A1 $u A2 $v B1 $round_up B2 $round_up] $d_net]
+  set d [take_spare $ao [dict create A1 $sign A2 $past B1 $round_up B2 $round_up] $d_net]
   $d_iterm connect $d
   lappend touched $round_up $d
 
   puts [format "metal_fix: lane %d %s (%s) %.1f um, %s (%s) %.1f um, %s (%s) %.1f um from %s" $lane \
-          [$nor getName] [[$nor getMaster] getName] $nor_distance \
-          [$nand getName] [[$nand getMaster] getName] $nand_distance \
+          [$inv getName] [[$inv getMaster] getName] $inv_distance \
+          [$oai getName] [[$oai getMaster] getName] $oai_distance \
           [$ao getName] [[$ao getMaster] getName] $ao_distance [$flop getName]]
   lappend fixed [list $lane $flop $ao]
 }
