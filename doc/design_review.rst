@@ -477,14 +477,18 @@ r01). The IR drop is the sign-off run's figure, 2.04% or 14.3 mV (run r10).
 
 Release 1.6 changes the lane's round path alone. At a shift of 49 to 63 no guard bit is left in the
 48-bit word, and a negative word kept the shifter's -1 where the rounding rule of section 3.2 of the
-specification gives 0. The round-up term now also holds for a negative word at those shifts, which
-fixes finding F4 of section 9. The change is listed below with the run that covers it.
+specification gives 0. The round register shifted_up now also loads 1 for a negative word at those
+shifts, which fixes finding F4 of section 9. The new term, input_sign and shift_below[48], reaches that
+register alone. A first form put it into round_up, which the saturation terms read as well; at a
+shift past 48 they cannot fire, but the sign-off's equivalence group compares next states from every
+register state, and where the thermometer registers disagree the saturation of the first form
+differed from the metal fix (run r44). The change is listed below with the run that covers it.
 
 ================================  ============================================  ==========================================
 change                            reason                                        covered by
 ================================  ============================================  ==========================================
-round_up also set by input_sign   a negative word rounded at a shift of 49 to   lane unit bench at every shift from 0 to
-and shift_below[48]               63 came out -1 (F4)                           63 in both formats, its failure on the
+shifted_up also loads            a negative word rounded at a shift of 49 to   lane unit bench at every shift from 0 to
+input_sign and shift_below[48]    63 came out -1 (F4)                           63 in both formats, its failure on the
                                                                                 lane of release 1.5, and the equivalence
                                                                                 below 49 (run r42)
 ================================  ============================================  ==========================================

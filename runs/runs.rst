@@ -82,6 +82,10 @@ r43    6d9496c,    synthesis before and    n/a         n/a         n/a         n
        3645f53     after removing an
                    unused module, same
                    netlist
+r44    6d9496c,    metal change on the     +40.9       0           n/a         n/a       0      12,164
+       f8a46dd     1.5 base, --only        (stage's
+                   groups; first form      own, SS,
+                   refused by equiv        0.909 ns)
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -162,6 +166,9 @@ r43    6d9496c,    synthesis before and    n/a         n/a         n/a         n
   former's rounding at shifts of 53 and more.
 - r43_shift_round_removed.rst: the block synthesized with and without the unused kdoa_shift_round,
   with equal netlist sums and cell counts.
+- r44_metal_change.rst: the base of release 1.5 rebuilt to its sums, the fix's cells counted against
+  the spares, the change stage, and two forms of the fix judged with --only runs, the first refused by
+  the equivalence group; r44/ holds the logs.
 - layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
   scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,

@@ -343,16 +343,27 @@ def spare_tables(design, sizes):
     cell_area = sum(areas[cell] for _, cell in standard)
     spare_area = sum(areas[cell] for _, cell in spares)
 
+    # A spare gate or flop is in use once its output drives a net; ties always do.
+    def driven(name, cell):
+        if cell.startswith("TIE"):
+            return None
+        return design["net_of"].get((name, "QN" if FLOP.match(cell) else "Y"))
+    used = [(name, cell, driven(name, cell)) for name, cell in spares if driven(name, cell)]
+    used_names = {name for name, _, _ in used}
+
     rows = []
     for cell, count in sorted(collections.Counter(cell for _, cell in spares).items()):
-        rows.append([cell, f"{count:,}", f"{count * areas[cell]:.2f}"])
-    rows.append(["all spares", f"{len(spares):,}", f"{spare_area:.2f}"])
-    rows.append(["share of the standard cells", f"{len(spares) / len(standard):.2%}", f"{spare_area / cell_area:.2%}"])
-    rows.append(["standard cells", f"{len(standard):,}", f"{cell_area:,.2f}"])
+        taken = sum(1 for _, used_cell, _ in used if used_cell == cell)
+        rows.append([cell, f"{count:,}", f"{taken:,}", f"{count * areas[cell]:.2f}"])
+    rows.append(["all spares", f"{len(spares):,}", f"{len(used):,}", f"{spare_area:.2f}"])
+    rows.append(["share of the standard cells", f"{len(spares) / len(standard):.2%}", "",
+                 f"{spare_area / cell_area:.2%}"])
+    rows.append(["standard cells", f"{len(standard):,}", "", f"{cell_area:,.2f}"])
     mix = table("spare-mix",
-                "The spare cells of the final DEF are listed below by cell, with their area from the cells' LEF "
-                "and their share of the placed standard cells (taps, fill and decaps left out).",
-                ["cell", "cells", "area um2"], rows)
+                "The spare cells of the final DEF are listed below by cell, with those in use (output driving a "
+                "net, ties aside), their area from the cells' LEF and their share of the placed standard cells "
+                "(taps, fill and decaps left out).",
+                ["cell", "cells", "in use", "area um2"], rows)
 
     flops = [centre(design, sizes, name) for name, cell in standard if FLOP.match(cell) and not SPARE.match(name)]
     clusters = collections.defaultdict(list)
@@ -370,13 +381,18 @@ def spare_tables(design, sizes):
         for name in spare_flops:
             x, y = centre(design, sizes, name)
             nearest = max(nearest, min(math.hypot(x - fx, y - fy) for fx, fy in flops))
-        rows.append([cluster, len(members), f"{um(corner_x)}, {um(corner_y)}", roots.pop(), f"{nearest:.1f}"])
+        taken = sum(1 for name, _ in members if name in used_names)
+        rows.append([cluster, len(members), taken, f"{um(corner_x)}, {um(corner_y)}", roots.pop(), f"{nearest:.1f}"])
     positions = table("spare-clusters",
-                      "The spare clusters are listed below with the lower-left corner of each in the final DEF, the "
-                      "clock pin behind its spare flops, and the farthest of its spare flops from the nearest "
-                      "functional flop, centre to centre.",
-                      ["cluster", "cells", "corner x, y um", "clock", "flop gap um"], rows)
-    return mix + "\n" + positions
+                      "The spare clusters are listed below with the spares in use, the lower-left corner of each in "
+                      "the final DEF, the clock pin behind its spare flops, and the farthest of its spare flops from "
+                      "the nearest functional flop, centre to centre.",
+                      ["cluster", "cells", "in use", "corner x, y um", "clock", "flop gap um"], rows)
+    rows = [[name, cell, net] for name, cell, net in sorted(used)] or [["none", "", ""]]
+    taken = table("spares-used",
+                  "The spares in use are listed below with the net that each drives in the final DEF.",
+                  ["spare", "cell", "drives"], rows)
+    return mix + "\n" + positions + "\n" + taken
 
 
 # ============================================================================
