@@ -6,13 +6,22 @@ Kanjira-DOA make targets
 ====================
 
 The Makefile builds Kanjira-DOA from the RTL of design.json to the final layout and the hand-off views,
-and runs the sign-off. ``make gds`` (the default target) runs synthesis and the layout stages into
-build/flow/results/. ``make views`` writes the GDS, the LEF abstract, Liberty at SS, TT and FF, the
-scan netlist, SPEF and the SDC of each grade and mode into build/views/. ``make signoff`` builds the base
-and the views, then runs, for each grade of GRADES, the whole sign-off command and the project's own
-checks at that grade's period. SIGNOFF_FLAGS takes --record after a change that moves the figures and
---release for a release. GRADES can name one grade, so that two clones run the grades side by side,
-each with SIGNOFF_THREADS. The layout is built with THREADS, on whose count it depends.
+and runs the sign-off. Release 1.6 is the layout of release 1.5 with a change in the metal layers.
+``make gds`` (the default target) builds that layout again from its commit (``make base``), runs the
+change stage eco/metal_fix.tcl on a copy of it, and then the flow's finish stage and GDS merge with the
+base's own settings, in the flow variant metal_fix (build/flow/results/asap7/kanjira_doa/metal_fix/).
+``make new-layout`` builds a new layout of the RTL from synthesis to the finish stage in the variant
+base. CI places that layout, and the release does not use it. ``make views`` writes the GDS, the LEF
+abstract, Liberty at SS, TT and FF, the scan netlist, SPEF and the SDC of each grade and mode of the
+changed layout into build/views/.
+
+``make signoff`` builds the base, the synthesis of the RTL and the views, because the frozen group
+compares the layout with the base and the equiv group compares its netlist with that synthesis. It
+then runs, for each grade of GRADES, the whole sign-off command and the project's own checks at that
+grade's period. SIGNOFF_FLAGS takes --record after a change that moves the figures and --release for a
+release. GRADES can name one grade, so that two clones run the grades side by side, each with
+SIGNOFF_THREADS. The base is built at 8 threads and the change stage routes at 4, whatever THREADS is,
+because their results depend on the thread count.
 
 build/ is not kept in the repository. A link to a cache folder is convenient for long runs.
 
@@ -46,20 +55,37 @@ rtl-lint                 the RTL rules, then a second reading of the RTL. A file
                          design.json does not list fails it
 bench                    every run of the testbench in the simulator, then the unit benches of the
                          coefficient former and of the lane's round path
+lane-bench-1-5           the lane's unit bench on the lane of release 1.5 (commit 48911f6), which
+                         must fail at a shift of 49 or more and at no smaller shift (run r42)
+lane-bench-narrow        the same on a copy of the fixed lane whose new term is limited to the
+                         narrow format
+lane-equiv-48            the fixed lane against that of release 1.5 by a SAT miter in the open
+                         synthesis tool, which must prove them equal while round_shift_4 is at most
+                         48 and find a difference when it may reach 63 (run r42)
 synth                    synthesis at the slow corner into build/synth/
-floorplan ... gds        the layout stages, each saved in build/flow/results/
-eco                      timing check and repair of the routed database, before finish
+floorplan ... route      the stages of a new layout of the RTL in the variant base
+eco                      timing check and repair of the new layout's routed database, before finish
 eco-test                 the repair on a copy of the routed database whose closest hold paths lost
                          their hold buffers, which must find every miss and repair it
-pictures                 the routed layout and the unit map under runs/
+new-layout               the new layout of the RTL through the finish stage (not part of the release)
+base                     the layout of release 1.5 built again from commit 48911f6 in build/base with
+                         that tree's own Makefile at 8 threads, and its final DEF and netlist held
+                         to the sums in eco/base.sha256. It is skipped while they match
+base-check               the base's final DEF and netlist against those sums alone
+eco-metal-attempt        the cells of the release 1.6 fix (eco/fix_cells.txt) counted against the
+                         free spares of the base, failing when a cell has none of its function
+                         within 40 um (run r44)
+final                    the change stage on a copy of the base's routed database, which builds
+                         each lane's rounding fix from spares and routes only the nets it touches,
+                         then the finish stage and GDS merge with the base's settings (run r44)
+gds                      the same as final (the default target)
+pictures                 the final layout and the unit map under runs/
 views                    GDS, LEF abstract, Liberty at SS, TT and FF, scan netlist, SPEF, SDC
 view-check               the views against the RTL's ports and the layout's own port timing, and the
                          hand-off netlist against the RTL by equivalence with scan_en at 0
-base                     the layout of release 1.2 built again from commit 290f57e in build/base at 8
-                         threads, and its final DEF and netlist held to the sums in eco/base.sha256
-base-check               the base's final DEF and netlist against those sums alone
-signoff                  the base, then for each grade of GRADES the whole sign-off run and the
-                         project's own checks at that grade's period (``make checks GRADE=...``)
+signoff                  the base, the synthesis and the views, then for each grade of GRADES the
+                         whole sign-off run and the project's own checks at that grade's period
+                         (``make checks GRADE=...``)
 checks                   the six own checks at the period of GRADE (lane-report, clock-report,
                          vt-mix, scan-shift, xcheck, view-check)
 checks-test              each own check on a bad input, which it must fail
@@ -73,15 +99,8 @@ integration-figures      the integration notes' tables of the final layout, writ
                          doc/integration_figures.rst from the layout, the views and a sign-off report
 integration-figures-     the generator on views whose SS Liberty lost its clk pin, on which it must
 test                     fail and write nothing
-eco-metal-attempt        the cells of the 1.3 fixes (eco/fix_cells.txt) counted against the free spares
-                         of the base, failing when a cell has none within 40 um (run r24)
-eco-metal-trial          a control gate rebuilt from a spare on a copy of the base, routed in the metal
-                         layers alone and judged by signoff/kanjira_doa_eco.toml (not part of signoff)
-eco-metal-equiv          the trial's changed netlist against the RTL of release 1.2 by equivalence,
-                         part of eco-metal-trial
-eco-metal-trial-moved    the same with the old gate moved one site, which the frozen group must refuse
 ci                       the CI steps ci-bench, ci-place, ci-equiv, ci-floorplan and ci-early
-clean                    removes the build's folders, the base included
+clean                    removes the build's folders, the base and the lane checks' folders included
 =======================  ==========================================================================
 
 4 Benches
@@ -102,8 +121,9 @@ tb/kdoa_coefficient_tb.sv            yes     ``make bench``, the sign-off's cove
 tb/scan_shift_tb.sv                  yes     ``make scan-shift``
 tb/xcheck_tb.sv                      yes     ``make xcheck``
 tb/models/                           yes     the SRAM models of every simulation of the block
-tests/benches/lane/kdoa_lane_tb.sv   no      ``make bench``, the sign-off's coverage and mutant groups as an
-                                             extra bench of both grades
+tests/benches/lane/kdoa_lane_tb.sv   no      ``make bench``, lane-bench-1-5 and lane-bench-narrow on other
+                                             lanes, the sign-off's coverage and mutant groups as an extra
+                                             bench of both grades
 ===================================  ======  ===============================================================
 
 tests/ also holds the case generator (tests/gen_cases.py) and its vectors in tests/cases/, whose .hex
