@@ -36,20 +36,23 @@ run                         compares                      proves in full        
 ==========================  ============================  ==============================  ============================
 sign-off, equiv group       the final netlist with the    every compare point, register   nothing in functional mode.
                             synthesized netlist,          by register (run r39, 6 of 6    An undecided point fails
-                            register by register from     items in each grade)            the group
-                            matching start states
+                            register by register from     items in each grade). On the    the group
+                            matching start states         changed layout of release 1.6
+                                                          against the synthesis of the
+                                                          fixed RTL, 6 of 6 in the 1.0
+                                                          GHz grade (run r44)
 sign-off, rtl group         the final netlist with the    48,094 of 48,534 compare        440 compare points
                             RTL of design.json,           points in each grade (run       (u_config.response_data[10],
                             register by register from     r39, 7 of 7 items)              [11], [12] and 437 more) on
                             matching start states                                         random simulation
 view check, own check       the hand-off netlist with     the whole netlist from reset,   glitches and clock-domain
 (``make view-check``)       the RTL                       which passes only on a full     crossings, which the
-                                                          proof (run r39, both grades)    crossings group covers in
-                                                                                          structure
+                                                          proof (run r39, both grades).   crossings group covers in
+                                                          The same job on the final       structure
+                                                          netlist of release 1.6 ended
+                                                          EQUIVALENT (run r44)
 CI (``make ci-equiv``)      the placed netlist with the   as the view check (CI of        as the view check
                             RTL                           commit 1309db6)
-metal-only trial            the trial's changed netlist   as the view check (run r23)     as the view check
-(``make eco-metal-equiv``)  with the RTL of release 1.2
 ==========================  ============================  ==============================  ============================
 
 The note of the rtl group in run r39 reads as follows, the same in both grades (runs/r39).
@@ -155,14 +158,15 @@ with an inverted output now ends with a difference found, about 5 minutes in.
 4 Function
 ==========
 
-4.1 Rounding at shifts of 49 to 63
-----------------------------------
+4.1 Former's rounding at large shifts
+-------------------------------------
 
-A negative word rounded at such a shift comes out -1, where the rule of specification section 3.2 gives
-0, in release 1.4 as in 1.5. Read from the sequencers' RTL, the shifts they issue stay far below 49, so
-no detection is expected to reach it, but the specification does not bound the shift and no proof
-covers every sequence (design review, F4). The RTL after release 1.5 rounds such a word up to 0 (commit
-6d9496c), and release 1.6 carries that fix into the layout.
+The coefficient former rounds a negative total to -1 at a right shift of 53 or more, where the rule of
+specification section 3.2 gives 0, because its round bit is masked there. Above a shift of 110 its
+7-bit window shift wraps (-8192 for a total of -1 at 115). Its shift field carries -256 to 255, but no
+sequence gives it a right shift above 51, so no detection reaches the fault (run r42, design review,
+section 11, G1). Release 1.6 leaves the former as it is, since its change is made in the lanes' metal
+layers alone.
 
 4.2 Reciprocal at m = 0
 -----------------------
@@ -249,14 +253,16 @@ regular Vt (integration notes, section 8.1).
 5.5 Spare cells
 ---------------
 
-The fixes of release 1.3 could not be made from the spares. They need 62 flops and 182 multiplexers, and
-106 cells found no free spare of their function and 189 more stood beyond 40 um (run r24). Releases 1.3
-and 1.4 are therefore new layouts, and no spare is used. A fix that takes a spare flop into use must also
-put it on a scan chain, or the floorplan check fails it as a flop without scan. The two flops of the
-cluster beside the ring node (08) are clocked by ring_clk. The metal-only trial covers one gate whose
-spare stood 1.2 um away (runs r18 and r23), with the frozen, equivalence, slack, electrical, routing,
-LVS and DRC groups, and the DRC deck of run r23 did not run on the window that holds the changed pins,
-since it draws a fifth of the windows.
+Release 1.6 takes 24 of the 598 free spare gates into use, an INV, an OAI21 and an AO22 for each lane
+(run r44), which leaves 574 gates and all 46 spare flops free. Larger fixes do not fit. Those of release
+1.3 needed 62 flops and 182 multiplexers, and 106 cells found no free spare of their function and 189
+more stood beyond 40 um (run r24), so releases 1.3 to 1.5 were new layouts. A fix that takes a spare
+flop into use must also put it on a scan chain, or the floorplan check fails it as a flop without scan.
+The two flops of the cluster beside the ring node (08) are clocked by ring_clk.
+
+The DRC deck runs on a fifth of the windows. In the metal-only trial of release 1.2 (runs r18 and r23)
+it did not reach the window that held the changed pins, and the 76 nets that the change of release 1.6
+routed again had no DRC verdict in run r44.
 
 5.6 Floorplan finding B1
 ------------------------
@@ -298,5 +304,15 @@ is only what the SRAM views state.
 6.3 Dry runs
 ------------
 
-``make -n`` runs the sign-off command of the targets signoff and eco-metal-trial, because their recipe
-lines hold a recursive make call, so a dry run of them is not one.
+``make -n signoff`` runs the sign-off command, because its recipe holds a recursive make call, so a dry
+run of it is not one.
+
+7 Closed in release 1.6
+=======================
+
+Releases 1.4 and 1.5 rounded a negative word to -1 where a lane's shift was 49 to 63 and the rule gives 0
+(design review, F4). Release 1.6 fixes the lane's round path in the RTL and in the metal layers of the
+layout of release 1.5. The lane unit bench passes at every shift from 0 to 63 in both formats and fails
+on the lane of release 1.5, and the fixed lane equals that of release 1.5 at every shift up to 48 (run
+r42). The changed layout's netlist passed the equivalence group against the synthesis of the fixed RTL
+(run r44).
