@@ -116,9 +116,10 @@ south  M5     34    scan_in and scan_out of each chain           x 10.668 to    
 =====  =====  ====  ===========================================  ===================  ==========
 
 Later releases keep the outline, the ports and the pins of release 1.2, with their shapes and their
-order along each edge. The frozen group of the block's sign-off configuration compares them with the
-layout of release 1.2, which ``make base`` builds again from commit 290f57e at 8 threads and holds to
-the sums of its final DEF and netlist in eco/base.sha256.
+order along each edge. Release 1.6 is the layout of release 1.5 changed in the metal layers, and the
+frozen group of each grade's sign-off configuration compares it with that layout, which ``make base``
+builds again from commit 48911f6 at 8 threads and holds to the sums of its final DEF and netlist in
+eco/base.sha256 (section 8.5).
 
 3 Power
 =======
@@ -152,8 +153,8 @@ follow 54 um above and below it as long as their feed points stay on the die. Ea
 16 um across over one strap and is modelled as three feed points 6 um apart along it. This pattern is
 the project's assumption and not the SoC's bump plan. scripts/bump_grid.py writes it from the fixed
 outline (``make outline``) as the [power] sources of signoff/kanjira_doa.common.toml, which the
-block's sign-off configuration and that of the metal-only trial both include, 99 feed points in all,
-and it is listed below in die coordinates.
+sign-off configurations of both grades include, 99 feed points in all, and it is listed below in die
+coordinates.
 
 ====  ======================  =================================  =====  ============
 rail  bump columns, x um      bump rows, y um                    bumps  feed points
@@ -587,55 +588,71 @@ r17) was built with the spares in place and met the limit. Section 4.2 gives tha
 A fix finds its spares by name and takes them from the cluster nearest to the logic it changes. On the
 routed database it takes dont_touch off each spare used, moves the spare's inputs from the tie nets to
 the fix nets and joins its output, all without moving a cell, and routes again only the nets whose pins
-changed (incremental global routing, the wires of each touched net removed, then detailed routing). A
-spare flop takes its D and QN nets in the same way and keeps its clock. An unused input of a spare
-that a fix needs at the other level moves to the other tie net of its cluster. The fix's sign-off
-configuration holds the cells and their placement frozen, and lists the spares that it used as
-exceptions.
+changed (incremental global routing, the wires of each touched net removed, then detailed routing).
+The spare and its tie nets are then marked dont_touch again. A spare flop takes its D and QN nets in the
+same way and keeps its clock. An unused input of a spare that a fix needs at the other level moves to
+the other tie net of its cluster. The frozen group holds the base's cells in their places, so a spare
+taken into use needs no exception.
 
-The procedure was first tried on a copy of the final database of the first 1.2 layout (commit ed1f670,
-run r18), and now runs on the base of later releases, the layout of release 1.2 that ``make base``
-builds again from commit 290f57e (run r23). ``make eco-metal-trial`` runs eco/metal_only.tcl, which
-takes the gate of a control unit that has a free spare of its function closest to it, moves the gate's
-pins onto the spare and ties the old gate's inputs to the spare's tie net, so that the old gate becomes
-a spare. Only the touched nets are routed again, and no cell is added, moved or resized. The finish
-stage then runs with the base's own flow settings. The changed layout is written to build/eco_metal,
-and signoff/kanjira_doa_eco.toml judges it against the base DEF, with the base layers, pins, outline
-and supply layers held. That configuration holds only its files and its frozen table, and takes the
-modes, macros, scan, crossings and power from signoff/kanjira_doa.common.toml, as the block's own
-does. Its equivalence job proves the changed netlist equal to the RTL of release 1.2. ``make
-eco-metal-trial-moved`` repeats the trial with one cell moved, which the frozen check must refuse. In
-runs r18 and r23 the trial passed the frozen, equivalence, timing, electrical, routing, LVS and DRC
-groups, and the bad case failed the frozen group. The DRC deck of run r23 ran on 77 of the 384 windows
-and did not reach the tile that holds the spare and the moved pins. The trial layout is not part of
-the release.
+8.5 The change of release 1.6
+-----------------------------
 
-8.5 The fixes of release 1.3
-----------------------------
+Release 1.6 is the layout of release 1.5 with the lanes' rounding fix (design review, section 11) made
+in the metal layers alone. ``make base`` builds release 1.5 again from commit 48911f6 and holds its
+final DEF and netlist to eco/base.sha256. ``make final`` then runs the change stage eco/metal_fix.tcl on
+a copy of its routed database, and the flow's finish stage and GDS merge follow with the base's own
+settings, in the flow variant metal_fix. The stage gives each lane's round register shifted_up the OR
+of its old input and a negative word at a shift past 48, from three spares:
 
-Release 1.3 fixes two faults in the RTL: each bank of the snapshot input has a fault record, so that up
-to three failed packets in a row no longer delay the good packet after them, and the coefficient former
-no longer flags saturation for a word that rounding brings back to the smallest value. The change was
-first counted against the spares of release 1.2 (``make eco-metal-attempt``, run r24). The fault records
-need 62 flops with their scan multiplexers, and the layout has 46 spare flops and 92 spares that can
-serve as a multiplexer, against 182 needed. 106 cells found no free spare of their function and 189
-more stood beyond 40 um, so no cell was rewired. Release 1.3 is a new layout of the fixed RTL with the
-outline, ports and pins of release 1.2, and the block's frozen group holds them against the base
-(``make base``). No spare is used, and all 713 stand as in release 1.2, in the same 23 clusters, with
-their new places in the layout of release 1.3.
+- an INVx2 on the QN of round_input[47], which gives the sign of the word,
+- an OAI21x1 on the QN of round_above_high_4[5], round_above_low_4[0] and round_above_high_4[6], which
+  gives shift_below[48], and
+- an AO22x1 that joins the two with the old input of the register and drives its D pin.
 
-8.6 Procedure for the next change
----------------------------------
+The old input keeps its other loads, the saturation terms. The stage counted 598 free spare gates, took
+24 of them, routed 76 nets again and added, removed, moved or resized no cell (run r44). The spares
+that each lane took are listed below by cluster, with their distance from the lane's round register,
+centre to centre.
 
-A later fix starts from the layout of release 1.3 in the same way. Its cells are first counted by
-function in a list such as eco/fix_cells.txt and checked with eco/metal_attempt.tcl against the free
-spares of the released layout, with ATTEMPT_ODB pointing at it. A fix that needs more than a few flops
-or a wide multiplexer will not fit, because each cluster holds two flops, two AO22 and two AO32. If it
-fits, the fix is made on a copy of the routed database as in section 8.4, and the block's frozen table
-is switched to keep ["base_layers", "pins", "outline"] with layers = ["V7", "M8", "V8", "M9"], which the
-configuration's comment gives. The changed RTL is resynthesized for the equivalence group, and the DRC
-report is read to see which changed nets lay in a window that ran, since the deck runs on a fifth of
-the windows.
+====  ===========  ============  ===========  ===========
+lane  INVx2        OAI21x1       AO22x1       distance um
+====  ===========  ============  ===========  ===========
+0     16           16            16           4.9 to 6.2
+1     03           03            03           5.8 to 7.3
+2     11           11            16           23.9 to 26.2
+3     19           19            19           14.1 to 17.7
+4     12           12            12           1.9 to 2.9
+5     12           12            12           24.5 to 28.0
+6     12           10            10           23.3 to 30.6
+7     15           15            15           24.4 to 27.4
+====  ===========  ============  ===========  ===========
+
+Both grades' sign-off configurations judge this layout. Their frozen group compares it with the base
+and holds the base's cells in their places, the pins, the outline and the supply layers V7, M8, V8 and
+M9, so that only the signal wires of M1 to M7 and their vias may change. The equiv group proves its
+netlist equal to the synthesis of the fixed RTL (run r44, 6 of 6 items in the 1.0 GHz grade), and the
+LEF is byte for byte that of release 1.5. The RTL's fix has the form that the spares make, with the new
+term feeding the round register alone. A first form that also fed the saturation terms was refused by
+the equiv group, which compares next states from every register state, those that the shift never
+loads included (run r44).
+
+8.6 Spares for a later change
+-----------------------------
+
+After release 1.6, 574 spare gates and all 46 spare flops are free. The spare tables of sections 8.1
+and 8.2 give the spares in use by cell and by cluster. The lanes drew most on clusters 12 and 16, so
+cluster 12 keeps one INVx2 and no OAI21x1 or AO22x1, and cluster 16 no AO22x1. A later change takes the
+layout of release 1.6 as its base, pinned by its own sums as the base of release 1.5 is now. Its cells
+are first counted by function in eco/fix_cells.txt and checked by ``make eco-metal-attempt`` against
+the free spares of the base within 40 um. A fix that needs more than a few flops or a wide multiplexer
+will not fit, because each cluster holds two flops, two AO22 and two AO32. If it fits, the RTL's change
+must take the form that the spares make, for the reason given in section 8.5. The DRC report is read to
+see which changed nets lay in a window that ran, since the deck runs on a fifth of the windows.
+
+The procedure was first tried in release 1.2, with one control gate moved onto a spare 1.3 um away
+(runs r18 and r23). The fixes of release 1.3 needed 62 flops and 182 multiplexers, and 295 of their
+cells found no free spare of their function within 40 um (run r24), so releases 1.3 to 1.5 were new
+layouts in the outline and pins of release 1.2, with every spare unused.
 
 9 Estimates and unchecked items
 ===============================
