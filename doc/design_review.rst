@@ -487,7 +487,7 @@ differed from the metal fix (run r44). The change is listed below with the run t
 ================================  ============================================  ==========================================
 change                            reason                                        covered by
 ================================  ============================================  ==========================================
-shifted_up also loads            a negative word rounded at a shift of 49 to   lane unit bench at every shift from 0 to
+shifted_up also loads             a negative word rounded at a shift of 49 to   lane unit bench at every shift from 0 to
 input_sign and shift_below[48]    63 came out -1 (F4)                           63 in both formats, its failure on the
                                                                                 lane of release 1.5, and the equivalence
                                                                                 below 49 (run r42)
