@@ -130,10 +130,13 @@ subscript is W_18. bitlen(x) is the number of bits of ``|x|`` (bitlen(0) = 0). S
 a rounding point are exact, because no accumulator or reduction sum reaches 2^47 for any input. The
 results therefore do not depend on LANES.
 
-Every rounding point follows this rule at every shift that its field can carry, and not only at the
-shifts that the sequencers issue. The lane's shift field carries 0 to 63. At a shift of 49 to 63 the
-rule gives 0 for every 48-bit word, negative words included, since no such word exceeds 2^47 in
-magnitude. The design review, section 11, lists each rounding point with the range of its shift field.
+The lane's round path follows this rule at every shift that its field carries, 0 to 63, and not only
+at the shifts that the sequencers issue. At a shift of 49 to 63 the rule gives 0 for every 48-bit word,
+negative words included, since no such word exceeds 2^47 in magnitude. The coefficient former follows
+it at right shifts up to 52; at 53 and more it gives -1 for a negative total, and its window wraps
+above 110. The widths of its inputs allow at most 51 and the sequences give at most 35, so no
+sequence reaches that range (design review, section 11, finding G1). The same section lists each
+rounding point with the range of its shift field.
 
 3.3 Weights and phases
 ----------------------
