@@ -44,3 +44,7 @@ EQUIVALENCE         = tools/equiv.sh $(1) $(2) $(or $(4),$(BUILD)/equiv) $(THREA
 
 # Exit status of a job that found a difference, as against 2 for no answer
 EQUIVALENCE_DIFFERS = 1
+
+# $(1): work folder, $(2): largest round shift, $(3): folder of release 1.5's
+# lane files, $(4): the fixed lane's files and the wrapper
+LANE_EQUIVALENCE    = tools/lane_equiv.sh $(1) $(2) $(THREADS) $(3) $(4)
