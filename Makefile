@@ -167,6 +167,26 @@ lane-equiv-48:
 	grep -q 'model found: FAIL' $(LANE_EQUIV_DIR)/limit_63.log && \
 	echo "lane-equiv-48: PASS, equal at shifts up to 48, a difference found up to 63"
 
+# The same claim from reset, by the equivalence checker: a wrapper holds the
+# broadcast round shift to the limit, release 1.5's lane is the reference and
+# the fixed lane's netlist the candidate, which is then proved against the
+# fixed lane. At a limit of 63 the checker must find a difference.
+LANE_RESET_DIR = $(BUILD)/lane_equiv_reset
+LANE_RTL       = rtl/kdoa_core_pkg.sv rtl/kdoa_lane_file.sv rtl/kdoa_multiplier.sv rtl/kdoa_clock_gate.sv rtl/kdoa_lane.sv
+
+.PHONY: lane-equiv-48-reset
+lane-equiv-48-reset:
+	rm -rf $(LANE_RESET_DIR)
+	mkdir -p $(LANE_RESET_DIR)/1_5
+	for file in $(LANE_RTL); do git show $(LANE_1_5):$$file > $(LANE_RESET_DIR)/1_5/$$(basename $$file); done
+	@status_48=0; status_63=0; \
+	$(call LANE_EQUIVALENCE,$(LANE_RESET_DIR)/limit_48,48,$(LANE_RESET_DIR)/1_5,$(LANE_RTL) scripts/lane_bounded.sv) || status_48=$$?; \
+	echo "round_shift_3 at most 48: exit $$status_48"; \
+	$(call LANE_EQUIVALENCE,$(LANE_RESET_DIR)/limit_63,63,$(LANE_RESET_DIR)/1_5,$(LANE_RTL) scripts/lane_bounded.sv) || status_63=$$?; \
+	echo "round_shift_3 at most 63: exit $$status_63"; \
+	[ $$status_48 -eq 0 ] && [ $$status_63 -eq $(EQUIVALENCE_DIFFERS) ] && \
+	echo "lane-equiv-48-reset: PASS, equal from reset at shifts up to 48, a difference found up to 63"
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -592,7 +612,7 @@ ci-floorplan:
 	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(LANE_EQUIV_DIR) $(BUILD)/lint \
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(LANE_EQUIV_DIR) $(LANE_RESET_DIR) $(BUILD)/lint \
 	  $(BUILD)/checks $(ECO_TEST_DIR) $(CLOCK_DIR) $(ATTEMPT_DIR) $(BASE_TREE) $(BASE_TREE).tar
 
 # ============================================================================
