@@ -80,10 +80,60 @@ The proof is of one cycle from any common state in which round_shift_4 is at mos
 a whole run because the three shift registers are loaded together from the broadcast shift
 shared.round_shift_3, and the shift stage's registers load only in the cycle after such a load. With
 the bound raised to 63 the solver finds a negative word at a shift above 48 (59 in this run) on which
-the lanes differ. Both checks together took 30 s. The team's equivalence checker was not used, because
-it compares registers one to one with held constants alone, and this check needs a bound on a register.
+the lanes differ. Both checks together took 30 s. This one-cycle SAT check stands in for the
+equivalence checker, which gave no answer on the same claim (section 4).
 
-4 The former at large shifts
+4 Equivalence from reset
+========================
+
+The equivalence checker was then given the same claim from reset, as ``make lane-equiv-48-reset THREADS=3``
+runs it, on commit 7f7137a with the new files. The wrapper scripts/lane_bounded.sv holds the broadcast
+shift shared.round_shift_3, the only shift that reaches the round path, to a limit of 48, or of 63 to
+pass it through, and passes every other input of the lane unchanged. The reference is release 1.5's lane
+in the wrapper, its five lane files taken from commit 48911f6 by ``git show`` and read as RTL. The
+checker takes RTL on the reference side alone, so the candidate is the synthesized netlist of the fixed
+lane in the same wrapper (7,438 cells, 1,225 of them registers). A second job proves that netlist
+against the fixed lane, so that the claim does not rest on synthesis, and it runs only after a pass of
+the first. Both designs start from two cycles of rst with scan_en held at 0, and their registers pair
+by name or behaviour. The job, the commands and the checker's own lines are in the tool notes, sections
+4 and 5.
+
+The three runs are listed below. Run B repeated run A with both lanes' unreset registers powering up
+alike, which the checker allows only where the candidate must match every value of an x of the
+reference.
+
+=====  ===========  ===================================  ============  ========  ==============================
+run    shift limit  settings                             exit status   time      outcome
+=====  ===========  ===================================  ============  ========  ==============================
+A      48           from reset, search limit 1,200 s     2, no answer  758 s     no relation found, no run from
+                                                                                 reset on which the lanes part
+B      48           as A, unreset registers alike,       2, no answer  1,378 s   as A
+                    search limit 1,800 s
+C      63           as A                                 1, differ     24 s      round_value[0] differs, in a
+                                                                                 run of 16 cycles from reset
+=====  ===========  ===================================  ============  ========  ==============================
+
+In runs A and B the checker paired the registers of the two lanes and left two compare points open,
+the next values of shifted_up and saturate_low. They differ exactly where round_above_high_4 and
+round_above_low_4 encode a shift above 48. These registers have no reset and load only together with
+the shift, so the lanes agree through an invariant: a shift stage that rounds always follows a load of a
+bounded shift. That invariant ties a control register to the thermometer code, and is no relation
+between paired registers, which is what the checker searches for. Its search from reset found no run
+on which the lanes part, and without the bound (run C) it found a difference at once, so the bound alone
+decides the two open points.
+
+The checker gave no proof, so the SAT check of section 3 stays the evidence for this step.
+``make lane-equiv-48-reset`` stays in as a listed miss, failing while the bounded job ends without an
+answer. Run from the committed target (commit da31b7d), it gave exit status 2 after 811 s at a limit of
+48 and 1 after 32 s at 63, and failed. The second job was not reached.
+
+.. code-block:: text
+
+   round_shift_3 at most 48: exit 2
+   round_shift_3 at most 63: exit 1
+   make: *** [Makefile:182: lane-equiv-48-reset] Error 1
+
+5 The former at large shifts
 ============================
 
 A scratch testbench, not part of the repository, gave the coefficient former a total of -1 at right
@@ -98,7 +148,7 @@ The design review lists this as G1. No sequence gives the former a shift above 5
    total -1125899906842624 right 53 -> mantissa -1 saturated 0
    total -1 right 115 -> mantissa -8192 saturated 0
 
-5 Results
+6 Results
 =========
 
 The results of the run are below.
@@ -112,6 +162,10 @@ equal to release 1.5, shift      proved                      proved
 at most 48
 equal to release 1.5, shift      n/a                         difference found
 at most 63
+same from reset, equivalence    no answer (runs A, B)       no answer (runs A, B)
+checker, shift at most 48
+same from reset, shift at most   n/a                         difference found (run C)
+63
 ===============================  ==========================  ==========================
 
 ``make bench`` ran the block's bench runs beside the unit benches, and all passed. Gate-level runs,
