@@ -141,7 +141,7 @@ lane-bench-1-5: $(BUILD)/bench/lane.f
 lane-bench-narrow: $(BUILD)/bench/lane.f
 	rm -rf $(LANE_MISS_DIR)/narrow
 	mkdir -p $(LANE_MISS_DIR)/narrow
-	sed 's/| (input_sign & shift_below\[48\]);/| (input_sign \& shift_below[48] \& round_narrow_4);/' rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
+	sed 's/round_up_past = input_sign & shift_below\[48\];/round_up_past = input_sign \& shift_below[48] \& round_narrow_4;/' rtl/kdoa_lane.sv > $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
 	! cmp -s rtl/kdoa_lane.sv $(LANE_MISS_DIR)/narrow/kdoa_lane.sv
 	@$(call LANE_BENCH_MISS,$(LANE_MISS_DIR)/narrow) && echo "lane-bench-narrow: PASS, the bench fails on the narrow-only fix at shifts of 49 and more alone"
 

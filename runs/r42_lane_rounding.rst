@@ -170,3 +170,22 @@ same from reset, shift at most   n/a                         difference found (r
 
 ``make bench`` ran the block's bench runs beside the unit benches, and all passed. Gate-level runs,
 the layout and the sign-off's coverage and mutant groups were not run here.
+
+6 Repeated on the second form of the fix
+========================================
+
+Commit f8a46dd moved the new term from round_up to the round register alone (design review, section
+11; run r44). On that RTL ``make bench`` passed every run and both unit benches, ``make
+lane-bench-1-5`` and ``make lane-bench-narrow`` (its edit now made on the line of the new term) each
+saw the bench fail at shifts of 49 to 63 alone, with 313 and 160 results wrong, and ``make
+lane-equiv-48`` gave the same verdicts as before:
+
+.. code-block:: text
+
+   lane-bench-1-5: PASS, the bench fails on the lane of 48911f6 at shifts of 49 and more alone
+   lane-bench-narrow: PASS, the bench fails on the narrow-only fix at shifts of 49 and more alone
+   lane-equiv-48: PASS, equal at shifts up to 48, a difference found up to 63
+
+The attempt of section 4 with the team's equivalence checker was made on the first form and was not
+repeated; its cause, the shift stage's register states that no bounded shift loads, is the same in
+both forms.
