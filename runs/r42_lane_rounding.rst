@@ -162,7 +162,7 @@ equal to release 1.5, shift      proved                      proved
 at most 48
 equal to release 1.5, shift      n/a                         difference found
 at most 63
-same from reset, equivalence    no answer (runs A, B)       no answer (runs A, B)
+same from reset, equivalence     no answer (runs A, B)       no answer (runs A, B)
 checker, shift at most 48
 same from reset, shift at most   n/a                         difference found (run C)
 63
@@ -171,7 +171,7 @@ same from reset, shift at most   n/a                         difference found (r
 ``make bench`` ran the block's bench runs beside the unit benches, and all passed. Gate-level runs,
 the layout and the sign-off's coverage and mutant groups were not run here.
 
-6 Repeated on the second form of the fix
+7 Repeated on the second form of the fix
 ========================================
 
 Commit f8a46dd moved the new term from round_up to the round register alone (design review, section
