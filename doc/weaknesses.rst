@@ -155,6 +155,17 @@ where no check reaches them.
 equivalence of the netlist with two swapped outputs ends only at its time-out, as undecided. A netlist
 with an inverted output now ends with a difference found, about 5 minutes in.
 
+3.8 Lane equivalence below a shift of 49
+----------------------------------------
+
+That the fixed lane equals release 1.5's at shifts up to 48 is proved for one cycle from any common
+register state with the shift and its thermometer registers bounded (``make lane-equiv-48``, a SAT
+check of the open synthesis tool). The team's equivalence checker was tried from reset with the shift
+input bounded and gave no answer within 758 s and 1,378 s (``make lane-equiv-48-reset``, which stays
+in as a failing check), because the lanes agree only through the bound on registers that have no
+reset. That the shift stage only ever reads registers loaded from a bounded shift rests on the
+written argument of run r42, not on a proof.
+
 4 Function
 ==========
 
