@@ -627,6 +627,12 @@ lane  INVx2        OAI21x1       AO22x1       distance um
 7     15           15            15           24.4 to 27.4
 ====  ===========  ============  ===========  ===========
 
+The table below, measured from the final DEF, gives each spare in use with the net that it drives.
+
+.. include:: integration_figures.rst
+   :start-after: .. table spares-used begins
+   :end-before: .. table spares-used ends
+
 Both grades' sign-off configurations judge this layout. Their frozen group compares it with the base
 and holds the base's cells in their places, the pins, the outline and the supply layers V7, M8, V8 and
 M9, so that only the signal wires of M1 to M7 and their vias may change. The equiv group proves its

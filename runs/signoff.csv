@@ -14,11 +14,11 @@ kanjira_doa,exceptions,5
 kanjira_doa,hold_slack_ns,0.014443
 kanjira_doa,max_delays_ns,1
 kanjira_doa,period_ns,1
-kanjira_doa,power_mw,29.8556
+kanjira_doa,power_mw,29.857
 kanjira_doa,setup_slack_ns,0.140931
-kanjira_doa,synth_cells,60730
+kanjira_doa,synth_cells,60900
 kanjira_doa,timed_endpoints,67914
-kanjira_doa,wire_length_um,652699
+kanjira_doa,wire_length_um,653641
 kanjira_doa,worst_detection_overhead_cycles,3417
 kanjira_doa_1100,bench_coefficient_latency,5
 kanjira_doa_1100,bench_detection_cycles,27626
@@ -35,9 +35,9 @@ kanjira_doa_1100,exceptions,5
 kanjira_doa_1100,hold_slack_ns,0.014443
 kanjira_doa_1100,max_delays_ns,0.909
 kanjira_doa_1100,period_ns,0.909
-kanjira_doa_1100,power_mw,31.6979
+kanjira_doa_1100,power_mw,31.6994
 kanjira_doa_1100,setup_slack_ns,0.049932
-kanjira_doa_1100,synth_cells,60730
+kanjira_doa_1100,synth_cells,60900
 kanjira_doa_1100,timed_endpoints,67914
-kanjira_doa_1100,wire_length_um,652699
+kanjira_doa_1100,wire_length_um,653641
 kanjira_doa_1100,worst_detection_overhead_cycles,3417
