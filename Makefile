@@ -59,7 +59,7 @@ FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/con
 
 .PHONY: all rtl-lint bench synth unit-table outline floorplan place cts route eco eco-test final gds new-layout pictures views view-check
 .PHONY: signoff ci clean FORCE
-.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-docs doc-check doc-check-test
 all: gds
 
 # ============================================================================
@@ -542,17 +542,19 @@ signoff: base synth views
 # The bench group runs beside the layout through placement, and the checks on
 # the placed design follow it. Each step runs even when another one failed,
 # writes its log and exit status under build/ci, and the tally comes last.
-CI_STEPS     = ci-bench ci-place ci-equiv ci-floorplan ci-early
+CI_STEPS     = ci-bench ci-place ci-equiv ci-floorplan ci-early ci-docs
 CI_TAIL      = 12
 
 # Threads of each step. The steps that run at the same time stay within the
-# 15 cores of the build machine: ci-bench (9) beside ci-place (4), then beside
-# ci-equiv and ci-floorplan (4 and 1), then beside ci-early (6).
+# 15 cores of the build machine: ci-bench (9) beside ci-place (4) and the
+# short ci-docs (1), then beside ci-equiv and ci-floorplan (4 and 1), then
+# beside ci-early (6).
 CI_THREADS.ci-bench     = 9
 CI_THREADS.ci-place     = 4
 CI_THREADS.ci-equiv     = 4
 CI_THREADS.ci-floorplan = 1
 CI_THREADS.ci-early     = 6
+CI_THREADS.ci-docs      = 1
 
 # $(1): step, run with its threads. Its output goes to its log, and its exit
 # status and time in seconds to build/ci/steps.
@@ -568,6 +570,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)/steps
 	@( $(call CI_STEP,ci-bench) ) & \
+	( $(call CI_STEP,ci-docs) ) & \
 	( $(call CI_STEP,ci-place); \
 	  ( $(call CI_STEP,ci-equiv) ) & \
 	  ( $(call CI_STEP,ci-floorplan) ) & \
@@ -610,6 +613,21 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(CI_DIR)/placed.def flow/config.mk
 	@python3 scripts/vt_mix.py $(CI_DIR)/placed.def --forbid $(VT_FORBIDDEN)
 	python3 scripts/bump_grid.py flow/outline.toml $(SIGNOFF_COMMON) --check
+
+# Documents
+# The distribution's docutils renders every reStructuredText file of the
+# repository. A malformed table and a missing include must each fail.
+DOC_PYTHON   = /usr/bin/python3
+DOCUMENTS    = $(shell git ls-files '*.rst' | grep -v '^tests/cases/')
+DOC_BAD      = tests/cases/doc_bad_table.rst tests/cases/doc_bad_include.rst
+
+ci-docs: doc-check doc-check-test
+
+doc-check:
+	@$(DOC_PYTHON) scripts/check_docs.py $(DOCUMENTS)
+
+doc-check-test:
+	$(DOC_PYTHON) scripts/check_docs.py --expect-fail $(DOC_BAD)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(CI_DIR) $(BUILD)/bench $(BUILD)/equiv $(LANE_EQUIV_DIR) $(LANE_RESET_DIR) $(BUILD)/lint \

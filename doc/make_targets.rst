@@ -31,8 +31,8 @@ build/ is not kept in the repository. A link to a cache folder is convenient for
 The test command is ``make ci``, which .ci/run calls. It runs the sign-off command on the locked limits,
 the design files, the bench with its line and branch coverage (at least 90% each) and its mutants, the
 flow through placement with its checks, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout in both speed grades, and the floorplan check, which also holds the
-placed design to the Vt policy. The sign-off group runs beside the layout through placement, and the
+sign-off on the placed layout in both speed grades, the floorplan check, which also holds the
+placed design to the Vt policy, and the document check. The sign-off group runs beside the layout through placement, and the
 checks of the placed design follow it. The Makefile sets each step's threads so that the steps running
 together use at most the machine's 15 cores. Each step writes build/ci/STEP.log, and the output ends
 with each step's exit status, time and last lines, then the tally.
@@ -99,7 +99,12 @@ integration-figures      the integration notes' tables of the final layout, writ
                          doc/integration_figures.rst from the layout, the views and a sign-off report
 integration-figures-     the generator on views whose SS Liberty lost its clk pin, on which it must
 test                     fail and write nothing
-ci                       the CI steps ci-bench, ci-place, ci-equiv, ci-floorplan and ci-early
+doc-check                every reStructuredText file of the repository rendered by the
+                         distribution's docutils, failing on any warning or error
+doc-check-test           the document check on a malformed table and on a lost include
+                         (tests/cases/doc_bad_*.rst), each of which must draw a message
+ci                       the CI steps ci-bench, ci-place, ci-equiv, ci-floorplan, ci-early and
+                         ci-docs (doc-check and doc-check-test)
 clean                    removes the build's folders, the base and the lane checks' folders included
 =======================  ==========================================================================
 

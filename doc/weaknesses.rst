@@ -5,18 +5,19 @@ Kanjira-DOA known weaknesses
 1 State of the design
 =====================
 
-Release 1.5 (commit 48911f6) is one layout signed off at 1.0 GHz and at 1.1 GHz. Run r39 built it with
---record from clean clones, one for each grade, and passed every group of the sign-off command in both
-modes at every corner in each grade, the frozen group against the layout of release 1.2, the lock check
-and the locked goals included. The project's own checks passed at each grade's period: lane report,
-clock insertion and skew, Vt policy and SLVT share, scan shift through all 17 chains, four-state reset
-check and view check with each grade's constraints. ``make checks-test`` has seen each of these checks
-fail on a bad input. signoff/pending is empty.
+Release 1.6 is the layout of release 1.5 (commit 48911f6) with the lanes' rounding fix made in the
+metal layers alone, and is signed off at 1.0 GHz and at 1.1 GHz. Run r45 built it with --record from a
+clean clone for each grade and passed every group of the sign-off command in both modes at every corner
+in each grade, the frozen group against the layout of release 1.5, the lock check and the locked goals
+included. The project's own checks passed at each grade's period: lane report, clock insertion and
+skew, Vt policy and SLVT share, scan shift through all 17 chains, four-state reset check and view check
+with each grade's constraints. ``make checks-test`` has seen each of these checks fail on a bad input,
+and ``make doc-check-test`` has seen the document check fail on a malformed table and a lost include.
+signoff/pending is empty. Release 1.5 passed its release bars in run r41, and the release run of
+release 1.6 is run r46.
 
-The release run r40 with the release bars started at 02:48 UTC and was stopped at 03:59 UTC, after 20
-groups of each grade had passed and none had failed, and before its verdict (runs/r40_release.rst).
-The changes of release 1.5 and their review are in the design review, section 9, and those of earlier
-releases in sections 4 to 8.
+The changes of release 1.6 and their review are in the design review, section 11, those of release
+1.5 in section 9, and those of earlier releases in sections 4 to 8.
 
 The items below are known and stated rather than hidden. Each names the run or the review finding that
 shows it.
@@ -55,17 +56,17 @@ CI (``make ci-equiv``)      the placed netlist with the   as the view check (CI 
                             RTL                           commit 1309db6)
 ==========================  ============================  ==============================  ============================
 
-The note of the rtl group in run r39 reads as follows, the same in both grades (runs/r39).
+The note of the rtl group in run r45 reads as follows, the same in both grades (runs/r45).
 
 .. code-block:: text
 
-   PASS  rtl          7 of 7 items passed, 5738 s
+   PASS  rtl          7 of 7 items passed, 4691 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
-           note: not a full proof: 440 of 48534 compare points rest on 20000 random cycles (u_config.response_data[10], u_config.response_data[11], u_config.response_data[12] and 437 more)
+           note: not a full proof: 442 of 48534 compare points rest on 20000 random cycles (u_config.response_data[10], u_config.response_data[11], u_config.response_data[12] and 439 more)
 
 The command states that such points rest on 64 random runs of 20,000 cycles. It lists them all in
-points.txt in the check's folder, which runs/r39 does not keep, so only the three named in the note are
+points.txt in the check's folder, which runs/r45 does not keep, so only the three named in the note are
 known by name. The rtl group has left such a remainder at every release, as the table below shows from
 each release run's log.
 
@@ -78,6 +79,7 @@ release  run    points left  compare points
 1.3      r28    336          47,445
 1.4      r36    351          47,493
 1.5      r39    440          48,534
+1.6      r45    442          48,534
 =======  =====  ===========  ==============
 
 The points that the rtl group leaves are proved from reset by the view check, which compares the

@@ -1,6 +1,6 @@
-============================================
+==============================================
 Run r08: release rebuild from a clean checkout
-============================================
+==============================================
 
 A clean clone of commit 351ab65, with an empty build folder, ran ``make signoff THREADS=8``: the
 flow from synthesis to GDS, the hand-off views, the whole sign-off run in both modes at every corner,
