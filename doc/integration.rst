@@ -39,7 +39,7 @@ specification, and each Liberty view to the port timing that the routed database
 with its SPEF. A Liberty figure may differ from the database's by its rounding to 0.01 ps, or by up to
 0.5% toward the safe side (a larger setup or hold arc, a later late arc or an earlier early arc). The
 check then proves the netlist equal to the RTL with scan_en at 0. It runs among the project's own
-checks of ``make signoff`` and passed in run r39 with the constraints of each grade.
+checks of ``make signoff`` and passed in runs r39 and r46 with the constraints of each grade.
 
 The figures of the delivered layout are measured by ``make integration-figures``
 (scripts/integration_figures.py). It reads the final DEF, the cell abstracts of the kit, the Liberty
@@ -49,24 +49,25 @@ include where each figure belongs. It fails, and writes nothing, when any of its
 when the sign-off report was made from another final DEF. After ``make views``, ``make xcheck`` and a
 sign-off run on a new layout, the file is written again with the run's label and the sign-off folder of
 the 1.0 GHz grade, whose report gives the power table, for example ``make integration-figures
-FIGURES_RUN=r39 FIGURES_SIGNOFF=build/signoff/kanjira_doa``.
+FIGURES_RUN=r46 FIGURES_SIGNOFF=build/signoff/kanjira_doa``.
 
 .. include:: integration_figures.rst
    :start-after: .. table sources begins
    :end-before: .. table sources ends
 
-Release 1.5 is a new layout in the same outline and pins, and its LEF is byte for byte that of
-releases 1.2 to 1.4. One layout serves both speed grades, 1.0 GHz (signoff/kanjira_doa.toml) and 1.1
+Release 1.6 is the layout of release 1.5 with the lanes' rounding fix made in the metal layers alone
+(24 spare cells joined by new metal, no cell moved, run r44), and its LEF is byte for byte that of
+releases 1.2 to 1.5. One layout serves both speed grades, 1.0 GHz (signoff/kanjira_doa.toml) and 1.1
 GHz (signoff/kanjira_doa_1100.toml), and nothing at its ports differs between them. The views hold one
 GDS, LEF, netlist, SPEF and Liberty set, and the constraints of each grade and mode
 (kanjira_doa_func.sdc, kanjira_doa_shift.sdc, kanjira_doa_1100_func.sdc and kanjira_doa_1100_shift.sdc).
 The Liberty views were written with the 1.1 GHz grade's constraints, and their arcs do not depend on the
-period. The sign-off and own-check figures are those of run r39 (``make signoff`` with --record from
-clean clones of commit 196c88a, one for each grade). Its final DEF has the sha256 0a3ab7e4, so tables
-whose sources name this sum were measured on the layout of release 1.5. Figures in the text that name
-run r39 are of that layout and were read from its reports. The
-outline, the pins and the power grid (sections 2 and 3.1) are those of release 1.1 and keep the figures
-of run r15. A figure that still names run r20 is one of release 1.2 (``make signoff`` with --record
+period. The tables are those of the release run r46 (``make signoff`` with --release from a clean clone
+of commit 8fe1541), whose final DEF has the sha256 96fef9d3, so tables whose sources name this sum were
+measured on the layout of release 1.6. Figures in the text that name run r39 were read from the reports
+of release 1.5's layout (final DEF 0a3ab7e4), which the change leaves as it was apart from the spares'
+connections. The outline, the pins and the power grid (sections 2 and 3.1) are those of release 1.1 and
+keep the figures of run r15. A figure that still names run r20 is one of release 1.2 (``make signoff`` with --record
 from a clean clone of commit f0f5dd5) that no later run measured again.
 
 2 Outline and pins

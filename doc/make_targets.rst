@@ -37,11 +37,10 @@ checks of the placed design follow it. The Makefile sets each step's threads so 
 together use at most the machine's 15 cores. Each step writes build/ci/STEP.log, and the output ends
 with each step's exit status, time and last lines, then the tally.
 
-From a fresh clone of the tree of commit 1309db6, .ci/run took 20 min 31 s with an empty HOME, with 5
-steps passed, while the two release runs of run r40 used 12 other threads. On commit b1c3811, beside the
-record runs of run r39, it took 15 min 37 s. The longest steps were the early sign-off of both grades
-(852 s) and the bench group with its coverage and mutant runs (815 s). Alone on the machine, the CI of
-release 1.4 took 5 min 11 s (run r35).
+From a fresh clone of commit 8fe1541 (release 1.6), .ci/run took 16 min 52 s with an empty HOME, alone
+on the machine, with 6 steps passed (runs/r46/ci.txt). The longest steps were the early sign-off of
+both grades (763 s) and the bench group with its coverage and mutant runs (616 s). The document check
+took 5 s. The CI of release 1.5 took 20 min 31 s beside the two release runs of run r40.
 
 3 Targets
 =========

@@ -13,8 +13,8 @@ included. The project's own checks passed at each grade's period: lane report, c
 skew, Vt policy and SLVT share, scan shift through all 17 chains, four-state reset check and view check
 with each grade's constraints. ``make checks-test`` has seen each of these checks fail on a bad input,
 and ``make doc-check-test`` has seen the document check fail on a malformed table and a lost include.
-signoff/pending is empty. Release 1.5 passed its release bars in run r41, and the release run of
-release 1.6 is run r46.
+signoff/pending is empty. Release 1.5 passed its release bars in run r41, and release 1.6 (commit
+8fe1541) passed them in both grades in run r46, with the figures of run r45.
 
 The changes of release 1.6 and their review are in the design review, section 11, those of release
 1.5 in section 9, and those of earlier releases in sections 4 to 8.
@@ -56,17 +56,17 @@ CI (``make ci-equiv``)      the placed netlist with the   as the view check (CI 
                             RTL                           commit 1309db6)
 ==========================  ============================  ==============================  ============================
 
-The note of the rtl group in run r45 reads as follows, the same in both grades (runs/r45).
+The note of the rtl group in the release run r46 reads as follows, the same in both grades (runs/r46).
 
 .. code-block:: text
 
-   PASS  rtl          7 of 7 items passed, 4691 s
+   PASS  rtl          7 of 7 items passed, 4989 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
            note: not a full proof: 442 of 48534 compare points rest on 20000 random cycles (u_config.response_data[10], u_config.response_data[11], u_config.response_data[12] and 439 more)
 
 The command states that such points rest on 64 random runs of 20,000 cycles. It lists them all in
-points.txt in the check's folder, which runs/r45 does not keep, so only the three named in the note are
+points.txt in the check's folder, which runs/r46 does not keep, so only the three named in the note are
 known by name. The rtl group has left such a remainder at every release, as the table below shows from
 each release run's log.
 
@@ -79,7 +79,7 @@ release  run    points left  compare points
 1.3      r28    336          47,445
 1.4      r36    351          47,493
 1.5      r39    440          48,534
-1.6      r45    442          48,534
+1.6      r46    442          48,534
 =======  =====  ===========  ==============
 
 The points that the rtl group leaves are proved from reset by the view check, which compares the
@@ -318,7 +318,11 @@ is only what the SRAM views state.
 ------------
 
 ``make -n signoff`` runs the sign-off command, because its recipe holds a recursive make call, so a dry
-run of it is not one.
+run of it is not one. The same holds for ``make -n`` and ``make -q`` of any target that needs the base
+(final, gds, views, checks and the clock targets): the base's recipe calls make, and under -q its own
+check fails, so it removes build/base and builds it again. In run r46 such a call in the run's clone
+rebuilt the base during the sign-off, and the run was started again (runs/r46_release.rst). A query of
+the build's state must use ``make base-check`` or read the files, and never -n or -q.
 
 7 Closed in release 1.6
 =======================

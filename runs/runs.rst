@@ -75,6 +75,8 @@ r40    48911f6     release 1.5, both       no verdict  n/a         n/a         0
                    grades, release bars,   20 groups
                    stopped at 03:59 UTC    of each
                    before its verdict      passed
+r41    48911f6     release 1.5, both       +49.9       0           +14.4       0         0      12,164
+                   grades, PASS            (1.1 GHz)
 r42    6264bbe     lane rounding: unit     n/a         n/a         n/a         n/a       n/a    n/a
                    bench at every shift,
                    equivalence below 49
@@ -86,6 +88,12 @@ r44    6d9496c,    metal change on the     +40.9       0           n/a         n
        f8a46dd     1.5 base, --only        (stage's
                    groups; first form      own, SS,
                    refused by equiv        0.909 ns)
+r45    f8a46dd     release 1.6, full       +49.9       0           +14.4       0         0      12,164
+                   sign-off of both        (1.1 GHz)
+                   grades, record
+r46    8fe1541     release 1.6, both       +49.9       0           +14.4       0         0      12,164
+                   grades, PASS (first     (1.1 GHz)
+                   attempt stopped)
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -161,6 +169,8 @@ r44    6d9496c,    metal change on the     +40.9       0           n/a         n
   checks_GRADE.log, power_table.txt, clock_cost.txt.
 - r40_release.rst: release 1.5 from clean clones with the release bars, stopped at 03:59 UTC before
   its verdict; r40/signoff_GRADE_partial.log.
+- r41_release_1_5.rst: release 1.5 from a clean clone with the release bars, SIGNOFF PASS in both
+  grades, record 23 of 23 against r39; r41/.
 - r42_lane_rounding.rst: the lane unit bench at every shift from 0 to 63 in both formats, its failure
   on the lane of release 1.5, the fixed lane proven equal to release 1.5's at shifts up to 48, and the
   former's rounding at shifts of 53 and more.
@@ -169,8 +179,13 @@ r44    6d9496c,    metal change on the     +40.9       0           n/a         n
 - r44_metal_change.rst: the base of release 1.5 rebuilt to its sums, the fix's cells counted against
   the spares, the change stage, and two forms of the fix judged with --only runs, the first refused by
   the equivalence group; r44/ holds the logs.
-- layout_routed.png and layout_units.png: the final layout of run r39 (release 1.5), drawn by
-  scripts/layout_pictures.py (``make pictures``) from that run's DEF. The first shows the routing on
+- r45_record.rst: release 1.6, the rounding fix in the metal layers of release 1.5, from a clean clone
+  with --record, SIGNOFF PASS in both grades; r45/signoff_GRADE.log and checks_GRADE.log.
+- r46_release.rst: release 1.6 from a clean clone of the release commit with the release bars,
+  SIGNOFF PASS in both grades, record 23 of 23 against r45, with the clock cost, the SRAM clock pins
+  and the Liberty clk arc read from its layout; r46/.
+- layout_routed.png and layout_units.png: the final layout of run r45 (release 1.6) and of run r39
+  (release 1.5), drawn by scripts/layout_pictures.py (``make pictures``) from each run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
   so that the path from the snapshot input through the lanes and the spine to the result output can be
   followed.
