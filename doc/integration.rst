@@ -440,8 +440,9 @@ listed in the table below.
    :start-after: .. table xcheck begins
    :end-before: .. table xcheck ends
 
-The 24-cycle stretch turns even one low sample of rst_n into a compute reset of at least 24 ns, which the
-ring domain's two-flop synchronizer sees at 250 MHz. The ring reset has no stretch.
+The 24-cycle stretch turns even one low sample of rst_n into a compute reset of at least 24 clk cycles
+(21.8 ns in the 1.1 GHz grade), which the ring domain's two-flop synchronizer sees at 250 MHz. The ring
+reset has no stretch.
 
 A reset in operation cuts the streams short. A compute reset drops the snapshot packet in progress, and
 any rest of it that the detection stage still sends is taken as a new packet and ends as a framing

@@ -50,7 +50,8 @@ m_axis_tvalid    out  1      clk       east   result beat valid
 m_axis_tready    in   1      clk       east   result beat accepted when high with tvalid
 m_axis_tdata     out  64     clk       east   header beat, then Psi (section 4)
 m_axis_tlast     out  1      clk       east   last beat of a result
-ring_clk         in   1                north  ring clock, 250 MHz, asynchronous to clk
+ring_clk         in   1                north  ring clock, 250 MHz, asynchronous to clk; it may stop while
+                                              no ring packet is in flight and neither reset is asserted
 ring_rst_n       in   1      ring_clk  north  ring reset, synchronous, active low
 ring_in_data     in   8      ring_clk  north  ring bytes from the previous node
 ring_in_frame    in   1      ring_clk  north  high on the first byte of a packet
@@ -92,21 +93,23 @@ order d (27:24, 1 to 8), and must be equal on every beat of a detection. s_axis_
 
 Detections fill two banks in the order A, B, A, B. Within a packet s_axis_tready stays high. Before the
 first beat of a packet it is low while the bank next in order still holds a detection that the core has
-not released, so a detection that arrives while both banks are full waits and is never dropped.
-s_axis_tready is also low while the compute domain is in reset. The core releases a bank as soon as its
-projection has read it, so the next detection can arrive while the current one is solved.
+not released, and high otherwise, so a detection that arrives while both banks are full waits and is
+never dropped. s_axis_tready is low while the compute domain is in reset, whatever the banks hold. The
+core releases a bank as soon as its projection has read it, so the next detection can arrive while the
+current one is solved.
 
 A failed packet (section 3.3) needs none of its beats, only its TUSER fields and flags. Each bank has a
 fault record for one failed packet. When edge a transfers a failed packet's last beat and its bank's
 record is free, the fields move to the record at edge a + 4 and the bank is free from that edge, so
 s_axis_tready can rise at edge a + 5 for a packet that waits for that bank. Otherwise the packet keeps
-its bank and moves to the record two edges after the core releases the record, which it does at the
-edge that commits the record's header-only result. The record
-holds its packet until the core commits the header-only result. With back-to-back input, a good packet
-that follows up to three failed packets in a row behind a detection in progress is therefore complete
-in its bank when the core comes to it. After four or more in a row it can enter its bank only once the
-first of them is committed, and its interval (specification, section 4) then includes most of its input
-beats. Results always leave in the order of the packets.
+its bank and moves to the record two edges after the core releases the record, which it does at the edge
+that commits the record's header-only result. The record holds its packet until the core commits the
+header-only result. With the core idle, HOLD clear and the output free, the header of a failed packet
+whose last beat is transferred at edge a is valid from edge a + 7. With back-to-back input, a good
+packet that follows up to three failed packets in a row behind a detection in progress is therefore
+complete in its bank when the core comes to it. After four or more in a row it can enter its bank only
+once the first of them is committed, and its interval (specification, section 4) then includes most of
+its input beats. Results always leave in the order of the packets.
 
 3.3 Checks
 ----------
@@ -258,8 +261,8 @@ is refused with status 1 while that domain is in reset.
 address        name              domain   access  reset             content
 =============  ================  =======  ======  ================  =====================================
 0x00           ID                ring     RO      0x4B4400 + LANES  identification (0x4B4408)
-0x01           CONTROL           compute  RW      0x000000          bit 0 HOLD, no new detection starts
-                                                                    while set
+0x01           CONTROL           compute  RW      0x000000          bit 0 HOLD, no new detection or
+                                                                    header-only result starts while set
 0x02           STATUS            compute  RO      0x000001          bit 0 IDLE, bit 1 HOLD, bit 2 bank A
                                                                     full, bit 3 bank B full, bit 4
                                                                     result pending
@@ -287,16 +290,18 @@ address        name              domain   access  reset             content
 Any other address answers status 3 and reads 0. The register fields behave as follows.
 
 - CONTROL keeps bit 0 of a write, and its other bits read 0.
-- STATUS.IDLE is high while the core has no detection in progress. Bank A full and bank B full are set
-  at edge a + 3 when edge a transfers the packet's last beat, good or failed, and clear when the core
-  releases the bank. While a failed packet is in a bank's fault record the bit stands for the record and
-  clears when the core commits its result, unless the bank has received a complete packet meanwhile. Result pending is high while a committed result is not yet fully transferred on
-  m_axis.
+- STATUS.IDLE is high while the core has no detection in progress, and low from the cycle in which the
+  core takes a failed packet until its header-only result is committed. Bank A full and bank B full are
+  set at edge a + 3 when edge a transfers the packet's last beat, good or failed, and clear when the
+  core releases the bank. While a failed packet is in a bank's fault record the bit stands for the
+  record and clears when the core commits its result, unless the bank has received a complete packet
+  meanwhile. Result pending is high while a committed result is not yet fully transferred on m_axis.
 - DETECTIONS counts every result packet, header-only ones included, one edge after the transfer of its
   last beat.
 - ERRORS counts a packet at edge a + 3, in both fields when both checks fail.
 - REFUSED 7:0 counts status 1 responses and 15:8 status 2 responses. A write to REFUSED clears all three
-  counters whatever its data, and a count in the cycle of the clear is lost.
+  counters whatever its data. The clear acts at edge n + 2, where n samples the write's last byte, so
+  every drop from edge n + 1 on is counted.
 - A weight write is done only while CONTROL.HOLD and STATUS.IDLE are both set in the cycle in which the
   compute half performs it, and a detection uses the table as it is when the detection starts. A write
   keeps bits 17:0 of the data.
@@ -343,8 +348,9 @@ event                                       behaviour at the ports
 ==========================================  ==============================================================
 rst_n first sampled low at edge j           the compute domain is in reset from edge j + 1. s_axis_tready
                                             and m_axis_tvalid are driven low at edge j + 1 and stay low
-                                            for the whole reset. A snapshot or result beat transferred at
-                                            edge j + 1 is lost with its packet.
+                                            for the whole reset. A beat transferred at edge j + 1 is taken
+                                            before the reset and is dropped with the packet that the reset
+                                            cuts.
 rst_n sampled high at edges k to k + 23     the compute domain leaves reset at edge k + 24, so a reset of
                                             any length lasts at least 24 cycles. s_axis_tready can be
                                             driven high at edge k + 24, and the first beat can be
@@ -405,7 +411,9 @@ ring reset during a compute-domain access      no response is sent. A write whos
                                                edge n is not done if ring_rst_n is first sampled low at edge
                                                n + 1 or earlier, and may or may not be done (order free) if
                                                it is first sampled low later, so the master reads the
-                                               register back.
+                                               register back. A BASIS_DATA read, which steps BASIS_INDEX,
+                                               is treated as the write is: not done up to n + 1, done or
+                                               not later, so the master reads BASIS_INDEX back.
 ring access in the first cycle after a reset   served as in operation, with status 1 for a compute-domain
                                                register until the ring node sees the compute reset end
 stream beat in the first cycle after the       transferred at edge k + 25 as beat 1 of a new packet

@@ -551,9 +551,10 @@ each reset.
 The compute domain has the synchronous reset rst_n and the ring domain ring_rst_n, both active low and
 registered at the edge of their own clock. The internal compute reset stays asserted until rst_n has
 been high for 24 consecutive clk cycles, and the stream ports follow it in the same cycle. The stretch
-makes even a one-cycle compute reset last at least 24 ns, longer than the ring domain's two-flop
-synchronizer needs to see it, and a ring access in flight is therefore not replayed after a short reset.
-Each domain's reset is synchronized into the other domain by kdoa_sync.
+makes even a one-cycle compute reset last at least 24 clk cycles (21.8 ns in the 1.1 GHz grade), longer
+than the ring domain's two-flop synchronizer needs to see it, and a ring access in flight is therefore
+not replayed after a short reset. Each domain's reset is synchronized into the other domain by
+kdoa_sync.
 
 A ring access to a compute-domain register crosses by a four-phase handshake. The ring node holds the
 address, data and write bundle and lowers request_n, the compute half captures the bundle, performs the
@@ -571,7 +572,7 @@ port or unit                compute reset alone                   ring reset alo
 ==========================  ====================================  ====================================
 s_axis_tready               low                                   unaffected
 snapshot input and banks    partial packet dropped, both banks    unaffected
-                            empty
+                            empty, the next packet fills bank A
 m_axis_tvalid               low, a result in the output is        unaffected
                             discarded and its packet cut short
 core                        detection abandoned, all registers    unaffected
