@@ -32,8 +32,9 @@ SIMULATE            = poppy sim -f $(2) --top $(1) --seed $(3) --threads $(THREA
 LAYOUT_EXE          = /usr/local/bin/laypnr
 FLOW_TOOL_VARS      = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) LAYOUT_ESTIMATE_TCL=$(CURDIR)/tools/estimate.tcl
 
-# $(1): Tcl script, run as OpenROAD runs it
-LAYOUT_SCRIPT       = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
+# $(1): Tcl script, run as OpenROAD runs it, with the tool's wiring check as a
+# hook (wiring_faults, in tools/wiring.tcl)
+LAYOUT_SCRIPT       = LAYOUT_WIRING_TCL=$(CURDIR)/tools/wiring.tcl $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1)
 
 # ============================================================================
 # Equivalence
