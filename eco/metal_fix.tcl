@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Environment: ECO_ODB (routed database of the base), ECO_SPEF (its
 # parasitics), ECO_OUT (changed database), ECO_REPORTS (folder for the router
-# report), ECO_REACH (furthest spare in um), KDOA_SDC.
+# report and the list of changed nets and spares), ECO_REACH (furthest spare
+# in um), KDOA_SDC.
 #
 # Each lane's round register shifted_up loads round_up. A negative word at a
 # shift past 48 must round up as well, and the shift's thermometer registers
@@ -29,6 +30,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {$::env(ECO_REACH) * $dbu}]
 
 source [file dirname [info script]]/spare_cells.tcl
+source [file dirname [info script]]/../flow/router_drc.tcl
 
 proc fail {message} {
   puts "metal_fix: FAIL $message"
@@ -180,7 +182,19 @@ foreach net $touched {
 puts "metal_fix: [llength $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $reports/metal_fix_drc.rpt -verbose 1
+set drc_report $reports/metal_fix_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# The nets routed again and the spares taken, one a line, for the reading of
+# the sign-off DRC windows that the change touches
+set changes [open $reports/metal_fix_changes.txt w]
+foreach net $touched {
+  puts $changes "net [$net getName]"
+}
+foreach entry [dict keys $taken] {
+  puts $changes "spare $entry"
+}
+close $changes
 
 # Ties keep the mark that keeps repair off them, as spares do.
 foreach net $touched {
@@ -204,8 +218,18 @@ foreach inst [$block getInsts] {
 }
 incr changed [expr {[dict size $cells_before] - [llength [$block getInsts]]}]
 puts "metal_fix: $changed cells added or removed, $moved moved or resized"
-set faults [check_wiring]
+# The layout tool's check of the wiring by metal alone (opens, dead ends,
+# rings and joints), given as a hook
+if {![info exists ::env(LAYOUT_WIRING_TCL)]} {
+  fail "no check of the wiring: LAYOUT_WIRING_TCL names no hook"
+}
+source $::env(LAYOUT_WIRING_TCL)
+set faults [wiring_faults]
 puts "metal_fix: $faults wiring faults"
+if {[catch {router_violations $drc_report} markers]} {
+  fail $markers
+}
+puts "metal_fix: $markers router DRC markers left ($drc_report)"
 set unrouted 0
 foreach net $touched {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
@@ -215,6 +239,12 @@ foreach net $touched {
 }
 if {$changed != 0 || $moved != 0 || $unrouted != 0} {
   fail "$changed cells added or removed, $moved moved, $unrouted nets without wires"
+}
+if {$faults != 0} {
+  fail "$faults wiring faults, the first of them listed above"
+}
+if {$markers != 0} {
+  fail "the router left $markers DRC markers, listed in $drc_report"
 }
 
 # ============================================================================

@@ -238,7 +238,20 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_report $reports/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# The round stops on any violation that the router left.
+source [file dirname [info script]]/router_drc.tcl
+if {[catch {router_violations $drc_report} markers]} {
+  puts "eco: FAIL $markers"
+  exit 1
+}
+puts "eco: $markers router DRC markers left ($drc_report)"
+if {$markers != 0} {
+  puts "eco: FAIL the router left $markers DRC markers, listed in $drc_report"
+  exit 1
+}
 
 # ============================================================================
 # Fill, supplies and results
