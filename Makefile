@@ -537,6 +537,48 @@ signoff: base synth views
 	exit $$failed
 
 # ============================================================================
+# DRC windows of the change
+# ============================================================================
+# The sign-off DRC deck runs on a fifth of the die's windows, drawn from the
+# design's name and the run's seed. Each draw runs the drc group alone, with no
+# seed (the draw of every sign-off run) or with the seed that it names, and the
+# windows that it ran are read from the deck's inputs while it works.
+# drc-windows lists each window that a net routed again or a spare taken by the
+# change touches, the draws that ran it and their markers there, and fails
+# while a window is left that no draw ran. The draws run side by side under
+# make -j, each with DRC_JOBS cores.
+# Run r47 ran the draw of no seed and seeds 1 to 15; these five of them run
+# every window of the change of release 1.6.
+DRC_DRAWS   = default 1 8 10 14
+DRC_DIR     = $(BUILD)/drc
+DRC_GRADE   = $(TOP)
+DRC_JOBS    = 4
+FIX_CHANGES = $(FIX_LOGS)/metal_fix_changes.txt
+
+.PHONY: drc-windows drc-windows-test
+
+$(DRC_DIR)/%.windows: $(FIX_RESULTS)/6_final.gds
+	mkdir -p $(DRC_DIR)
+	signoff run signoff/$(DRC_GRADE).toml --only drc -j $(DRC_JOBS) $(if $(filter default,$*),,--seed $*) \
+	  --out $(DRC_DIR)/$* > $(DRC_DIR)/$*.log 2>&1 & run=$$!; \
+	python3 scripts/drc_windows.py capture $(DRC_DIR)/$*/drc $@.part; captured=$$?; \
+	wait $$run; status=$$?; tail -n 5 $(DRC_DIR)/$*.log; \
+	[ $$captured -eq 0 ] && [ $$status -eq 0 ] && mv $@.part $@
+
+DRC_COVER   = python3 scripts/drc_windows.py cover --def $(FINAL_DEF) --changes $(FIX_CHANGES)
+DRC_LEFS    = --lef $(filter-out --lef,$(CELL_LEFS))
+
+drc-windows: final
+	$(MAKE) --no-print-directory $(foreach draw,$(DRC_DRAWS),$(DRC_DIR)/$(draw).windows)
+	$(DRC_COVER) $(foreach draw,$(DRC_DRAWS),$(draw)=$(DRC_DIR)/$(draw).windows,$(DRC_DIR)/$(draw)) $(DRC_LEFS)
+
+# The listing once with the draw of every sign-off run alone, which left
+# windows of the change unrun: it has to fail.
+drc-windows-test: final
+	$(MAKE) --no-print-directory $(DRC_DIR)/default.windows
+	! $(DRC_COVER) default=$(DRC_DIR)/default.windows,$(DRC_DIR)/default $(DRC_LEFS)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The bench group runs beside the layout through placement, and the checks on

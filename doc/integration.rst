@@ -644,18 +644,37 @@ term feeding the round register alone. A first form that also fed the saturation
 the equiv group, which compares next states from every register state, those that the shift never
 loads included (run r44).
 
+The change stage stops on its own routing faults. It fails on a cell added, removed, moved or resized,
+on a touched net left without wire, on any wiring fault in the block that the layout tool's wiring
+check counts (opens, dead ends, rings and joints, by metal alone), and on any violation in the
+router's report of the violations left at the end of the route, metal_fix_drc.rpt beside the stage's
+log. A missing report fails too. On this layout it counts none of them, and each stop was seen to fail
+on a bad copy of the base's routed database (run r47). The stage writes the nets that it routed again
+and the spares that it took to metal_fix_changes.txt beside its log.
+
+The sign-off's drc group runs the deck on 77 of the die's 384 windows, which are the die cut into 24
+columns of 9.83 um and 16 rows of 9.92 um, and draws them from the design's name and the run's seed.
+Every sign-off run takes the draw of no seed, which runs 23 of the 49 windows that the change's nets and
+spares touch. ``make drc-windows`` runs the drc group alone for each draw of DRC_DRAWS, reads the
+windows of each from the deck's inputs while it works, and lists every window of the change with the
+draws that ran it and their markers there, failing while a window is left. In run r47 the draw of no
+seed and seeds 1 to 15 ran all 49 windows, each draw passing the group with markers only in the rules
+that stock blocks break. The draw of no seed with seeds 1, 8, 10 and 14 covers them all, and these
+five are DRC_DRAWS.
+
 8.6 Spares for a later change
 -----------------------------
 
-After release 1.6, 574 spare gates and all 46 spare flops are free. The spare tables of sections 8.1
-and 8.2 give the spares in use by cell and by cluster. The lanes drew most on clusters 12 and 16, so
-cluster 12 keeps one INVx2 and no OAI21x1 or AO22x1, and cluster 16 no AO22x1. A later change takes the
-layout of release 1.6 as its base, pinned by its own sums as the base of release 1.5 is now. Its cells
-are first counted by function in eco/fix_cells.txt and checked by ``make eco-metal-attempt`` against
-the free spares of the base within 40 um. A fix that needs more than a few flops or a wide multiplexer
-will not fit, because each cluster holds two flops, two AO22 and two AO32. If it fits, the RTL's change
-must take the form that the spares make, for the reason given in section 8.5. The DRC report is read to
-see which changed nets lay in a window that ran, since the deck runs on a fifth of the windows.
+After release 1.6, 574 spare gates and all 46 spare flops are free. The spare tables of sections 8.1 and
+8.2 give the spares in use by cell and by cluster. The lanes drew most on clusters 12 and 16, so cluster
+12 keeps one INVx2 and no OAI21x1 or AO22x1, and cluster 16 no AO22x1. A later change takes the layout
+of release 1.6 as its base, pinned by its own sums as the base of release 1.5 is now. Its cells are
+first counted by function in eco/fix_cells.txt and checked by ``make eco-metal-attempt`` against the
+free spares of the base within 40 um. A fix that needs more than a few flops or a wide multiplexer will
+not fit, because each cluster holds two flops, two AO22 and two AO32. If it fits, the RTL's change must
+take the form that the spares make, for the reason given in section 8.5. Its change stage lists the nets
+and spares that it changed, and ``make drc-windows``, with further seeds in DRC_DRAWS until it passes,
+shows that the sign-off deck ran on every window that they touch (section 8.5).
 
 The procedure was first tried in release 1.2, with one control gate moved onto a spare 1.3 um away
 (runs r18 and r23). The fixes of release 1.3 needed 62 flops and 182 multiplexers, and 295 of their

@@ -63,7 +63,8 @@ lane-equiv-48            the fixed lane against that of release 1.5 by a SAT mit
                          48 and find a difference when it may reach 63 (run r42)
 synth                    synthesis at the slow corner into build/synth/
 floorplan ... route      the stages of a new layout of the RTL in the variant base
-eco                      timing check and repair of the new layout's routed database, before finish
+eco                      timing check and repair of the new layout's routed database, before finish.
+                         It fails on any violation that the router's report lists
 eco-test                 the repair on a copy of the routed database whose closest hold paths lost
                          their hold buffers, which must find every miss and repair it
 new-layout               the new layout of the RTL through the finish stage (not part of the release)
@@ -76,7 +77,18 @@ eco-metal-attempt        the cells of the release 1.6 fix (eco/fix_cells.txt) co
                          within 40 um (run r44)
 final                    the change stage on a copy of the base's routed database, which builds
                          each lane's rounding fix from spares and routes only the nets it touches,
-                         then the finish stage and GDS merge with the base's settings (run r44)
+                         then the finish stage and GDS merge with the base's settings (run r44).
+                         The stage fails on a moved or added cell, an unrouted net, a wiring fault
+                         or any violation that the router's report lists, and writes the nets
+                         and spares that it changed to metal_fix_changes.txt beside its log
+drc-windows              the sign-off drc group alone for each draw of DRC_DRAWS (no seed, then
+                         each seed named), the windows of each read from the deck's inputs while
+                         it runs, then each window that the change touches with the draws that
+                         ran it and their markers there, failing while a window is left unrun.
+                         DRC_DRAWS (no seed and seeds 1, 8, 10 and 14) runs every window of the
+                         change of release 1.6 (run r47). Draws run side by side under make -j
+drc-windows-test         the same listing with the draw of every sign-off run alone, which leaves
+                         windows of the change unrun and must fail
 gds                      the same as final (the default target)
 pictures                 the final layout and the unit map under runs/
 views                    GDS, LEF abstract, Liberty at SS, TT and FF, scan netlist, SPEF, SDC

@@ -5,16 +5,17 @@ Kanjira-DOA known weaknesses
 1 State of the design
 =====================
 
-Release 1.6 is the layout of release 1.5 (commit 48911f6) with the lanes' rounding fix made in the
-metal layers alone, and is signed off at 1.0 GHz and at 1.1 GHz. Run r45 built it with --record from a
-clean clone for each grade and passed every group of the sign-off command in both modes at every corner
-in each grade, the frozen group against the layout of release 1.5, the lock check and the locked goals
-included. The project's own checks passed at each grade's period: lane report, clock insertion and
-skew, Vt policy and SLVT share, scan shift through all 17 chains, four-state reset check and view check
-with each grade's constraints. ``make checks-test`` has seen each of these checks fail on a bad input,
-and ``make doc-check-test`` has seen the document check fail on a malformed table and a lost include.
+Release 1.6 is the layout of release 1.5 (commit 48911f6) with the lanes' rounding fix made in the metal
+layers alone, and is signed off at 1.0 GHz and at 1.1 GHz. Run r45 built it with --record from a clean
+clone for each grade and passed every group of the sign-off command in both modes at every corner in
+each grade, the frozen group against the layout of release 1.5, the lock check and the locked goals
+included. The project's own checks passed at each grade's period: lane report, clock insertion and skew,
+Vt policy and SLVT share, scan shift through all 17 chains, four-state reset check and view check with
+each grade's constraints. ``make checks-test`` has seen each of these checks fail on a bad input, and
+``make doc-check-test`` has seen the document check fail on a malformed table and a lost include.
 signoff/pending is empty. Release 1.5 passed its release bars in run r41, and release 1.6 (commit
-8fe1541) passed them in both grades in run r46, with the figures of run r45.
+8fe1541) passed them in both grades in run r46, with the figures of run r45. The sign-off DRC deck has
+run on every window that the change of release 1.6 touches, over the 16 draws of run r47 (section 5.5).
 
 The changes of release 1.6 and their review are in the design review, section 11, those of release
 1.5 in section 9, and those of earlier releases in sections 4 to 8.
@@ -273,9 +274,13 @@ more stood beyond 40 um (run r24), so releases 1.3 to 1.5 were new layouts. A fi
 flop into use must also put it on a scan chain, or the floorplan check fails it as a flop without scan.
 The two flops of the cluster beside the ring node (08) are clocked by ring_clk.
 
-The DRC deck runs on a fifth of the windows. In the metal-only trial of release 1.2 (runs r18 and r23)
-it did not reach the window that held the changed pins, and the 76 nets that the change of release 1.6
-routed again had no DRC verdict in run r44.
+The sign-off DRC deck runs on a fifth of the die's windows in each run, and the draw of every sign-off
+run reaches only 23 of the 49 windows that the change of release 1.6 touches. Run r47 ran the drc group
+in 16 draws and so reached all 49, with no marker outside the rules that stock blocks break, but a later
+change needs its own draws (``make drc-windows``, integration notes, section 8.5). The windows are found
+from the deck's inputs while the run works, since the run removes them and its report gives only their
+count. The change stage's wiring stop was seen to fail only on a wire of type FIXED, which the router
+leaves alone: every other wiring fault tried in run r47 was mended by the router first.
 
 5.6 Floorplan finding B1
 ------------------------

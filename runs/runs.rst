@@ -94,6 +94,10 @@ r45    f8a46dd     release 1.6, full       +49.9       0           +14.4       0
 r46    8fe1541     release 1.6, both       +49.9       0           +14.4       0         0      12,164
                    grades, PASS (first     (1.1 GHz)
                    attempt stopped)
+r47    4182b34     drc group alone in 16   n/a         n/a         n/a         n/a       0      12,164
+                   draws on release 1.6,
+                   every window of the
+                   change run
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -184,6 +188,10 @@ r46    8fe1541     release 1.6, both       +49.9       0           +14.4       0
 - r46_release.rst: release 1.6 from a clean clone of the release commit with the release bars,
   SIGNOFF PASS in both grades, record 23 of 23 against r45, with the clock cost, the SRAM clock pins
   and the Liberty clk arc read from its layout; r46/.
+- r47_drc_windows.rst: the change and ECO stages' stops on routing faults, each seen to fail on a bad
+  copy of the routed database, and the drc group in 16 draws until every window that the change of
+  release 1.6 touches had run, with no marker outside the stock rules; r47/ holds the stages' lines,
+  each draw's verdict and the window table.
 - layout_routed.png and layout_units.png: the final layout of run r45 (release 1.6) and of run r39
   (release 1.5), drawn by scripts/layout_pictures.py (``make pictures``) from each run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
