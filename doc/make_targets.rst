@@ -40,7 +40,9 @@ with each step's exit status, time and last lines, then the tally.
 From a fresh clone of commit 8fe1541 (release 1.6), .ci/run took 16 min 52 s with an empty HOME, alone
 on the machine, with 6 steps passed (runs/r46/ci.txt). The longest steps were the early sign-off of
 both grades (763 s) and the bench group with its coverage and mutant runs (616 s). The document check
-took 5 s. The CI of release 1.5 took 20 min 31 s beside the two release runs of run r40.
+took 5 s. The CI of release 1.5 took 20 min 31 s beside the two release runs of run r40. From a fresh
+clone of commit 822745a, alone on the machine, .ci/run took 6 min 45 s with 6 steps passed: the bench
+group 313 s and the early sign-off 307 s (runs/r47/ci.txt).
 
 3 Targets
 =========

@@ -84,7 +84,15 @@ Draws 1 and 2 were run twice, on GDS files merged from two builds of the same fi
 same windows and marker counts both times. Draws 6 to 15 ran on the GDS of the build that checked the
 final DEF above.
 
-3 Verdict
+3 CI
+====
+
+After the draws, .ci/run on a fresh clone of commit 822745a, with an empty HOME and alone on the
+machine, passed 6 of 6 steps in 6 min 45 s (r47/ci.txt), against 16 min 52 s on the release commit in
+run r46. The bench group took 313 s and the early sign-off of both grades 307 s, against 616 s and 763
+s in run r46.
+
+4 Verdict
 =========
 
 Every window that the change of release 1.6 touches has been checked by the sign-off DRC deck, with no

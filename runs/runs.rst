@@ -190,8 +190,8 @@ r47    4182b34     drc group alone in 16   n/a         n/a         n/a         n
   and the Liberty clk arc read from its layout; r46/.
 - r47_drc_windows.rst: the change and ECO stages' stops on routing faults, each seen to fail on a bad
   copy of the routed database, and the drc group in 16 draws until every window that the change of
-  release 1.6 touches had run, with no marker outside the stock rules; r47/ holds the stages' lines,
-  each draw's verdict and the window table.
+  release 1.6 touches had run, with no marker outside the stock rules, and a local CI run; r47/ holds
+  the stages' lines, each draw's verdict, the window table and the CI's tally.
 - layout_routed.png and layout_units.png: the final layout of run r45 (release 1.6) and of run r39
   (release 1.5), drawn by scripts/layout_pictures.py (``make pictures``) from each run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
