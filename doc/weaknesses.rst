@@ -14,8 +14,10 @@ Vt policy and SLVT share, scan shift through all 17 chains, four-state reset che
 each grade's constraints. ``make checks-test`` has seen each of these checks fail on a bad input, and
 ``make doc-check-test`` has seen the document check fail on a malformed table and a lost include.
 signoff/pending is empty. Release 1.5 passed its release bars in run r41, and release 1.6 (commit
-8fe1541) passed them in both grades in run r46, with the figures of run r45. The sign-off DRC deck has
-run on every window that the change of release 1.6 touches, over the 16 draws of run r47 (section 5.5).
+8fe1541) passed them in both grades in run r46, with the figures of run r45, and commit 822745a, which
+adds the change stage's stops, passed them in run r48 with the same layout and figures. The sign-off DRC
+deck has run on every window that the change of release 1.6 touches, over the 16 draws of run r47
+(section 5.5).
 
 The changes of release 1.6 and their review are in the design review, section 11, those of release
 1.5 in section 9, and those of earlier releases in sections 4 to 8.

@@ -98,6 +98,9 @@ r47    4182b34     drc group alone in 16   n/a         n/a         n/a         n
                    draws on release 1.6,
                    every window of the
                    change run
+r48    822745a     release bars, both      +49.9       0           +14.4       0         0      12,164
+                   grades, PASS, layout    (1.1 GHz)
+                   of release 1.6
 =====  ==========  ======================  ==========  ==========  ==========  ========  =====  ==========
 
 - r01_lane_count.rst: cell counts at 6, 8 and 12 lanes and the choice of 8.
@@ -192,6 +195,8 @@ r47    4182b34     drc group alone in 16   n/a         n/a         n/a         n
   copy of the routed database, and the drc group in 16 draws until every window that the change of
   release 1.6 touches had run, with no marker outside the stock rules, and a local CI run; r47/ holds
   the stages' lines, each draw's verdict, the window table and the CI's tally.
+- r48_release_bars.rst: the tree of commit 822745a, with the stages' stops, from clean clones with the
+  release bars, SIGNOFF PASS in both grades with every figure of run r46; r48/.
 - layout_routed.png and layout_units.png: the final layout of run r45 (release 1.6) and of run r39
   (release 1.5), drawn by scripts/layout_pictures.py (``make pictures``) from each run's DEF. The first shows the routing on
   M4 to M7, the M8 and M9 straps and the SRAM outlines. The second colours the placed cells by unit,
