@@ -56,7 +56,8 @@ centres while the run works, and its ``cover`` lists every window that a wire, v
 nets, or a spare's outline, touches or comes within 0.1 um of, from the final DEF and the change
 stage's list of nets and spares (r47/metal_fix_changes.txt). The change touches 49 windows, in columns
 2 to 18 and rows 1 to 6 of the lane band. In each draw the 77 captured windows were distinct and equal
-in number to the count in the run's report.
+in number to the count in the run's report, and each input found on a window of the change had at least
+76% of its shapes centred inside that window.
 
 The drc group of the 1.0 GHz grade ran alone (``--only drc``) with no seed and with seeds 1 to 15.
 Every draw passed the group: 3 of 3 items, no marker in a rule outside those that stock blocks break,
